@@ -1,0 +1,360 @@
+Sardana-GLM interface
+=====================
+
+Sardana-GLM fits, for every 32x32 window of a swath, the affine map from the three reference detector channels to
+each of the three test channels. This document gives everything that is seen at the block's ports and registers.
+A testbench written from it alone must be able to predict every coefficient beat, every counter and every
+interrupt. Where two requests can meet on one register or resource, the outcome is given, or the text says that
+the order is free.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - pix_clk
+     - in
+     - 
+     - Pixel clock, 1.0 GHz in operation, 100 MHz in scan shift.
+   * - pix_rst_n
+     - in
+     - async
+     - Reset of the pix_clk side, active low. Synchronized inside, so it may change at any time. Hold it low for at
+       least four pix_clk rising edges.
+   * - pix_valid
+     - in
+     - pix_clk
+     - A beat is present. The sensor never stalls, so there is no ready.
+   * - pix_data[119:0]
+     - in
+     - pix_clk
+     - Two pixels of each of six channels (see below).
+   * - pix_line_start
+     - in
+     - pix_clk
+     - With pix_valid, the beat is the first of a line.
+   * - pix_swath_start
+     - in
+     - pix_clk
+     - With pix_valid and pix_line_start, the line is the first of a swath.
+   * - pix_swath_end
+     - in
+     - pix_clk
+     - With pix_valid, the beat is the last beat of the last line of a swath.
+   * - coef_valid
+     - out
+     - pix_clk
+     - A coefficient beat is offered.
+   * - coef_ready
+     - in
+     - pix_clk
+     - The comparator takes the beat. A beat moves in a cycle where both are high.
+   * - coef_data[127:0]
+     - out
+     - pix_clk
+     - Three gains and an offset for one test channel, FP32 each.
+   * - coef_channel[1:0]
+     - out
+     - pix_clk
+     - Test channel of the beat (0, 1 or 2). The beats of a window come in channel order.
+   * - coef_window[5:0]
+     - out
+     - pix_clk
+     - Window column (0 to 62) within its window row.
+   * - coef_last
+     - out
+     - pix_clk
+     - The beat is channel 2 of window 62, the last beat of a window row.
+   * - coef_flat
+     - out
+     - pix_clk
+     - The window was flat (see Flat windows). Equal on the three beats of a window.
+   * - hclk
+     - in
+     - 
+     - AHB clock, 400 MHz, asynchronous to pix_clk.
+   * - hresetn
+     - in
+     - hclk
+     - Reset of the hclk side, active low, synchronous to hclk.
+   * - hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hburst[2:0], hprot[3:0], hwdata[31:0], hready
+     - in
+     - hclk
+     - AHB-Lite subordinate inputs. hburst and hprot are not used.
+   * - hrdata[31:0], hreadyout, hresp
+     - out
+     - hclk
+     - AHB-Lite subordinate outputs.
+   * - irq
+     - out
+     - hclk
+     - Interrupt, active high, level.
+   * - scan_en
+     - in
+     - 
+     - Scan shift enable. Held low in operation.
+   * - scan_in[15:0], scan_out[15:0]
+     - in, out
+     - 
+     - Scan chains 0 to 14 on pix_clk, chain 15 on hclk. scan_out is low in the RTL until the chains are
+       stitched.
+
+Pixel stream
+------------
+
+Each beat carries two horizontally adjacent pixels of six channels, 10-bit unsigned each. The channel fields are
+20 bits wide, from bit 0 up: R0, R1, R2, T0, T1, T2. In each field the earlier pixel is in the low 10 bits. R0 to
+R2 are the reference channels and T0 to T2 the test channels.
+
+A line is 1,024 pixels, so exactly 512 beats. A swath is a sequence of lines. Beats may come with any gap,
+pix_valid being low in between, and lines may follow each other with no gap. The markers count only in a cycle
+where pix_valid is high.
+
+Lines are grouped into block rows of 16 lines from the start of the swath, and the pixels of a line into 64 block
+columns of 16 pixels (8 beats). A block is 16x16 pixels. Window row r of a swath covers block rows r and r+1, and
+window c of that row covers block columns c and c+1, so a window is 32x32 pixels, and windows step 16 pixels in
+both directions. A swath of L lines has floor(L/16) complete block rows and max(0, floor(L/16) - 1) window rows of
+63 windows. A 64-line swath gives 3 window rows, 189 windows.
+
+Marker rules
+~~~~~~~~~~~~
+
+The block keeps a swath state (open or not), a line state (open with a beat count, or not) and the line count of
+the swath. A swath is open from its first beat until it ends or is abandoned. For each beat:
+
+1. A beat with pix_swath_start high and pix_line_start low is a marker error, and is otherwise taken as if
+   pix_swath_start were low.
+2. A beat with pix_line_start high while a line is open (fewer than 512 beats seen) ends that line short. That is a
+   marker error, and the swath is abandoned.
+3. A beat with pix_line_start and pix_swath_start high opens a new swath with this line as its line 0. A swath still
+   open at that point, whose last line was complete, ends there exactly as at pix_swath_end (no error). The new
+   swath takes the configuration in force (CTRL.ENABLE and PIVOT_FLOOR, see Configuration timing). With ENABLE low
+   the swath is ignored: all of its lines are discarded.
+4. A beat with pix_line_start high and pix_swath_start low opens the next line of the open swath. With no swath
+   open, or the swath abandoned or ignored, the line is discarded.
+5. A beat without pix_line_start while a line is open is the next beat of the line. The 512th beat closes the line.
+6. A beat without pix_line_start and no line open (after the 512th beat of a line, or with no line seen since
+   reset) is dropped. The first such beat after a line closes, or after reset, counts one marker error.
+7. pix_swath_end on the 512th beat of a line of an open swath ends the swath after that line. On any other beat it
+   is a marker error and is otherwise ignored.
+
+When a swath ends, the lines of its last block row, if that row is incomplete, are discarded. When a swath is
+abandoned, the lines of its block row in progress, including the short line, and every later line until the next
+pix_swath_start are discarded. LINES_DISCARDED counts every discarded line once, and MARKER_ERRORS every error
+above once. SWATHS counts swaths that ended (not abandoned or ignored ones).
+
+Window results
+--------------
+
+For a window, let S_x be the sum of channel x over its 1,024 pixels, and S_xy the sum of the products x*y, all
+exact integers. The block forms the centered covariances with N = 1,024, exactly in integer arithmetic, and
+converts each to FP32 with round to nearest, ties to even:
+
+- C_ij = N*S_RiRj - S_Ri*S_Rj for reference channels i, j,
+- B_ik = N*S_RiTk - S_Ri*S_Tk for reference channel i and test channel k,
+- mR_i = S_Ri/N and mT_k = S_Tk/N, which are exact in FP32.
+
+The solver then runs the fixed sequence below, in which reference channels 1, 2 and 3 are R0, R1 and R2, and
+C21 means C_10 (R1 against R0), and so on. B1k, B2k and B3k are B_0k, B_1k and B_2k. Every step is one operation
+of the fused form F(a, b, c, d, e) = a + b*c + d*e with a single rounding, or a reciprocal R(x) = 1/x, both defined
+in FP32 arithmetic below. A difference such as C22 - l21*C21 is F(C22, -l21, C21, 0, 0), and a product such as
+C21*r1 is F(0, C21, r1, 0, 0), with +0 as the zero operand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Operations, in this order
+   * - Factorization
+     - r1 = R(d1) with d1 = C11; l21 = C21*r1; l31 = C31*r1; d2 = C22 - l21*C21; r2 = R(d2);
+       e32 = C32 - l21*C31; l32 = e32*r2; d3 = C33 - l31*C31 - l32*e32; r3 = R(d3)
+   * - Each test channel k
+     - y2 = B2k - l21*B1k; y3 = B3k - l31*B1k - l32*y2; x3 = y3*r3; x2 = y2*r2 - l32*x3; u = B1k*r1 - l21*x2;
+       x1 = u - l31*x3; o = mTk - x1*mR1 - x2*mR2; o = o - x3*mR3
+
+A step with two products is a single fused operation, for example d3 = F(C33, -l31, C31, -l32, e32). Negating an
+operand flips its sign bit only, and is exact.
+
+The window is flat when any of d1, d2 or d3 is not a positive normal number (sign set, exponent field 0 or 255),
+or is below the pivot floor that was in force for the window row (PIVOT_FLOOR read as an FP32 number; a NaN floor
+makes no window flat by itself). A flat window gives, for each test channel k, gain 1.0 on reference channel k,
+gain +0 on the other two, and offset mTk - mRk, which is exact. Otherwise channel k's beat carries x1, x2, x3 and
+o as computed.
+
+FP32 arithmetic
+~~~~~~~~~~~~~~~
+
+- An operand whose exponent field is 0 is a zero of its sign. Subnormal numbers are never produced or used.
+- F: the terms a, b*c and d*e are exact. If an operand is a NaN, a product is infinity times zero, or the terms
+  hold infinities of opposite signs, the result is the quiet NaN 0x7FC00000. Otherwise an infinite term gives that
+  infinity. Otherwise, if the exact sum S is zero, the result is -0 when all three terms are zeros of negative sign
+  (the sign of a product is the XOR of its operands' signs) and +0 otherwise. Otherwise S is rounded once to 24
+  significant bits, to nearest with ties to even, with an unbounded exponent. A rounded magnitude of 2^128 or more
+  gives an infinity of S's sign, and one below 2^-126 a zero of S's sign.
+- R: +-0 gives +-infinity, +-infinity gives +-0, a NaN gives 0x7FC00000. Otherwise 1/x is rounded once to 24
+  significant bits, to nearest with ties to even, and a magnitude below 2^-126 gives a zero of x's sign.
+- The conversion of an integer covariance (up to 41 bits, signed) to FP32 rounds to nearest, ties to even. Zero
+  converts to +0.
+
+Coefficient stream
+------------------
+
+Each window gives three beats, channels 0, 1 and 2 in that order, which may be separated by cycles with coef_valid
+low. A beat's coef_data holds, from bit 0 up, the gain on R0 (x1), the gain on R1 (x2), the gain on R2 (x3) and the
+offset o, each an FP32 word. Once coef_valid is high, it and the beat stay unchanged until coef_ready is high.
+
+Windows leave in order: by window row in the order the rows complete, and within a row by increasing coef_window.
+A window that is dropped (see below) leaves no beat, and a later window of the same row is never delivered after
+a dropped one.
+
+Burst contract
+~~~~~~~~~~~~~~
+
+The two block-sum banks hold exactly two block rows, so the windows of a window row must be read while the next
+block row overwrites the older one. The row's 63 windows therefore leave in a burst of about 800 cycles that starts
+with the last line of the row's lower block row, and nothing leaves for about 7,000 cycles after that. The
+comparator must take that burst. While coef_valid is high, coef_ready must be high in at least one cycle of every
+four consecutive cycles. A comparator that meets this gets every window of a swath whose lines come at the full
+rate (512 cycles a line, with no gap between lines). This was measured by the workload run, and is stated with its
+margin in the specification.
+
+A comparator that is slower, or that holds coef_ready low for longer, makes the solver wait, and once a window's
+block sums have been overwritten before the window was read, that window and the rest of its window row are
+dropped. Each dropped window counts once in WINDOWS_DROPPED and sets IRQ_STATUS.DROP. No window is ever built from
+overwritten block sums, and no beat is ever lost once offered.
+
+Registers
+---------
+
+The registers sit on the AHB-Lite port on hclk. Every transfer has zero wait states except an error response. Only
+word transfers (hsize = 2) are supported; any other hsize gives a two-cycle ERROR response and the transfer has no
+effect. Addresses are taken modulo 4 (haddr[1:0] is ignored). Reads of unlisted addresses return 0 and writes to
+them or to read-only registers are ignored, both with an OKAY response. hburst and hprot are ignored, and a BUSY or
+IDLE transfer gets a zero-wait OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 14 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x474C4D01
+     - Block identifier and version.
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000000
+     - Bit 0 ENABLE: swaths that start while it is in force are processed. Other bits read 0.
+   * - 0x008
+     - PIVOT_FLOOR
+     - RW
+     - 0x3F800000
+     - FP32 pivot floor (1.0 at reset).
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - 0x00000000
+     - Bits 3:0 enable the bits of IRQ_STATUS onto irq.
+   * - 0x010
+     - IRQ_STATUS
+     - RW1C
+     - 0x00000000
+     - Bit 0 SWATH_DONE, bit 1 DROP, bit 2 MARKER_ERROR, bit 3 LINE_DISCARD. A bit is set when the counter of
+       the same name (SWATHS, WINDOWS_DROPPED, MARKER_ERRORS, LINES_DISCARDED) is seen to change. Writing 1 clears
+       a bit. A set and a clear in the same hclk cycle leave the bit set.
+   * - 0x014
+     - STATUS
+     - RO
+     - 0x00000000
+     - Bit 0 BUSY: the pix_clk side has a swath open, windows in flight or beats to send. Bit 1 CONFIG_PENDING:
+       a written configuration has not yet reached the pix_clk side.
+   * - 0x020
+     - SWATHS
+     - RO
+     - 0
+     - Swaths ended, bits 15:0, wrapping.
+   * - 0x024
+     - LINES_DISCARDED
+     - RO
+     - 0
+     - Lines discarded, bits 15:0, wrapping.
+   * - 0x028
+     - MARKER_ERRORS
+     - RO
+     - 0
+     - Marker errors, bits 15:0, wrapping.
+   * - 0x02C
+     - WINDOWS_DONE
+     - RO
+     - 0
+     - Windows whose channel 2 beat has been taken, bits 15:0, wrapping.
+   * - 0x030
+     - WINDOWS_DROPPED
+     - RO
+     - 0
+     - Windows dropped, bits 15:0, wrapping.
+   * - 0x034
+     - FLAT_WINDOWS
+     - RO
+     - 0
+     - Flat windows whose channel 2 beat has been taken, bits 15:0, wrapping.
+
+irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, and follows a change of either within two hclk
+cycles. A read that follows a write to the same register, in the next transfer, returns the written value.
+
+The counters live on the pix_clk side and are copied to the hclk side continuously. An event shows in its counter,
+and in IRQ_STATUS, within 200 ns. The copies are always a coherent set taken at one pix_clk cycle. The first copy
+that arrives after hresetn rises loads the counters without setting any IRQ_STATUS bit.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+CTRL and PIVOT_FLOOR are written on hclk and copied to the pix_clk side continuously, as one coherent pair. A swath
+takes the pair in force at its pix_swath_start beat and keeps it for its whole length, even if the registers
+change. A swath that starts 100 ns or more after the data phase of a write uses the written value. One that starts
+earlier uses either the old or the new value (the order is free). Each window row uses the floor of the swath that
+wrote its block rows, even when its burst runs on after the next swath has started.
+
+Resets
+------
+
+pix_rst_n and hresetn are independent, and each may be asserted alone at any time.
+
+pix_rst_n low resets the whole pix_clk side: the swath and line state, the block-row bank order, the windows in
+flight, the coefficient FIFO and the counters. coef_valid falls at the third pix_clk rising edge at which
+pix_rst_n is seen low, and stays low until windows are produced again. A beat offered on coef_data before that is
+withdrawn, so the comparator must discard a partial window on pix_clk reset. Beats at the first two pix_clk rising
+edges at which pix_rst_n is seen high again are ignored, so a swath start there is missed and the lines that follow
+are discarded and counted. The beat at the third edge is taken normally. The SRAM contents are not cleared, and
+are never read before they are written again. Until the configuration copy arrives (within 100 ns), the pix_clk
+side holds the reset values of CTRL and PIVOT_FLOOR, so a swath that starts sooner is ignored. The AHB port keeps
+working during a pix_clk reset. The counters read their last copied values while the pix_clk side is in reset, and
+zero once it leaves reset (within 200 ns).
+
+hresetn low resets the hclk side: the registers take their reset values, hreadyout is high and hresp is OKAY, and
+irq is low. The pix_clk side is not disturbed. A swath in progress keeps its configuration, and later swaths take
+the reset configuration once it has been copied (ENABLE low, so they are ignored until software enables the block
+again). A transfer in the first hclk cycle after hresetn rises is served normally. The configuration copy in
+flight when hresetn falls is either completed with the old values or repeated with the new ones. The pix_clk side
+never takes a mixture.
+
+Scan
+----
+
+With scan_en high, every flip-flop is on one of the 16 chains and both clocks run at up to 100 MHz. Chains 0 to
+14 hold the pix_clk flip-flops and are balanced within 5% of each other. Chain 15 holds the hclk flip-flops. The
+chains have no lockup latches, and the contents of each chain come out of scan_out inverted or not as the
+integration notes list. scan_en must be low in operation.

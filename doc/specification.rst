@@ -1,0 +1,273 @@
+Sardana-GLM specification
+=========================
+
+Sardana-GLM is the gray-level matching engine of one imaging column of a darkfield wafer inspector. For every 32x32
+window of a swath, stepped 16 pixels in x and y, it fits the affine map from the three reference detector channels
+to each of the three test channels, and sends three gains and an offset per test channel to the defect comparator.
+Pixels arrive two per cycle per channel on pix_clk at 1.0 GHz and are never stalled. Configuration and status sit
+on a 32-bit AHB-Lite port on hclk (400 MHz, asynchronous to pix_clk). The block is implemented flat as one level,
+sardana_glm, in ASAP7, with six 64x256 SRAMs and about 50,000 placed cells.
+
+The ports, the pixel and coefficient streams, the arithmetic, the registers and the resets are specified in the
+interface document (Sardana-GLM interface). This document gives the design behind them, the sizes and margins, and
+the rules that each unit keeps. The statement of work is the source of every target. The floorplan and its
+derivation are in the floorplan document (Sardana-GLM floorplan).
+
+Data flow
+---------
+
+A swath line is 1,024 pixels, so it takes 512 beats, and it holds 64 block columns of 8 beats. A block row is 16
+lines (8,192 cycles at full rate) and carries 63 windows, so windows come at one per 130 cycles on average.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Unit
+     - Module
+     - Work
+   * - Pixel input
+     - glm_pixel_in
+     - Registers pix_* at the boundary, applies the marker rules, counts beats, block columns, lines and block rows,
+       holds the swath's configuration, and announces window rows.
+   * - Product generator
+     - glm_product_gen
+     - Per pixel, the 6 products R_i*R_j (i <= j), the 9 products R_i*T_k and the 6 channels, and the sum of each
+       term over the beat's two pixels.
+   * - Line accumulators
+     - glm_line_acc
+     - 21 accumulators, each adding the beat's term to its own value in one cycle, cleared at the first beat of each
+       block column. The line sum of a block column is held for the banks.
+   * - Block-sum banks
+     - glm_block_bank
+     - Two banks of three glm_sram_64x256. Entry = block column. Read-modify-write of each block column every line,
+       and reads for the combiner.
+   * - Window combiner
+     - glm_window_comb
+     - Reads a block column from both banks, forms vertical pairs and window sums, the centered covariances and
+       means, converts them to FP32, and watches the read deadlines.
+   * - Solver
+     - glm_solver, glm_solver_ctx
+     - CONTEXTS contexts, each with one fused unit (glm_fp_fused), one reciprocal unit (glm_fp_recip) and WINDOWS
+       register sets. Runs the fixed LDL^T sequence and the flat-window rule.
+   * - Coefficient output
+     - glm_coef_out
+     - 16-beat FIFO and the valid/ready stream.
+   * - Registers
+     - glm_ahb_regs
+     - AHB-Lite subordinate, configuration, counters, interrupt and both clock-domain crossings.
+
+The library cells stand behind wrappers, each in its own file: glm_sram_64x256 (fakeram7_64x256), glm_clock_gate
+(ICGx2_ASAP7_75t_L, test enable on scan_en), glm_sync (two-flop synchronizer) and glm_reset_sync.
+
+Term order
+~~~~~~~~~~
+
+Every unit from the product generator to the combiner uses one order for the 21 terms, here called fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Fields
+     - Term
+   * - 0 to 5
+     - R0R0, R0R1, R0R2, R1R1, R1R2, R2R2
+   * - 6 to 14
+     - R_i*T_k at field 6 + 3i + k
+   * - 15 to 20
+     - R0, R1, R2, T0, T1, T2
+
+The sizes follow from 10-bit pixels. A product is at most 1023^2 (20 bits) and a beat's sum of two is 21 bits. A
+block column's line sum over 16 pixels fits 24 bits for products and 14 bits for channels. A block sum over 256
+pixels fits 28 bits (256 x 1023^2 = 267,911,424 < 2^28), and a window sum over 1,024 pixels fits 30 bits for
+products and 20 bits for channels. The centered covariance N*S_xy - S_x*S_y lies between -2^40 and 2^40, so it
+takes 41 bits signed.
+
+Block-sum banks and their schedule
+----------------------------------
+
+An entry is one block column's 21 block sums. Field f sits in SRAM f div 7 of its bank, at bits 28(f mod 7) to
+28(f mod 7) + 27, so each SRAM holds seven fields in its low 196 bits, and the upper 60 bits are written as zero.
+Slice i of the floorplan holds SRAM i of both banks, so the read-modify-write and the vertical add of seven fields
+stay in front of that slice's pins.
+
+Block rows take the banks in turn. Every block row has a 4-bit sequence number, and its bank is bit 0 of it. The
+number advances when a block row completes, and carries on across swaths, so a swath that starts right after
+another never writes the bank that holds the previous swath's last complete block row. A block row that is
+abandoned, or cut off by the end of its swath, leaves the number unchanged, and the next block row reuses its bank.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+Each block column's line sum arrives as an event from the line accumulators, at most once every 8 cycles, and is
+held stable until the next. Its read-modify-write has priority on the bank port and a fixed timing from the event
+in cycle t:
+
+- line 0 of a block row writes the line sum, zero-extended, in cycle t (no read, which is the clear);
+- every later line reads the entry in cycle t, adds the line sum in cycle t+1 and writes in cycle t+2.
+
+So the read-modify-write of a bank uses at most two port cycles in eight, and a write happens exactly once per
+block column per line. Line starts need not be aligned to any frame, since each column is scheduled from its own
+event (review case on the slot frame, second review).
+
+Combiner reads
+~~~~~~~~~~~~~~
+
+The combiner reads one address from both banks in the same cycle, granted only in a cycle where neither bank port is
+taken by a read-modify-write. The SRAM output is valid in the next cycle, and the combiner adds the two banks'
+fields there (the vertical pair), straight from the macro outputs. The combiner keeps the vertical pair of the
+previous column, so a window needs one new column: window 0 reads columns 0 and 1, and window c reads column c+1.
+
+Window rows and deadlines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Window row r of a swath needs block rows r and r+1 of that swath. The pixel input announces it at the first beat of
+line 15 of block row r+1, with the sequence numbers of both rows and the swath's pivot floor. The floor is copied
+there, once per window row, so a floor taken by the next swath never reaches the row (second review, case 1).
+Window c can then be read once column c+1 of that last line has been written, which is about 8c + 23 cycles after
+the line starts.
+
+The older block row r is overwritten by the first line of block row r+2, one block column every 8 cycles, from about
+512 cycles after the start of the last line when lines come back to back. Window c must therefore be read before
+about 8c + 520 cycles. A steady pace of one window per s cycles meets every deadline if s <= 16, and we plan for 12
+or fewer. With the comparator at its slowest allowed pace (one beat in four cycles, so one window in 12 cycles) the
+last window is read about 767 cycles after the start, about 250 cycles before its deadline.
+
+The deadline monitor in the combiner watches every bank write. For the window row in progress it keeps, for each
+bank, the highest block column written there by any block row other than the one that the window row reads from
+that bank. A column at or below that mark is overwritten. A window whose new column is overwritten in either bank
+is dropped at the moment the combiner would read it, and so is every later window of its window row, because the
+held vertical pair is then no longer valid. If the last line of the lower block row is abandoned, the windows not
+yet read are dropped. If a new window row is announced while one is still in progress, the rest of the old one is
+dropped. No window is ever built from overwritten data.
+
+The combiner reads at the solver's pace: it starts a window only when the solver has a free register set (a credit),
+so no window waits halfway through the combiner. Between bursts the combiner and solver are idle for about 7,000
+cycles, and their clocks are gated off.
+
+Solver
+------
+
+Per window the solver takes 24 FP32 values from the combiner, in this order: C11, C21, C22, C31, C32, C33 (values 0
+to 5, with channels numbered 1 to 3 as in the interface document), B_ik at 6 + 3i + k (i, k from 0), mR0 to mR2 (15
+to 17), mT0 to mT2 (18 to 20) and the flat offsets mTk - mRk (21 to 23). It runs the fixed sequence of the interface
+document: 30 fused operations and 3 reciprocals.
+
+A context owns one fused unit, one reciprocal unit, WINDOWS register sets (one per window in flight) and a
+sequencer. The pace is set by the chain of dependent operations, not by issue slots. The chain r1, l21, d2, r2, l32,
+d3, r3, x3, x2, u, x1, o, o holds 3 reciprocals and 10 fused operations, so with fused latency L_F and reciprocal
+latency L_R a window holds its register set for about 3 L_R + 10 L_F cycles plus loading and output. CONTEXTS
+contexts with WINDOWS windows each give one window per (3 L_R + 10 L_F)/(CONTEXTS x WINDOWS) cycles, and the issue
+slots bound it at 30/CONTEXTS. Both must be 12 or fewer. The planned point is 3 contexts of 3 windows with L_F = 5
+and L_R of 10 or less, about 10 cycles per window. Two contexts cannot meet the burst.
+
+Windows leave the solver in the order they entered, three beats each, into the coefficient FIFO. When the FIFO has
+no room the solver waits, which uses the margin of the burst schedule.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Name
+     - Kind
+     - Value
+   * - pix_clk
+     - clock port
+     - 1.0 GHz in func, 100 MHz in shift. Setup uncertainty 30 ps, hold 8 ps.
+   * - hclk
+     - clock port
+     - 400 MHz in func, 100 MHz in shift. Setup uncertainty 75 ps, hold 8 ps.
+   * - pix_rst_n
+     - reset port
+     - Active low, synchronized by glm_reset_sync (two flip-flops), then a synchronous active-high reset.
+   * - hresetn
+     - reset port
+     - Active low, used directly as the synchronous reset of the hclk side, since AHB releases it in step with hclk.
+   * - func
+     - mode
+     - scan_en held at 0.
+   * - shift
+     - mode
+     - scan_en held at 1, both clocks at 10 ns.
+
+Configuration crosses from hclk to pix_clk, and the counters from pix_clk to hclk, each through a four-phase
+request and acknowledge handshake with two-flop synchronizers, repeated continuously. The sending side loads its
+transfer register only while its handshake is idle (request low and synchronized acknowledge low), and the
+transfer register has no reset, so a reset of either domain alone never changes data that the other side may be
+capturing (second review, case 3). After a reset of either side, both sides return to idle before the next
+transfer. The pix_clk side of every crossing sits on an ungated clock branch.
+
+Every register bank sits behind a glm_clock_gate whose test enable is scan_en. Each gate's functional enable comes
+from its own group's pending work (input beats, a block row or burst in progress, windows in a context, words in the
+FIFO), derived only from registers that are themselves reset, and the domain's reset is ORed into it, so that every
+register sees clock edges during reset. The gates of the big groups are placed near the clock root, so that once a
+swath's work is done and pix_valid is low, nearly the whole pix_clk tree stops.
+
+Scan is full scan with synchronous resets. Chains are kept per clock domain with no lockup latches: chains 0 to 14
+on pix_clk, balanced within 5% of each other, and chain 15 holding the hclk flip-flops.
+
+The SRAM clock pins are taken from an earlier level of the tree than their address and write-data registers, so
+that the macros' 50 ps hold is met without a buffer on each of their inputs. The read path (218 ps clock to output,
+derated 10%) has room for the late capture.
+
+Unit interfaces
+---------------
+
+Every unit on pix_clk has the ports clk (ungated pix_clk), rst (synchronous, active high) and test_enable
+(scan_en), and gates its own register banks. All signals below are active high, registered at their source unless
+stated, and a pulse lasts one cycle.
+
+Pixel input to product generator (beat stream, two cycles after the pins): beat_valid, beat_data[119:0],
+beat_first (first beat of a block column), beat_last (eighth beat), beat_column[5:0], beat_line[3:0] (line within
+its block row) and beat_row[3:0] (block-row sequence number). Only beats of lines of an open, enabled swath that is
+not abandoned appear here.
+
+Pixel input events: row_abandon (pulse, with abandon_row[3:0]) when a block row in progress is abandoned or cut off
+by its swath's end; window_row_start (pulse, with window_upper_row[3:0], window_lower_row[3:0] and
+window_floor[31:0]) at the first beat of line 15 of a block row whose predecessor in the same swath is complete,
+issued in the cycle that this beat appears on the beat stream; and the counter pulses marker_error,
+swath_done and lines_discarded (pulse with a count, lines_discarded_count[4:0]). The input valid register is reset,
+so beats seen while rst is high are ignored.
+
+Product generator to line accumulators (two cycles later): term_valid, term_first, term_last, term_column[5:0],
+term_line[3:0], term_row[3:0], term_products (15 x 21 bits, field f at [21f+20:21f]) and term_channels (6 x 11
+bits, field 15 + j at [11j+10:11j]).
+
+Line accumulators to banks: sum_valid (pulse, the cycle after the last beat's term), sum_column[5:0],
+sum_line[3:0], sum_row[3:0], sum_products (15 x 24 bits) and sum_channels (6 x 14 bits), held until the next
+sum_valid.
+
+Banks to combiner: write_done (pulse in the cycle the write is presented to the SRAMs), write_bank, write_column[5:0],
+write_row[3:0], write_line[3:0]. Combiner read: read_request with read_column[5:0], answered by read_grant in the
+same cycle (combinational from the request and the bank's schedule). In the next cycle read_data_bank0[587:0] and
+read_data_bank1[587:0] hold the 21 fields of each bank, straight from the SRAM outputs (not registered).
+
+Combiner to solver: window_valid (pulse), window_values (24 x 32 bits, value v at [32v+31:32v]), window_column[5:0],
+window_floor[31:0]. The combiner keeps a credit count, initially CONTEXTS x WINDOWS, takes one at the first read of a
+window and gets one back on each set_free pulse from the solver. The combiner also gives window_dropped (pulse, with
+dropped_count[5:0]) for the counters.
+
+Solver to coefficient output: result_valid, result_ready, result_data[127:0], result_channel[1:0],
+result_window[5:0], result_last, result_flat, a beat moving when both are high.
+
+Coefficient output: the coef_* ports, and the counter pulses window_done and flat_done when a channel 2 beat is
+taken.
+
+Registers: glm_ahb_regs has both clocks. On the pix_clk side it gives cfg_enable and cfg_floor[31:0] (the
+configuration in force, held between copies) and takes the counter pulses and busy.
+
+Verification
+------------
+
+The reference model (tb/glm_model_pkg.sv) is untimed SystemVerilog written from the interface document. It computes
+the expected windows of a swath from its pixels, with the fused operation in exact arithmetic. The self-checking
+top-level testbench is written from the interface document, not from the RTL, and checks every delivered window
+bit for bit against the model, every dropped window against the counters, and the rules on order and drops. Its
+workload run streams one 64-line swath with lines back to back and coef_ready at the slowest allowed pattern, and
+prints FIGURE window_cycles X, where X is the run's input cycles per line divided by four, only when every window
+matched and none was dropped. That figure is the goal bench_window_cycles <= 128. The same run prints FIGURE
+read_slack_cycles, the smallest margin between a combiner read and the overwrite of the same SRAM entry.
