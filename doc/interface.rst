@@ -336,9 +336,9 @@ pix_rst_n and hresetn are independent, and each may be asserted alone at any tim
 pix_rst_n low resets the whole pix_clk side: the swath and line state, the block-row bank order, the windows in
 flight, the coefficient FIFO and the counters. coef_valid falls at the third pix_clk rising edge at which
 pix_rst_n is seen low, and stays low until windows are produced again. A beat offered on coef_data before that is
-withdrawn, so the comparator must discard a partial window on pix_clk reset. Beats at the first two pix_clk rising
+withdrawn, so the comparator must discard a partial window on pix_clk reset. Beats at the first three pix_clk rising
 edges at which pix_rst_n is seen high again are ignored, so a swath start there is missed and the lines that follow
-are discarded and counted. The beat at the third edge is taken normally. The SRAM contents are not cleared, and
+are discarded and counted. The beat at the fourth edge is taken normally. The SRAM contents are not cleared, and
 are never read before they are written again. Until the configuration copy arrives (within 100 ns), the pix_clk
 side holds the reset values of CTRL and PIVOT_FLOOR, so a swath that starts sooner is ignored. The AHB port keeps
 working during a pix_clk reset. The counters read their last copied values while the pix_clk side is in reset, and

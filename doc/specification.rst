@@ -183,7 +183,8 @@ Clocks, resets and modes
      - 400 MHz in func, 100 MHz in shift. Setup uncertainty 75 ps, hold 8 ps.
    * - pix_rst_n
      - reset port
-     - Active low, synchronized by glm_reset_sync (two flip-flops), then a synchronous active-high reset.
+     - Active low, synchronized by glm_reset_sync (two flip-flops and a hold stage), then a synchronous active-high
+       reset. It asserts two edges after the pin falls and releases three edges after the pin rises.
    * - hresetn
      - reset port
      - Active low, used directly as the synchronous reset of the hclk side, since AHB releases it in step with hclk.

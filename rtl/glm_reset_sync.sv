@@ -7,14 +7,20 @@ module glm_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic held;
 
-  // The reset level itself is synchronized, so both edges take two clock
-  // edges. The scan library has no flip-flop with an asynchronous clear.
+  // The reset level itself is synchronized, so it asserts two clock edges
+  // after the pin falls. The scan library has no flip-flop with an
+  // asynchronous clear.
   always_ff @(posedge clk) begin
     first_stage <= reset_n_async;
     second_stage <= first_stage;
+    held <= ~second_stage;
   end
 
-  assign rst = ~second_stage;
+  // held keeps the reset one edge longer on release. Power-up states of all
+  // zeros and all ones then both start in reset, instead of letting the block
+  // run unreset for its first two edges. Release takes three edges.
+  assign rst = ~second_stage | held;
 
 endmodule

@@ -263,7 +263,7 @@ class glm_stream_builder;
     push_idle(int'(250.0 / period_ns) + 20);
   endfunction
 
-  // pix_rst_n low in mid-stream, and the two cycles after it are not taken
+  // pix_rst_n low in mid-stream, and the three cycles after it are not taken
   function void push_pix_reset(int low_cycles);
     model.pix_reset();
     rst_n = 1'b0;
@@ -271,7 +271,7 @@ class glm_stream_builder;
     stream[$].row_boundary = model.rows.size();
     push_idle(low_cycles - 1);
     rst_n = 1'b1;
-    ignore_after_reset = 2;
+    ignore_after_reset = 3;
   endfunction
 
   // One line of the given number of beats, with markers and gaps
@@ -1302,9 +1302,17 @@ module sardana_glm_tb;
     ready_random = 1'b1;
     builder.push_swath(glm_pixels::CORRELATED, 101, 48, 1'b1, LINE_BEATS);
     wait_quiet(20000);
+
+    // then coef_ready held high, so that the solver runs at its own pace and
+    // the windows of a context meet on its units
+    ready_random = 1'b0;
+    ready_period = 1;
+    builder.push_swath(glm_pixels::WALSH, 102, 48, 1'b1, LINE_BEATS);
+    builder.push_swath(glm_pixels::PIVOT, 103, 32, 1'b1, LINE_BEATS);
+    wait_quiet(20000);
     check_counters("random_ready");
     check_interrupts("random_ready", 4'hF);
-    if (window_check.rows_complete() != 2) begin
+    if (window_check.rows_complete() != 5) begin
       fail("a comparator within the burst contract lost windows");
     end
   endtask
@@ -1465,6 +1473,23 @@ module sardana_glm_tb;
         check_counters($sformatf("counters after pix_rst_n number %0d", i / 2));
       end
     end
+
+    // short pix_clk resets right behind a counter event and a configuration
+    // write, so that both copies are in flight, at phases across an hclk cycle
+    for (int i = 0; i < 10; i++) begin
+      builder.push_stray(1, 1'b1);
+      builder.push_idle(i % 5);
+      builder.push_pix_reset(4 + i % 3);
+      fork
+        ahb_write(ADDRESS_FLOOR, 32'h4100_0000 + 32'(i));
+      join_none
+      builder.push_idle(int'(300.0 / pix_period_ns));
+      drain_stream();
+      expect_register(ADDRESS_STATUS, 32'h2, 32'h0, $sformatf("CONFIG_PENDING after short pix_rst_n number %0d", i));
+      check_counters($sformatf("counters after short pix_rst_n number %0d", i));
+      expect_register(ADDRESS_FLOOR, 32'hFFFF_FFFF, 32'h4100_0000 + 32'(i), "PIVOT_FLOOR after short pix_rst_n");
+    end
+
     configure(1'b1, FP_ONE, 4'h1);
     builder.push_swath(glm_pixels::RANDOM, 83, 16, 1'b1, LINE_BEATS);
     wait_quiet(4000);
@@ -1578,10 +1603,11 @@ module sardana_glm_tb;
     drain_stream();
     check_counters("after pix_rst_n");
 
-    // swath starts at the first, second and third edge after pix_rst_n rises.
-    // The configuration copy has not arrived by then, so a swath that is taken
-    // is ignored, unless the copy came within three cycles.
-    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+    // swath starts at the first four edges after pix_rst_n rises. The first
+    // three are ignored. The configuration copy has not arrived by then, so a
+    // swath taken at the fourth is ignored, unless the copy came within four
+    // cycles.
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
       builder.push_pix_reset(8);
       builder.push_idle(edge_number - 1);
       builder.model_enable = 1'b0;
@@ -1589,17 +1615,17 @@ module sardana_glm_tb;
       builder.model_enable = 1'b1;
       drain_stream();
       wait_ns(300.0);
-      if (edge_number < 3) begin
+      if (edge_number < 4) begin
         check_counters($sformatf("swath start at edge %0d", edge_number));
       end else begin
         expect_register(ADDRESS_MARKER_ERRORS, 32'hFFFF, 32'(builder.model.marker_errors),
-                        "swath start at edge 3 MARKER_ERRORS");
+                        "swath start at edge 4 MARKER_ERRORS");
         expect_register(ADDRESS_LINES_DISCARDED, 32'hFFFF, 32'(builder.model.lines_discarded),
-                        "swath start at edge 3 LINES_DISCARDED");
+                        "swath start at edge 4 LINES_DISCARDED");
         ahb_read(ADDRESS_SWATHS, swaths);
-        $display("swath start at edge 3: SWATHS %0d (0 when the swath was ignored)", swaths[15:0]);
+        $display("swath start at edge 4: SWATHS %0d (0 when the swath was ignored)", swaths[15:0]);
         if (swaths[15:0] > 1) begin
-          fail($sformatf("swath start at edge 3: SWATHS %0d", swaths[15:0]));
+          fail($sformatf("swath start at edge 4: SWATHS %0d", swaths[15:0]));
         end
       end
     end

@@ -535,7 +535,7 @@ module glm_front_end_tb;
     pix_data = data;
   endtask
 
-  // A reset puts a swath start on each of the two edges that must ignore it.
+  // A reset puts a swath start on each of the three edges that must ignore it.
   task automatic play_commands();
     command_t item;
     while (commands.size() != 0) begin
@@ -554,8 +554,10 @@ module glm_front_end_tb;
           model_on = 1'b1;
           pix_rst_n = 1'b1;
           set_pins(1'b1, 1'b1, 1'b1, 1'b0, make_data(DataRandom));
-          @(negedge clk);
-          set_pins(1'b1, 1'b1, 1'b1, 1'b0, make_data(DataRandom));
+          repeat (2) begin
+            @(negedge clk);
+            set_pins(1'b1, 1'b1, 1'b1, 1'b0, make_data(DataRandom));
+          end
         end
         CommandDrain: begin
           @(negedge clk);
@@ -757,7 +759,7 @@ module glm_front_end_tb;
     wrong_done = 1'b0;
     model_reset();
 
-    // Reset with swath starts at the two ignored edges, so the rest of that line is stray
+    // Reset with swath starts at the three ignored edges, so the rest of that line is stray
     set_config(1'b1, 32'h3F80_0000);
     push_command(CommandReset, 1'b0, '0);
     send_line(1'b0, 1'b0, 10, -1, -1, 0, DataRandom);
@@ -820,7 +822,7 @@ module glm_front_end_tb;
     set_config(1'b1, 32'h4110_0000);
     idle(10);
 
-    // Swath E, cut by a reset; swath F starts at the third edge after it
+    // Swath E, cut by a reset; swath F starts at the fourth edge after it
     send_line(1'b1, 1'b1, 512, -1, -1, 0, DataRandom);
     send_lines(4, DataRandom, 0);
     send_line(1'b1, 1'b0, 200, -1, -1, 0, DataRandom);
