@@ -94,10 +94,12 @@ module glm_solver #(
       end
     end
     choice = '0;
-    for (int s = WINDOWS - 1; s >= 0; s--) begin
-      if (!occupied_next[best_context*WINDOWS+s]) begin
-        choice = '0;
-        choice[best_context*WINDOWS+s] = 1'b1;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int s = WINDOWS - 1; s >= 0; s--) begin
+        if (best_context == c && !occupied_next[c*WINDOWS+s]) begin
+          choice = '0;
+          choice[c*WINDOWS+s] = 1'b1;
+        end
       end
     end
   end
@@ -160,7 +162,11 @@ module glm_solver #(
     head_data = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (head_context == CONTEXT_BITS'(c)) begin
-        head_finished = queue_valid[0] && context_finished[c][head_set];
+        for (int s = 0; s < WINDOWS; s++) begin
+          if (head_set == SET_BITS'(s)) begin
+            head_finished = queue_valid[0] && context_finished[c][s];
+          end
+        end
         head_flat = context_flat[c];
         head_data = context_data[c];
       end
