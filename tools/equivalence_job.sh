@@ -20,7 +20,7 @@ mode: replace
 reset: {pix_rst_n: 0, hresetn: 0}
 reset_cycles: 8
 unset_registers: chosen_after_reset
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: [pix_clk, hclk]
 control_rule: off
