@@ -159,8 +159,32 @@ sequencer. The pace is set by the chain of dependent operations, not by issue sl
 d3, r3, x3, x2, u, x1, o, o holds 3 reciprocals and 10 fused operations, so with fused latency L_F and reciprocal
 latency L_R a window holds its register set for about 3 L_R + 10 L_F cycles plus loading and output. CONTEXTS
 contexts with WINDOWS windows each give one window per (3 L_R + 10 L_F)/(CONTEXTS x WINDOWS) cycles, and the issue
-slots bound it at 30/CONTEXTS. Both must be 12 or fewer. The planned point is 3 contexts of 3 windows with L_F = 5
-and L_R of 10 or less, about 10 cycles per window. Two contexts cannot meet the burst.
+slots bound it at 30/CONTEXTS. Both must be 12 or fewer. The units reach L_F = 5 and L_R = 6. A window alone takes 89
+cycles from its load to its last beat, since each dependent step costs its latency plus one cycle. The solver's
+unit bench measured these paces with windows arriving back to back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONTEXTS x WINDOWS
+     - Cycles per window
+     - Synthesized cells of the solver
+   * - 2 x 3
+     - 17.0
+     - 53,211
+   * - 3 x 3
+     - 11.2
+     - 81,279
+   * - 4 x 2
+     - 11.5
+     - 90,013
+   * - 4 x 3
+     - 8.5
+     - 108,082
+
+Two contexts miss the 12-cycle pace, and 3 x 3 is the smallest point that meets it, so the block uses CONTEXTS = 3
+and WINDOWS = 3. Its margin is small (0.8 cycles), but the comparator's slowest allowed pace (12 cycles a
+window) and the read deadlines (16 cycles a window) are what bind in a burst.
 
 Windows leave the solver in the order they entered, three beats each, into the coefficient FIFO. When the FIFO has
 no room the solver waits, which uses the margin of the burst schedule.

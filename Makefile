@@ -1,0 +1,99 @@
+# Sardana-GLM build: synthesis, floorplan and placement, each stage restarting from the previous one's database
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD_DIR ?= build/flow
+RTL_FILES ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+SYNTH_DIR := $(BUILD_DIR)/synth
+FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
+PLACE_DIR := $(BUILD_DIR)/place
+TIMED = /usr/bin/time -f 'elapsed %e s, peak %M kB'
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan place check-floorplan equivalence early unit ci ci-function ci-flow check-tools picture versions clean
+all: place check-floorplan
+
+# Synthesis
+synth: $(SYNTH_DIR)/sardana_glm.v
+$(SYNTH_DIR)/sardana_glm.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/config.mk
+	@mkdir -p $(SYNTH_DIR)
+	$(TIMED) $(SYNTHESIZE) $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Floorplan, macros, pins, taps, power grid and scan flops
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+$(FLOORPLAN_DIR)/floorplan.odb: $(SYNTH_DIR)/sardana_glm.v $(SDC_FILES) flow/config.mk \
+    flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl flow/scripts/pin_place.tcl \
+    flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+	@mkdir -p $(FLOORPLAN_DIR)
+	SYNTH_NETLIST=$< STAGE_DIR=$(FLOORPLAN_DIR) \
+	  $(TIMED) $(RUN_LAYOUT) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
+
+# Global placement, scan stitching, repair and detailed placement
+place: $(PLACE_DIR)/place.odb
+$(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb flow/config.mk flow/scripts/load.tcl flow/scripts/place.tcl \
+    flow/scripts/scan_util.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl
+	@mkdir -p $(PLACE_DIR)
+	INPUT_DB=$< STAGE_DIR=$(PLACE_DIR) \
+	  $(TIMED) $(RUN_LAYOUT) flow/scripts/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACE_DIR)/place.odb
+	INPUT_DB=$< STAGE_DIR=$(PLACE_DIR) $(RUN_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
+
+# Equivalence of the placed netlist with the RTL, scan outputs removed and scan_en held at 0
+# The checker refuses paths through links, so it runs in the real folder.
+equivalence: $(PLACE_DIR)/place.odb
+	rm -rf $(BUILD_DIR)/equivalence && mkdir -p $(BUILD_DIR)/equivalence/in
+	INPUT_DB=$< OUTPUT_NETLIST=$(BUILD_DIR)/equivalence/in/netlist.v \
+	  $(RUN_LAYOUT) flow/scripts/write_equivalence_netlist.tcl
+	$(REFERENCE) -o $(BUILD_DIR)/equivalence/in/reference.v $(RTL_FILES)
+	tools/equivalence_job.sh $(BUILD_DIR)/equivalence $(SYNTH_DIR)/stages > $(BUILD_DIR)/equivalence/job.yaml
+	cd $$(realpath $(BUILD_DIR)/equivalence) && $(TIMED) $(CHECK_EQUIVALENCE) job.yaml 2>&1 | tee equivalence.log
+
+# Layout picture of the placed design for the README
+picture: $(PLACE_DIR)/place.odb
+	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+
+# Early sign-off of the constraints and taps on the placed DEF
+early: $(PLACE_DIR)/place.odb
+	signoff run signoff/sardana_glm.toml --early $(PLACE_DIR)/place.def -j 4 --out $(BUILD_DIR)/early
+
+# Unit benches, each with every RTL file and the library models
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+UNIT_FILES := $(RTL_FILES) tb/glm_sram_trace_pkg.sv tb/glm_model_pkg.sv $(wildcard tb/models/*.sv)
+unit:
+	@mkdir -p $(BUILD_DIR)/unit
+	@for bench in $(UNIT_BENCHES); do \
+	  echo "unit bench $$bench"; \
+	  $(SIMULATE) $$bench $(UNIT_FILES) tb/unit/$$bench.sv > $(BUILD_DIR)/unit/$$bench.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/unit/$$bench.log; echo "unit bench $$bench failed"; exit 1; }; \
+	  grep -E '^[0-9]+ passed, 0 failed' $(BUILD_DIR)/unit/$$bench.log \
+	    || { tail -20 $(BUILD_DIR)/unit/$$bench.log; echo "unit bench $$bench gave no passing count"; exit 1; }; \
+	done
+
+# Landing checks: the bench and its mutants beside the flow through placement
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+
+ci-function:
+	signoff run signoff/sardana_glm.toml --only lock,design,bench,mutants -j 4 --out $(BUILD_DIR)/function
+
+ci-flow: check-tools
+	$(MAKE) place check-floorplan equivalence early unit
+
+check-tools:
+	@for tool in $(TOOL_COMMANDS) signoff verilator openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD_DIR)

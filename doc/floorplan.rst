@@ -1,0 +1,255 @@
+Floorplan
+=========
+
+Sardana-GLM is laid out flat, with its six SRAMs in three slice columns between the pixel input on the west edge
+and the coefficient output on the east edge. This document derives every number of the layout settings
+(``flow/config.mk``) and scripts (``flow/scripts/``) from the synthesized netlist. The figures are those of the
+synthesis of the present RTL, so they move with it. The scripts compute the outline at run time by the same
+rules, and the region widths are set again from a new synthesis when a unit grows past its grid step.
+
+Synthesized size
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells
+     - 113,505, of which 22,288 are flip-flops
+   * - Cell and SRAM area (Liberty)
+     - 25,775 um2
+   * - Cell and SRAM area (LEF outlines, used below)
+     - 26,007 um2
+   * - SRAM outline
+     - 33.25 x 46.8 um, 6 of them
+
+The floorplan counts LEF outlines, since the SRAM's outline (1,556 um2) is larger than its Liberty area.
+
+The regions are sized from the area of each unit. These areas come from a separate synthesis that keeps the unit
+boundaries (the production netlist is flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Area (um2)
+     - Region
+   * - Pixel input, product generator, line accumulators
+     - 148 + 1,260 + 715 = 2,123
+     - west
+   * - Block-sum bank logic (without the SRAMs)
+     - 531
+     - channel
+   * - Window combiner
+     - 1,933
+     - channel
+   * - Solver (three contexts)
+     - 11,134
+     - east
+   * - Coefficient output
+     - 882
+     - east
+   * - Registers and AHB port
+     - 252
+     - strips above and below slices 0 and 1
+
+Grid
+----
+
+All positions sit on a 2.16 um grid (``FLOORPLAN_GRID``). It is 8 rows of 0.27 um, 40 sites of 0.054 um and
+45 M4 tracks of 0.048 um. The core starts one grid step from the die origin (``CORE_MARGIN``), so a macro whose
+corner is on the grid has its M4 pins (the first centred 0.060 um above its corner) on M4 tracks, which start at
+0.012 um. There is no core ring, so one step of margin is enough.
+
+Outline
+-------
+
+The core is sized for the starting utilization of 54% (``CORE_UTILIZATION``) at 1.5:1, long side east-west
+(``CORE_ASPECT_RATIO``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Core area, 26,007 / 0.54
+     - 48,161 um2
+   * - Width, sqrt(1.5 x 48,161), to the grid
+     - 268.7, so 267.84 um (124 steps)
+   * - Height, 267.84 / 1.5, to the grid
+     - 178.56, so 179.28 um (83 steps)
+   * - Core
+     - 267.84 x 179.28 um = 48,018 um2, starting utilization 54.2%, 1.494:1
+   * - Die, core plus two margins
+     - 272.16 x 183.60 um
+
+After the scan swap, taps, port buffers and repair the placed utilization is 59.7% (cells, taps and SRAMs over
+the core).
+
+Macros
+------
+
+Each region is given the width that holds its units at 60% local density, the middle of the plan's 55 to 65%,
+after 15% of growth: the scan swap adds 0.073 um2 to each flip-flop (SDFHx1 against DFFHQNx1), which is 1,627 um2
+or 9.6% of the logic, and repair and the clock tree about 5% more. So a region is
+area x 1.15 / (0.60 x 179.28 um) wide, rounded up to the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west to east
+     - x (um)
+     - Width (um)
+     - Content
+   * - West region (``MACRO_WEST_REGION``)
+     - 2.16
+     - 2,123 x 1.15 / 107.6 = 22.7, so 23.76
+     - front end; slice 0's pins face it
+   * - Slice 0, R0
+     - 25.92
+     - 33.25
+     - SRAM 0 of bank 0 above SRAM 0 of bank 1, pins west
+   * - Slice 1, MY
+     - 59.184
+     - 33.25
+     - SRAM 1 of both banks, mirrored, pins east
+   * - Channel (``MACRO_CHANNEL``)
+     - 92.434
+     - 2,464 x 1.15 / 107.6 = 26.3, so 28.08
+     - bank logic and combiner; slices 1 and 2 face it
+   * - Slice 2, R0
+     - 120.528
+     - 33.25
+     - SRAM 2 of both banks, pins west
+   * - East region
+     - 153.778
+     - 116.22 (the rest)
+     - solver and coefficient FIFO
+
+Slice 1 stands back to back with slice 0. Both it and slice 2 start on the next whole site, 0.014 um later, since
+33.25 um is no whole number of sites. The east region and the strips above and below slice 2 hold 23,661 um2 for the 13,818 um2 of
+the grown solver and output, 58%.
+
+Vertically the corners of the two SRAMs of a slice stand 47.52 um apart (46.8 rounded up to the grid), so both
+are on the grid, with 0.72 um between them. The pair, 94.32 um tall, is centred to the grid: bank 1 at y = 45.36 um and bank 0
+at y = 92.88 um, which leaves strips of 43.2 um below and 41.76 um above for the registers near the north pins.
+
+The rows are cut 2.16 um (one grid step, ``MACRO_ROWS_HALO_X`` and ``_Y``) around each SRAM. That keep-out lets
+the M4 pin stubs leave the macro edge before they meet a cell. The hold buffers that the SRAM inputs need go
+outside it.
+
+Pins
+----
+
+Pins on the west and east edges are on M4, those on the north edge on M5 (``IO_PLACER_H``, ``IO_PLACER_V``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch
+   * - Pixel input (124 pins)
+     - west
+     - whole edge
+   * - Coefficient output (140 pins)
+     - east
+     - whole edge
+   * - AHB-Lite and irq (94 pins), scan_in[15] and scan_out[15]
+     - north
+     - over slices 0 and 1, x = 25.92 to 92.43 um
+   * - pix_clk, hclk
+     - north
+     - 1 um either side of the middle, x = 136.08 um
+   * - pix_rst_n, hresetn, scan_en
+     - north
+     - within 6 um of the middle
+   * - scan_in[i], scan_out[i], i = 0 to 14
+     - north
+     - above chain i, at x = 2.16 + 267.84 (i + 0.5) / 15 um, 1 um apart
+
+Taps
+----
+
+TAPCELL_ASAP7_75t_L stands in every row at a 25 um step (``TAP_DISTANCE``), the platform's value, which keeps
+each cell within the 30 um that sign-off allows along both of its wells.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - follow-pin rails
+     - 0.018
+     - 0.54
+   * - M9
+     - vertical straps over the core, block pins
+     - 1.6
+     - 21.6
+   * - M8
+     - horizontal straps over each SRAM
+     - 1.6
+     - 23.4
+   * - V2 to V8
+     - stacks from M9 to the rails and to the SRAMs' M4 rails, M8 to M9
+     - cut pitch 0.114
+     -
+
+The M9 pitch (``PDN_STRAP_PITCH``) is 10 grid steps. It puts at least one strap of each net over every 33.25 um
+SRAM. For the drop we take 2 uA per um2 of core (about 100 mW in all, an assumption until the workload's power
+is known). A VDD rail then carries 0.57 uA per um and is fed every 21.6 um, so it drops
+0.57 uA x 28 ohm/um x 21.6^2 / 8 = 0.9 mV (M1 and M2 in parallel, 70 and 46 ohm/um), and its stack of seven
+cuts at about 17 ohm each adds 12 uA x 120 ohm = 1.5 mV. An SRAM at 3 mW draws 4.3 mA through 60 to 120 stacks of
+several cuts, about 3 mV. Both stay far under the 3% (21 mV at 0.7 V) of the limit; sign-off measures the drop.
+
+The M8 straps stand only over the SRAMs (``PDN_SRAM_STRAP_PITCH``, two pairs per macro). Over the rows,
+pdngen drops no stack from M9 to a rail that passes through an M8 strap, so every rail near one stays open and
+the grid fails (PDN-0179). Over the SRAMs the M8 straps join the M9 straps that cross each macro, and pdngen
+trims each to the stretch between the M9 straps of its own net.
+
+The cut pitch of 0.114 um keeps the stacks' V6 cuts apart as the spacing rule asks, and their V8 cuts as the
+GDS check asks.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``). M1 carries only the rails and the cells'
+own pins, and M8 and M9 only the supply.
+
+Scan
+----
+
+Every plain flip-flop becomes the SDFH of its size and Vt after the floorplan. After the first global placement
+the flip-flops are stitched by place into 16 chains, with no lockup latches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Order
+   * - 0 to 14
+     - pix_clk
+     - 22,087 in all, 1,472 or 1,473 each
+     - 15 strips of equal count from west to east; each runs down its west half and up its east half
+   * - 15
+     - hclk
+     - 201
+     - the same order over the hclk flip-flops
+
+A chain never ends on a flip-flop that takes data from the other clock or from pix_rst_n, which covers every
+synchronizer's first stage; such a flip-flop is moved one place up its chain.
+
+Placement
+---------
+
+Global placement aims at the same 60% density (``PLACE_DENSITY``) with seed 1 (``PLACE_SEED``) and 8 threads
+(``NUM_CORES``), so runs repeat.

@@ -1,0 +1,61 @@
+# Layout settings for sardana_glm, by stage. doc/floorplan.rst derives the numbers.
+
+export DESIGN_NAME = sardana_glm
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export NUM_CORES ?= 8
+export SDC_FILE = constraints/sardana_glm_flow.sdc
+
+# Libraries: LVT first, then RVT and SLVT; slow corner for setup
+export ASAP7_USE_VT = LVT RVT SLVT
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export SLOW_LIB_FILES = $(foreach vt,$(ASAP7_USE_VT), \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*
+export SLVT_MAX_PCT = 35
+
+# Floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 1.5
+export FLOORPLAN_GRID = 2.16
+export CORE_MARGIN = 2.16
+export PLACE_SITE = asap7sc7p5t
+
+# Macros: three slice columns from west to east, the front-end region and the channel before slice 2 sized from their units
+export SRAM_MASTER = fakeram7_64x256
+export MACRO_WEST_REGION = 23.76
+export MACRO_CHANNEL = 28.08
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Taps
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# Power grid
+export PDN_STRAP_WIDTH = 1.6
+export PDN_STRAP_PITCH = 21.6
+export PDN_SRAM_STRAP_PITCH = 23.4
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+export SCAN_CHAINS = 16
+export SCAN_BALANCE_PCT = 5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PLACE_SEED = 1

@@ -1,0 +1,32 @@
+# Power grid: M1 and M2 rails, M9 straps over the whole core with the block pins, and M8 straps over the SRAMs.
+# Via stacks join the M9 straps to the rails and to the SRAMs' M4 rails.
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set strap_width $::env(PDN_STRAP_WIDTH)
+set strap_pitch $::env(PDN_STRAP_PITCH)
+
+# Core grid. The M8 straps stay off the rows, since pdngen drops no stack from M9 to a rail through an M8
+# strap and leaves those rails open (PDN-0179).
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+  -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+
+# The stacks pass V6, whose default cut pitch breaks its spacing rule, and V8, whose default breaks the GDS check.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+
+# SRAM grid: one pair of M8 straps over each half of a macro, and stacks from M9 to its M4 rails
+set sram_pitch $::env(PDN_SRAM_STRAP_PITCH)
+define_pdn_grid -macro -name sram -cells $::env(SRAM_MASTER) -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M8 -width $strap_width -spacing [expr {$sram_pitch / 2 - $strap_width}] \
+  -pitch $sram_pitch -offset [expr {$sram_pitch / 4 - $strap_width / 2}]
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+
+pdngen

@@ -1,0 +1,30 @@
+# Placement: global placement, scan stitching, repair and detailed placement
+
+source flow/scripts/load.tcl
+load_stage $::env(INPUT_DB)
+
+# First global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+source flow/scripts/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# Port buffers, electrical repair and a first setup repair
+# The setup repair runs on placement wires so that long wires out of the SRAM read data get sized before the tree.
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_constraints
+write_db $::env(STAGE_DIR)/place.odb
+write_def $::env(STAGE_DIR)/place.def
+write_verilog -remove_cells $::env(TAP_CELL_NAME) $::env(STAGE_DIR)/sardana_glm.v
+
+source flow/scripts/report_stage.tcl
