@@ -84,8 +84,34 @@ The core is sized for the starting utilization of 54% (``CORE_UTILIZATION``) at 
    * - Die, core plus two margins
      - 272.16 x 183.60 um
 
-After the scan swap, taps, port buffers and repair the placed utilization is 59.7% (cells, taps and SRAMs over
+After the scan swap, taps, port buffers and repair the placed utilization is 59.8% (cells, taps and SRAMs over
 the core).
+
+The floorplan check also reports the density of each region, the standard-cell area with its centre in the
+region over the region's free area, and fails one above 75% (``REGION_DENSITY_MAX_PCT``), which leaves room for
+the clock tree and hold buffers. Placement 4 gave these densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width (um)
+     - Density
+   * - West of slice 0
+     - 23.8
+     - 43.0%
+   * - Strips above and below slices 0 and 1
+     - 66.5
+     - 50.2%
+   * - Channel before slice 2
+     - 28.1
+     - 47.0%
+   * - Strips above and below slice 2
+     - 33.2
+     - 47.9%
+   * - East of slice 2
+     - 116.2
+     - 52.6%
 
 Macros
 ------

@@ -34,6 +34,7 @@ export MACRO_WEST_REGION = 23.76
 export MACRO_CHANNEL = 28.08
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
+export REGION_DENSITY_MAX_PCT = 75
 
 # Pins
 export IO_PLACER_H = M4

@@ -19,3 +19,15 @@ It exited with 1. On the unchanged database the same check passes all its items 
 An earlier version of the check traced the scan chains from net to net and found them broken, since placement
 puts buffers and inverter pairs on the links. It now follows buffers and inverters from each scan output to the
 next scan input.
+
+The region densities were added to the check later. Run on placement 4 with the bound lowered from 75% to 45%
+in the environment, the check failed the four regions above it and exited with 1:
+
+::
+
+   ok   region_density         west         23.8 um wide,  43.0% of   4259.7 um2 (at most 45%)
+   FAIL region_density         slices_0_1   66.5 um wide,  50.2% of   5700.2 um2 (at most 45%)
+   FAIL region_density         channel      28.1 um wide,  47.0% of   5036.7 um2 (at most 45%)
+   FAIL region_density         slice_2      33.2 um wide,  47.9% of   2848.9 um2 (at most 45%)
+   FAIL region_density         east        116.2 um wide,  52.6% of  20836.3 um2 (at most 45%)
+   CHECK FAIL: 4 items

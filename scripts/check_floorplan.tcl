@@ -97,6 +97,53 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$intruders == 0}] keepouts "$intruders cells within $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um of an SRAM"
 
+# Density by region
+# The regions follow the slice columns: west of slice 0, the strips above and below slices 0 and 1, the channel
+# before slice 2, the strips above and below slice 2, and east of slice 2. Density is the standard-cell area with
+# its centre in a region over the region's free area.
+if {[dict size $columns] == 3} {
+  set slice01_x0 [[dict get $columns 0 0] xMin]
+  set slice01_x1 [[dict get $columns 1 0] xMax]
+  set slice2_x0 [[dict get $columns 2 0] xMin]
+  set slice2_x1 [[dict get $columns 2 0] xMax]
+  set regions [list \
+    west [list [$core xMin] $slice01_x0] \
+    slices_0_1 [list $slice01_x0 $slice01_x1] \
+    channel [list $slice01_x1 $slice2_x0] \
+    slice_2 [list $slice2_x0 $slice2_x1] \
+    east [list $slice2_x0 [$core xMax]]]
+  set regions [dict replace $regions east [list $slice2_x1 [$core xMax]]]
+  set cell_area [dict create]
+  foreach {region span} $regions {
+    dict set cell_area $region 0.0
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach {region span} $regions {
+      if {$centre >= [lindex $span 0] && $centre < [lindex $span 1]} {
+        dict set cell_area $region [expr {[dict get $cell_area $region] + [um [$master getWidth]] * [um [$master getHeight]]}]
+      }
+    }
+  }
+  foreach {region span} $regions {
+    set free [expr {[um [expr {[lindex $span 1] - [lindex $span 0]}]] * [um [$core dy]]}]
+    foreach sram $srams {
+      set box [$sram getBBox]
+      set overlap [expr {min([$box xMax], [lindex $span 1]) - max([$box xMin], [lindex $span 0])}]
+      if {$overlap > 0} {
+        set free [expr {$free - [um $overlap] * [um [$box dy]]}]
+      }
+    }
+    set density [expr {100.0 * [dict get $cell_area $region] / $free}]
+    verdict [expr {$density <= $::env(REGION_DENSITY_MAX_PCT)}] region_density \
+      [format "%-10s %6.1f um wide, %5.1f%% of %8.1f um2 (at most %s%%)" $region \
+        [um [expr {[lindex $span 1] - [lindex $span 0]}]] $density $free $::env(REGION_DENSITY_MAX_PCT)]
+  }
+}
+
 # Pin sides
 proc pin_edge {bterm} {
   set die [[ord::get_db_block] getDieArea]
