@@ -36,7 +36,7 @@ clocks). Clock tree, routing, GDS and the full sign-off run are still to come. T
 | Full scan, 16 chains, chains 0 to 14 within 5% | 15 chains of 1,472 or 1,473 flops and one hclk chain of 201; shift simulation not written | place-4 |
 | Placed netlist equal to the RTL | equivalent | equivalence-1, run 6 |
 | Mutants: 85% of 30, 70% of 20 in control logic | 80% (24 of 30) and 95% (19 of 20); pending | sign-off function run (CI) |
-| Coverage: 90% of lines and branches | 98.9% of lines, 97.9% of branches | sign-off function run |
+| Coverage: 90% of lines and branches | 98.9% of lines, 97.9% of branches (not yet in CI) | sign-off run on the RTL of 4095fa8 |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures. Not yet done: clock tree with the SRAM
 clocks taken early, hold repair, routing, GDS and LVS, the full sign-off run in both modes, IR drop, power and the
@@ -46,8 +46,8 @@ idle ratio, the scan shift simulation, the four-state reset simulation, and RTL 
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench and mutant checks beside the flow through placement, the floorplan check, the equivalence proof of the placed
-netlist against the RTL, the early sign-off of the constraints and taps, and the unit benches. It takes about half
-an hour on 15 cores.
+netlist against the RTL, the early sign-off of the constraints and taps, and the unit benches. It took 21 minutes
+on 15 cores for commit 6456b59.
 
 Stage targets restart from the saved database of the previous stage: `make synth`, `make floorplan`, `make place`,
 `make check-floorplan`, `make equivalence`, `make early`, `make unit` and `make picture`. The build folder is
