@@ -25,5 +25,8 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) -
 # Simulation of a unit bench: TOP FILES.., run from the repository root
 SIMULATE = $(SIM_TOOL) sim --threads 2 --top
 
+# Four-state simulation of a netlist with zero-delay cell models and no timing: TOP FILES..
+SIMULATE_NETLIST = $(SIM_TOOL) sim --threads 3 -nospecify --top
+
 # Commands that the build needs on PATH
 TOOL_COMMANDS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
