@@ -58,7 +58,7 @@ it passes on the current design (see the README for the run that gave the result
        acts and coef_valid is unknown.
      - medium
      - The domain's reset is ORed into every gate enable, and enables come only from reset registers.
-     - bench run resets (pass); the four-state reset simulation is not written yet (open)
+     - bench run resets and the four-state reset run reset-x on the RTL and the placed netlist (pass)
    * - 7
      - Clock gates that follow pix_valid strand the last window row of a swath through the stage turnaround.
      - medium
@@ -73,8 +73,8 @@ it passes on the current design (see the README for the run that gave the result
      - With scan_en held at either value, no mode of the flow times and repairs the shift hold paths.
      - medium
      - The flow's own SDC leaves scan_en free. Only the sign-off modes hold it.
-     - flow constraints leave scan_en free (done); sign-off shift mode at the fast corner and the scan shift
-       simulation are not run yet (open)
+     - flow constraints leave scan_en free (done), scan shift run through every chain of the placed netlist
+       (pass); sign-off's shift mode at the fast corner is not run yet (open)
    * - 10
      - The hclk domain has a few hundred flip-flops against about 800 per pix_clk chain, so 16 chains can't be
        balanced within 5%.

@@ -82,7 +82,7 @@ Ports
    * - hresetn
      - in
      - hclk
-     - Reset of the hclk side, active low, synchronous to hclk.
+     - Reset of the hclk side, active low, synchronous to hclk. Hold it low for at least one hclk rising edge.
    * - hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hburst[2:0], hprot[3:0], hwdata[31:0], hready
      - in
      - hclk

@@ -14,6 +14,8 @@ module ICGx2_ASAP7_75t_L (
     end
   end
 
-  assign GCLK = CLK & enable_latch;
+  // Plain Verilog takes 0 to X on GCLK for a rising edge and would clock the registers behind the gate, so a
+  // reset would seem to reach them through a gate that it never opened. The gate stays closed instead.
+  assign GCLK = CLK & (enable_latch === 1'b1);
 
 endmodule
