@@ -12,10 +12,13 @@ RTL_FILES ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wil
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
 PLACE_DIR := $(BUILD_DIR)/place
+CTS_DIR := $(BUILD_DIR)/cts
+GRT_DIR := $(BUILD_DIR)/grt
 TIMED = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place check-floorplan equivalence early unit ci ci-function ci-flow check-tools picture versions clean
+.PHONY: all synth floorplan place check-floorplan equivalence early unit scan-shift reset-x ci ci-function ci-flow check-tools \
+  picture versions clean
 all: place check-floorplan
 
 # Synthesis
@@ -40,6 +43,26 @@ $(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb flow/config.mk flow/scrip
 	@mkdir -p $(PLACE_DIR)
 	INPUT_DB=$< STAGE_DIR=$(PLACE_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+
+# Clock trees with the SRAM clock pins ahead of their registers, repair at both corners, detailed placement
+.PHONY: cts grt clock-report
+cts: $(CTS_DIR)/cts.odb
+$(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/cts.tcl \
+    flow/scripts/report_stage.tcl
+	@mkdir -p $(CTS_DIR)
+	INPUT_DB=$< STAGE_DIR=$(CTS_DIR) \
+	  $(TIMED) $(RUN_LAYOUT) flow/scripts/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
+
+# Skew, insertion delay and SRAM clock leads of the trees at both corners
+clock-report: $(CTS_DIR)/cts.odb
+	INPUT_DB=$< STAGE_DIR=$(CTS_DIR) $(RUN_LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(CTS_DIR)/clock_report.log
+
+# Global route, congestion, and timing at both corners on global-route parasitics
+grt: $(GRT_DIR)/grt.odb
+$(GRT_DIR)/grt.odb: $(CTS_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/grt.tcl
+	@mkdir -p $(GRT_DIR)
+	INPUT_DB=$< STAGE_DIR=$(GRT_DIR) \
+	  $(TIMED) $(RUN_LAYOUT) flow/scripts/grt.tcl 2>&1 | tee $(GRT_DIR)/grt.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DIR)/place.odb
@@ -76,6 +99,45 @@ unit:
 	  grep -E '^[0-9]+ passed, 0 failed' $(BUILD_DIR)/unit/$$bench.log \
 	    || { tail -20 $(BUILD_DIR)/unit/$$bench.log; echo "unit bench $$bench gave no passing count"; exit 1; }; \
 	done
+
+# Gate-level runs: cell models from the Liberty functions of the slow corner, and the bench's SRAM model
+CELL_LIBRARIES := $(filter-out %/$(SRAM_MASTER).lib,$(SLOW_LIB_FILES))
+NETLIST_MODELS := tb/glm_sram_trace_pkg.sv tb/models/$(SRAM_MASTER).sv
+CELL_MODELS = python3 scripts/scan_cell_models.py $(1) $(2) --skip $(SRAM_MASTER) $(CELL_LIBRARIES)
+
+# Logs of runs (RUN.log, with the exit code in RUN.status), then one count line over all of them.
+# A run that crashed or printed no count is a failure.
+REPORT_RUNS = for run in $(1); do grep -v -E '^[0-9]+ passed, [0-9]+ failed$$' $$run.log; done; \
+  for run in $(1); do \
+    count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$run.log | tail -1); \
+    [ -n "$$count" ] || count='0 passed, 1 failed'; \
+    [ "$$(cat $$run.status)" = 0 ] || [ "$${count\#* passed, }" != '0 failed' ] || count="$${count%% *} passed, 1 failed"; \
+    echo "$$count"; \
+  done | awk '{ passed += $$1; failed += $$3 } END { print passed " passed, " failed " failed"; exit failed != 0 }'
+
+# Scan shift through every chain of the placed netlist, lengths and inversions traced from the same netlist
+SCAN_DIR := $(BUILD_DIR)/scan
+SCAN_NETLIST ?= $(PLACE_DIR)/sardana_glm.v
+scan-shift: $(PLACE_DIR)/place.odb
+	@mkdir -p $(SCAN_DIR)
+	$(call CELL_MODELS,$(SCAN_NETLIST),$(SCAN_DIR)/cells.v)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh
+	$(TIMED) $(SIMULATE_NETLIST) glm_scan_shift_tb -I$(SCAN_DIR) $(SCAN_DIR)/cells.v $(NETLIST_MODELS) $(SCAN_NETLIST) \
+	  tb/scan/glm_scan_shift_tb.sv > $(SCAN_DIR)/shift.log 2>&1; echo $$? > $(SCAN_DIR)/shift.status
+	@$(call REPORT_RUNS,$(SCAN_DIR)/shift)
+
+# Four-state run from unknown through each order of the resets, on the RTL and on the placed netlist
+RESET_DIR := $(BUILD_DIR)/reset
+RESET_RTL ?= $(RTL_FILES)
+RESET_NETLIST ?= $(PLACE_DIR)/sardana_glm.v
+reset-x: $(PLACE_DIR)/place.odb
+	@mkdir -p $(RESET_DIR)
+	$(TIMED) $(SIMULATE) glm_reset_x_tb $(RESET_RTL) $(NETLIST_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv \
+	  tb/reset/glm_reset_x_tb.sv > $(RESET_DIR)/rtl.log 2>&1; echo $$? > $(RESET_DIR)/rtl.status
+	$(call CELL_MODELS,$(RESET_NETLIST),$(RESET_DIR)/cells.v)
+	$(TIMED) $(SIMULATE_NETLIST) glm_reset_x_tb $(RESET_DIR)/cells.v $(NETLIST_MODELS) $(RESET_NETLIST) \
+	  tb/reset/glm_reset_x_tb.sv > $(RESET_DIR)/netlist.log 2>&1; echo $$? > $(RESET_DIR)/netlist.status
+	@$(call REPORT_RUNS,$(RESET_DIR)/rtl $(RESET_DIR)/netlist)
 
 # Landing checks: the bench and its mutants beside the flow through placement
 ci:

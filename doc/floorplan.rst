@@ -279,3 +279,104 @@ Placement
 
 Global placement aims at the same 60% density (``PLACE_DENSITY``) with seed 1 (``PLACE_SEED``) and 8 threads
 (``NUM_CORES``), so runs repeat.
+
+Clock tree
+----------
+
+The trees are built on the placed design with the slow and fast corners loaded together: the ASAP7 SS and FF
+libraries of the three Vt (``FAST_LIB_FILES`` beside ``SLOW_LIB_FILES``), with the SRAM's single view in both. Its
+own arcs keep the 10% derate of the constraints. pix_clk has 22,087 register sinks and hclk 201.
+
+Before the tree, the clock gates of the big groups are moved under the pix_clk pin, so that the tree above them is
+short and a group that stops takes its whole branch with it. A gate counts as a group's when it stands on pix_clk
+itself and drives at least 128 pins (``CTS_ROOT_GATE_MIN_SINKS``). That takes the 28 gates of the front end, the
+banks, the combiner, the solver and the coefficient output, the smallest of which are the FIFO entries' gates
+with 138 registers each, and leaves the counters' gate (96) where placement put it. The gates stand in 8 columns
+(``CTS_ROOT_GATE_COLUMNS``) one grid step apart, in rows 0.54 um apart from 1.08 um below the core's top edge, and
+are fixed once they are legal.
+
+Their test enables are moved to a BUFx8 of their own behind the scan_en port buffer (``CTS_GATE_ENABLE_BUFFER``).
+The flow constraints count the scan_en budget of 400 ps from the mean register arrival, about 410 ps, while the
+gates see the edge at 110 to 200 ps. The shared scan_en tree, about 300 ps deep, missed their setup by up to
+117 ps in the first tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Clock wire estimate (``CTS_WIRE_LAYER``)
+     - M5
+     - 19 ohm/um, where the platform's default is 51 ohm/um, and the trunks route on M4 to M7
+   * - Root and tree cells (``CTS_ROOT_BUFFER``, ``CTS_BUFFERS``)
+     - BUFx12; BUFx4, BUFx8, BUFx12, all LVT
+     - LVT for clock buffers, as the plan asks; the builder sizes each by its load
+   * - Skew (``CTS_MAX_SKEW``)
+     - 30 ps
+     - sign-off holds the registers on port paths to 30 ps of the mean at ASAP7, and they stand in every region
+   * - Slew at the registers (``CTS_MAX_SLEW``)
+     - 60 ps
+     - sign-off's limit at the typical corner, held here at the slower SS corner
+   * - Hold margin (``HOLD_SLACK_MARGIN``)
+     - 10 ps, beyond the 8 ps of uncertainty
+     - a top's flat timing has read hold inside an ASAP7 block up to 6 ps worse than the block alone, and 4 ps
+       are kept for the parasitics that change after global route
+   * - Price of speed in setup repair (``CTS_AREA_PER_PERIOD``)
+     - 1% of the period for 10% of area
+     - at the tool's default the repair stopped 57 ps short with 17,000 um2 of the core still free
+
+The SRAM clock pins are taken off pix_clk before the tree and hung on it afterwards, 60 ps
+(``CTS_SRAM_CLOCK_LEAD``) ahead of the mean arrival at the 324 to 384 registers that launch into each SRAM's
+inputs. At the fast corner the data reached an SRAM input about 53 ps after a common edge at placement, against
+50 ps of hold, 8 ps of uncertainty and the 10 ps margin, so any lead above 15 ps there meets hold. The lead takes
+that much setup from the address and write-data paths and gives it to the read path, which placement showed to be
+the longer one. Each SRAM gets a BUFx8 beside its clock pin (``CTS_SRAM_CLOCK_BUFFER``), since the pin's 25 fF on
+a tap of the tree slowed that tap's other loads by up to 90 ps in the first tree. The buffer's input is tried on
+the six taps (``CTS_SRAM_TAP_TRIALS``) nearest the pin among those up to 120 ps before the target, which covers
+the buffer and up to about 100 um of wire, and stays on the one whose arrival comes nearest the target. The clock
+report accepts a lead within 20 ps of the target at the slow corner (``CTS_SRAM_LEAD_TOLERANCE``, a third of the
+lead) and any positive lead at the fast one.
+
+After the tree the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from
+the registers' mean arrival, and setup, then hold, are repaired at both corners before detailed placement.
+``make clock-report`` measures the result from the database (``scripts/clock_report.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow (SS)
+     - Fast (FF)
+   * - pix_clk insertion delay, least, mean and most
+     - 401, 409, 465 ps
+     - 234, 254, 273 ps
+   * - pix_clk skew over all registers
+     - 63 ps (bound 30)
+     - 39 ps (bound 30)
+   * - hclk insertion delay, mean, and skew
+     - 165 ps, 2 ps
+     - 104 ps, 2 ps
+   * - Clock gates under the root, arrival at their clock pins
+     - 110 to 203 ps
+     - 69 to 124 ps
+   * - SRAM clock leads over their registers
+     - 11 to 71 ps
+     - 29 to 56 ps
+
+The builder itself left 16 ps of skew. Setup repair then delayed 25 registers of the banks, the coefficient FIFO
+and the line accumulators by up to 55 ps to close setup, which the 30 ps bound does not allow, and the SRAM of
+bank 0 in slice 1 took its clock only 11 ps ahead. Both stand open in the report.
+
+Global route
+~~~~~~~~~~~~
+
+Signals route on M2 to M7, and the clock nets above the leaves on M4 to M7 (``GRT_CLOCK_LAYERS``), near the M5 that
+their estimate assumed. The router's capacity is cut by 0.15 on M2 and M3 and by 0.1 on M4 to M7
+(``GRT_LAYER_ADJUSTMENTS``). Deeper cuts on the lowest layers, 0.5 and 0.4 and then 0.3 on M2 and M3, overflowed
+by 4,796 and 1,054 tracks, mostly on M2 over the solver. The router found free tracks under the cut on every one
+of those edges, so the cuts had only kept back room that the solver needs.
+
+With these cuts the route still overflows by 56 tracks (23 on M2, 32 on M3, 1 on M4), and 2% of the die, around
+the solver east of slice 2, stands above what detailed routing can fill. The layout is therefore not yet ready for
+detailed routing.

@@ -60,3 +60,30 @@ export SCAN_BALANCE_PCT = 5
 # Placement
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
+
+# Clock tree: fast corner beside the slow one, the SRAM's single view in both
+export FAST_LIB_FILES = $(foreach vt,$(ASAP7_USE_VT), \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 60
+export CTS_ROOT_GATE_MIN_SINKS = 128
+export CTS_ROOT_GATE_COLUMNS = 8
+export CTS_GATE_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
+export CTS_SRAM_CLOCK_LEAD = 60
+export CTS_SRAM_LEAD_TOLERANCE = 20
+export CTS_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export CTS_SRAM_TAP_TRIALS = 6
+export CTS_AREA_PER_PERIOD = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+export GRT_CLOCK_LAYERS = M4-M7

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Timing is at the slow corner with ideal clocks and estimated wires; no run has a clock tree yet, so hold is not
-judged. Overflow is the global placer's density overflow, since nothing is routed.
+Up to placement, timing is at the slow corner with ideal clocks and estimated wires, hold is not judged, and
+overflow is the global placer's density overflow. The clock tree runs give both corners on placement estimates, and
+the global routes both corners on their own parasitics and the router's overflow in tracks.
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +96,67 @@ judged. Overflow is the global placer's density overflow, since nothing is route
      - 0.099
      - not run
      - 59.8% utilization
+   * - `scan-shift-1 <scan-shift-1.rst>`_
+     - scan shift on placement 4: 16 chains of 1,472 to 1,473 and 201 flip-flops, 33 passed, 0 failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `reset-x-1 <reset-x-1.rst>`_
+     - four-state reset from unknown, RTL and placement 4: 128 passed, 0 failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `cts-1 <cts-1.rst>`_
+     - clock tree, stopped in the constraint check on unread AHB inputs
+     - not written
+     - not written
+     - 8,639 endpoints under the 15 ps margin before repair
+     - not routed
+     - not run
+     - not written
+   * - `cts-2 <cts-2.rst>`_
+     - clock tree, repair and detailed placement
+     - pix_clk -57.4 (slow), +202.7 (fast)
+     - -968.7 (slow)
+     - +12.3 (slow), +4.8 (fast)
+     - not routed
+     - not run
+     - 62.2% utilization
+   * - `grt-1 <grt-1.rst>`_
+     - global route on cts-2, failing on overflow
+     - -72.7 (slow)
+     - -1,513.9 (slow)
+     - -3.6 (slow, 1 endpoint), +0.2 (fast)
+     - 4,796 tracks
+     - not run
+     - 62.2% utilization
+   * - `cts-3 <cts-3.rst>`_
+     - clock tree with setup repair at 10% of area per 1% of period
+     - pix_clk +5.2, crossings -15.9 (slow)
+     - -1,241.0 (slow, scan_en crossings)
+     - +18.3 (slow), +9.2 (fast)
+     - not routed
+     - not run
+     - 62.4% utilization
+   * - `cts-4 <cts-4.rst>`_
+     - clock tree, met at both corners; clock report failing on skew and one SRAM lead
+     - +10.7 (slow), +200.2 (fast)
+     - 0
+     - +18.1 (slow), +9.3 (fast)
+     - not routed
+     - not run
+     - 62.1% utilization, 137,139 cells
+   * - `grt-3 <grt-3.rst>`_
+     - global routes 2 and 3 on cts-4, failing on overflow
+     - -11.8 and -13.6 (slow)
+     - -44.3 and -50.9 (slow)
+     - -1.3 and -2.7 (fast)
+     - 1,054 and 56 tracks
+     - not run
+     - 62.1% utilization

@@ -1,0 +1,290 @@
+# Clock tree: both corners, the big groups' clock gates at the root, the SRAM clock pins ahead of their registers,
+# repair and detailed placement
+
+source flow/scripts/load.tcl
+
+# Fast corner beside the slow one
+foreach lib $::env(FAST_LIB_FILES) {
+  if {$lib ni $::env(SLOW_LIB_FILES)} {
+    read_liberty $lib
+  }
+}
+define_scene slow -liberty $::env(SLOW_LIB_FILES)
+define_scene fast -liberty $::env(FAST_LIB_FILES)
+load_stage $::env(INPUT_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Big groups' clock gates under the clock pin
+# A gate counts as a group's when it stands on pix_clk itself and drives at least CTS_ROOT_GATE_MIN_SINKS pins.
+set root [[$block findBTerm pix_clk] getBBox]
+set root_x [expr {double([$root xCenter]) / $dbu}]
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[[[$inst findITerm CLK] getNet] getName] ne "pix_clk"} continue
+  set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  if {$sinks >= $::env(CTS_ROOT_GATE_MIN_SINKS)} {
+    lappend gates [list [$inst getName] $inst $sinks]
+  }
+}
+set columns $::env(CTS_ROOT_GATE_COLUMNS)
+set grid $::env(FLOORPLAN_GRID)
+set index 0
+foreach gate [lsort -index 0 $gates] {
+  lassign $gate name inst sinks
+  set x [expr {$root_x + $grid * ($index % $columns - $columns / 2)}]
+  set y [expr {$core_top - $grid / 2 - $grid / 4 * ($index / $columns)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts [format "cts: gate %s (%d sinks) at %.2f %.2f" $name $sinks $x $y]
+  incr index
+}
+detailed_placement
+foreach gate $gates {
+  [lindex $gate 1] setPlacementStatus FIRM
+}
+
+# Test enables of these gates on a branch of their own from the scan_en port buffer
+# The gates now stand beside the scan_en pin, but the shared scan_en tree reaches them after about 300 ps, while
+# their clock pins see the edge some 300 ps before the registers do.
+set port_load [lindex [[[$block findBTerm scan_en] getNet] getITerms] 0]
+set enable_source [[[$port_load getInst] findITerm Y] getNet]
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_GATE_ENABLE_BUFFER)] gate_test_enable_buffer]
+set enable_net [odb::dbNet_create $block gate_test_enable]
+[$enable_buffer findITerm A] connect $enable_source
+[$enable_buffer findITerm Y] connect $enable_net
+foreach gate $gates {
+  set iterm [[lindex $gate 1] findITerm SE]
+  $iterm disconnect
+  $iterm connect $enable_net
+}
+$enable_buffer setLocation [expr {round($root_x * $dbu)}] [expr {round(($core_top - $grid) * $dbu)}]
+$enable_buffer setPlacementStatus PLACED
+detailed_placement
+set_dont_touch [get_cells gate_test_enable_buffer]
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well before the registers. They are hung on
+# the register tree once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+    lappend srams $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# Trees
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+report_cts
+estimate_parasitics -placement
+
+# Late rising-edge arrival at a pin in one scene
+proc rise_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "cts: no rising clock arrival at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+
+# Clock pins of the registers that launch into an SRAM's inputs
+proc launch_clock_pins {sram} {
+  set name [$sram getName]
+  set found [dict create]
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach start [get_fanin -to [get_pins $name/[[$iterm getMTerm] getName]] -flat -startpoints_only] {
+      if {[get_property $start is_port]} continue
+      set clock_pin [get_pins -quiet [get_full_name [$start instance]]/CLK]
+      if {$clock_pin ne ""} {
+        dict set found [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc mean_arrival {pins scene} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [rise_arrival $pin $scene]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Ungated pix_clk tree: every buffer output reached from the port without a clock gate
+set taps {}
+set nets [list [$block findNet pix_clk]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$cell getMaster] getName]]} continue
+      set output [$cell findITerm Y]
+      lappend next [$output getNet]
+      set box [$cell getBBox]
+      lappend taps [list [$output getNet] [rise_arrival [get_pins [$cell getName]/Y] slow] \
+        [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+    }
+  }
+  set nets $next
+}
+
+# SRAM clock pins on the tree, CTS_SRAM_CLOCK_LEAD ahead of the mean of their registers at the slow corner
+# Each SRAM gets a buffer of its own beside its clock pin, since the pin's 25 fF on a tap of the tree slows the tap's
+# other loads. The candidates are the CTS_SRAM_TAP_TRIALS taps nearest the pin among those up to 120 ps before the
+# target, which leaves room for the buffer and its wires. Each SRAM in turn tries its candidates while the others
+# stay on their choices, and keeps the one whose arrival at the pin comes nearest the target. A second round repeats
+# this, since a buffer's wire on a tap also slows that tap's other loads by up to 30 ps.
+proc move_input {buffer net} {
+  set pin [get_pins [$buffer getName]/A]
+  disconnect_pin [get_nets [[[$buffer findITerm A] getNet] getName]] $pin
+  connect_pin [get_nets [$net getName]] $pin
+}
+
+set sram_registers [dict create]
+set trials [dict create]
+foreach sram $srams {
+  set name [$sram getName]
+  set registers [launch_clock_pins $sram]
+  dict set sram_registers $name $registers
+  set target [expr {[mean_arrival $registers slow] - $::env(CTS_SRAM_CLOCK_LEAD)}]
+  set pin_box [[$sram findITerm clk] getBBox]
+  set pin_x [expr {double([$pin_box xCenter]) / $dbu}]
+  set pin_y [expr {double([$pin_box yCenter]) / $dbu}]
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    if {$arrival <= $target && $arrival >= $target - 120} {
+      lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    }
+  }
+  set candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 $::env(CTS_SRAM_TAP_TRIALS)-1] { lindex $item 1 }]
+  if {![llength $candidates]} {
+    error "cts: no tap of the tree within 120 ps before the clock target of $name"
+  }
+  set sram_box [$sram getBBox]
+  set side [expr {[$pin_box xCenter] - [$sram_box xMin] < [$sram_box xMax] - [$pin_box xCenter] ? -1 : 1}]
+  connect_pin [get_nets [[lindex $candidates 0] getName]] [get_pins $name/clk]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/clk] \
+    -location [list [expr {$pin_x + $side * 2 * $::env(MACRO_ROWS_HALO_X)}] $pin_y] \
+    -buffer_name sram_clock -net_name sram_clock]
+  dict set trials $name [list [$block findInst [get_name $buffer]] $target $candidates "" 1e30]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  dict for {name entry} $trials {
+    lassign $entry buffer target candidates best best_error
+    set best_error 1e30
+    foreach candidate $candidates {
+      move_input $buffer $candidate
+      estimate_parasitics -placement
+      set error [expr {abs([rise_arrival [get_pins $name/clk] slow] - $target)}]
+      if {$error < $best_error} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    move_input $buffer $best
+    dict set trials $name [list $buffer $target $candidates $best $best_error]
+  }
+}
+estimate_parasitics -placement
+dict for {name entry} $trials {
+  lassign $entry buffer target candidates best best_error
+  set_dont_touch [get_cells [$buffer getName]]
+  puts [format "cts: %s clock from %s, %.1f ps off its target of %.1f ps" $name [$best getName] \
+    [expr {abs([rise_arrival [get_pins $name/clk] slow] - $target)}] $target]
+}
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Leads of the SRAM clock pins over their registers
+proc report_sram_leads {srams sram_registers} {
+  foreach sram $srams {
+    set registers [dict get $sram_registers [$sram getName]]
+    set line [format "cts: %s lead" [$sram getName]]
+    foreach scene {slow fast} {
+      set clock_pin [get_pins [$sram getName]/clk]
+      set lead [expr {[mean_arrival $registers $scene] - [rise_arrival $clock_pin $scene]}]
+      append line [format " %s %.1f ps" $scene $lead]
+    }
+    puts $line
+  }
+}
+estimate_parasitics -placement
+report_sram_leads $srams $sram_registers
+
+# Repair on the built tree
+set cells_before [llength [$block getInsts]]
+set_opt_config -area_per_period $::env(CTS_AREA_PER_PERIOD)
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+# Constraint check on the built tree
+# The AHB inputs that the design leaves unread drive nothing, and once their budgets name a reference pin the timer
+# lists them as unconstrained endpoints. Those alone may stand in the report.
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+puts -nonewline $text
+foreach line [split [string trim $text] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+  set port [$block findBTerm $line]
+  if {$port eq "NULL" || [$port getIoType] ne "INPUT" || [llength [[$port getNet] getITerms]]} {
+    error "cts: the design is not fully constrained ($line)"
+  }
+}
+estimate_parasitics -placement
+report_sram_leads $srams $sram_registers
+puts "cts: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+write_db $::env(STAGE_DIR)/cts.odb
+write_def $::env(STAGE_DIR)/cts.def
+
+# Worst paths at each corner
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  > $::env(STAGE_DIR)/setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  > $::env(STAGE_DIR)/hold_paths.rpt
+
+source flow/scripts/report_stage.tcl
+
+# Setup and hold at each corner
+set figures [open $::env(STAGE_DIR)/figures.txt a]
+foreach scene {slow fast} {
+  foreach side {max min} name {setup hold} {
+    set worst 1e30
+    set total 0.0
+    set failing 0
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set slack [expr {[$path_end slack] * 1e12}]
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+    if {!$failing} {
+      foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+      }
+    }
+    puts $figures [format "%s_worst_%s_ps %.1f" $name $scene $worst]
+    puts $figures [format "%s_tns_%s_ps %.1f" $name $scene $total]
+    puts $figures [format "%s_failing_%s %d" $name $scene $failing]
+  }
+}
+close $figures
+puts [exec cat $::env(STAGE_DIR)/figures.txt]

@@ -1,0 +1,100 @@
+# Global route: layers and their adjustments, overflow and congestion, timing at both corners on its parasitics
+
+source flow/scripts/load.tcl
+foreach lib $::env(FAST_LIB_FILES) {
+  if {$lib ni $::env(SLOW_LIB_FILES)} {
+    read_liberty $lib
+  }
+}
+define_scene slow -liberty $::env(SLOW_LIB_FILES)
+define_scene fast -liberty $::env(FAST_LIB_FILES)
+load_stage $::env(INPUT_DB)
+
+# Port budgets against the built tree
+# A first timing update goes ahead, so that the fast library's notes on arcs that the slow cells lack (STA-1122)
+# come out here and not inside the constraint check.
+report_worst_slack -max
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(GRT_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route, keeping an overflowing result so that its congestion can be read
+with_output_to_variable text {
+  global_route -allow_congestion -verbose \
+    -congestion_report_file $::env(STAGE_DIR)/congestion.rpt \
+    -guide_file $::env(STAGE_DIR)/route.guide
+}
+puts $text
+set overflow ""
+foreach line [split $text \n] {
+  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+    set overflow $total
+  }
+}
+if {$overflow eq ""} {
+  error "grt: the router printed no total overflow"
+}
+
+# Timing on global-route parasitics
+estimate_parasitics -global_routing
+write_db $::env(STAGE_DIR)/grt.odb
+write_def $::env(STAGE_DIR)/grt.def
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  > $::env(STAGE_DIR)/setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  > $::env(STAGE_DIR)/hold_paths.rpt
+
+set figures [open $::env(STAGE_DIR)/figures.txt w]
+puts $figures "overflow $overflow"
+foreach scene {slow fast} {
+  foreach side {max min} name {setup hold} {
+    set worst 1e30
+    set total 0.0
+    set failing 0
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set slack [expr {[$path_end slack] * 1e12}]
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+    if {!$failing} {
+      foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+      }
+    }
+    puts $figures [format "%s_worst_%s_ps %.1f" $name $scene $worst]
+    puts $figures [format "%s_tns_%s_ps %.1f" $name $scene $total]
+    puts $figures [format "%s_failing_%s %d" $name $scene $failing]
+  }
+}
+
+# Area
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set used_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr cells
+  }
+}
+puts $figures [format "utilization_pct %.2f" [expr {100 * $used_area / $core_area}]]
+puts $figures "placed_cells $cells"
+close $figures
+puts [exec cat $::env(STAGE_DIR)/figures.txt]
+
+# Detailed routing needs a route without overflow
+if {$overflow > 0} {
+  error "grt: global route overflows by $overflow"
+}
