@@ -14,14 +14,18 @@ The picture is the placed design of run place-4 (no clock tree or routing yet).
 
 The block is **not signed off**. The specification, reference model, testbench and the whole RTL are in place,
 and the trial netlist is placed on the designed floorplan at 1.0 GHz with setup met at the slow corner (ideal
-clocks). Clock tree, routing, GDS and the full sign-off run are still to come. The figures below come from commit
-6456b59 and the runs named in the last column, which are described under [runs/](runs/runs.rst).
+clocks). A first clock tree meets setup and hold at both corners on placement wires, but global routing still
+overflows, so detailed routing, GDS and the full sign-off run are still to come. The figures below come from
+commit 6456b59 (placement, bench, mutants) and dc50952 (clock tree, global route, scan and reset runs), and from
+the runs named in the last column, which are described under [runs/](runs/runs.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | pix_clk 1.0 GHz, setup uncertainty 30 ps, SS 0.63 V 100 C, 5% OCV | WNS +7.6 ps, TNS 0 at placement, ideal clocks | place-4 |
 | hclk 400 MHz, setup uncertainty 75 ps | +600.7 ps at placement | place-4 |
-| Hold at SS and FF, 8 ps | not run (no clock tree yet) | |
+| Setup and hold after the clock tree, SS and FF | setup +10.7 ps, hold +18.1 ps (SS) and +9.3 ps (FF) on placement wires; not extracted | cts-4 |
+| Clock skew and insertion (own report, 30 ps bound) | pix_clk skew 63.3 ps (SS), insertion 401 to 465 ps; one SRAM clock only 11 ps ahead of its registers; pending | cts-4 |
+| Global route on M2 to M7 | overflow of 56 tracks in the solver region; detailed routing not started | grt-3 |
 | Modes func and scan shift at 100 MHz | both constrained; early sign-off of constraints and taps in CI | `make early` |
 | One window per 128 cycles (bench_window_cycles <= 128) | 128, every window of a 64-line full-rate swath bit-exact, no drop | bench, workload |
 | Smallest read margin of a burst | 239 cycles | bench, workload |
@@ -33,14 +37,15 @@ clocks). Clock tree, routing, GDS and the full sign-off run are still to come. T
 | Static IR drop 3% per rail, 3 mW per SRAM | not run | |
 | SLVT at most 35% of cells | 6.7% | place-4 |
 | Idle standard-cell power at most 15% of full load at TT | not run | |
-| Full scan, 16 chains, chains 0 to 14 within 5% | 15 chains of 1,472 or 1,473 flops and one hclk chain of 201; shift simulation not written | place-4 |
+| Full scan, 16 chains, chains 0 to 14 within 5% | 15 chains of 1,472 or 1,473 flops and one hclk chain of 201; every chain shifts in simulation | place-4, scan-shift-1 |
+| No control output unknown after reset (four-state) | none unknown after any order of the resets, RTL and placed netlist | reset-x-1 |
 | Placed netlist equal to the RTL | equivalent | equivalence-1, run 6 |
 | Mutants: 85% of 30, 70% of 20 in control logic | 80% (24 of 30) and 95% (19 of 20); pending | sign-off function run (CI) |
 | Coverage: 90% of lines and branches | 98.9% of lines, 97.9% of branches (not yet in CI) | sign-off run on the RTL of 4095fa8 |
 
-Open items stand in [signoff/pending](signoff/pending) with their figures. Not yet done: clock tree with the SRAM
-clocks taken early, hold repair, routing, GDS and LVS, the full sign-off run in both modes, IR drop, power and the
-idle ratio, the scan shift simulation, the four-state reset simulation, and RTL freeze.
+Open items stand in [signoff/pending](signoff/pending) with their figures. Not yet done: a global route without
+overflow, detailed routing, GDS and LVS, equivalence after the tree, the full sign-off run in both modes, IR drop
+and power, and RTL freeze.
 
 ## Building and testing
 
