@@ -28,5 +28,8 @@ SIMULATE = $(SIM_TOOL) sim --threads 2 --top
 # Four-state simulation of a netlist with zero-delay cell models and no timing: TOP FILES..
 SIMULATE_NETLIST = $(SIM_TOOL) sim --threads 3 -nospecify --top
 
+# The same, with every signal of the whole run dumped to the VCD given as the argument: TOP FILES..
+SIMULATE_NETLIST_VCD = $(SIM_TOOL) sim --threads 3 -nospecify -vcd $(1) --top
+
 # Commands that the build needs on PATH
 TOOL_COMMANDS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
