@@ -17,8 +17,8 @@ GRT_DIR := $(BUILD_DIR)/grt
 TIMED = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place check-floorplan equivalence early unit scan-shift reset-x ci ci-function ci-flow check-tools \
-  picture versions clean
+.PHONY: all synth floorplan place check-floorplan equivalence early unit scan-shift reset-x idle-power ci ci-function \
+  ci-flow check-tools picture versions clean
 all: place check-floorplan
 
 # Synthesis
@@ -138,6 +138,33 @@ reset-x: $(PLACE_DIR)/place.odb
 	$(TIMED) $(SIMULATE_NETLIST) glm_reset_x_tb $(RESET_DIR)/cells.v $(NETLIST_MODELS) $(RESET_NETLIST) \
 	  tb/reset/glm_reset_x_tb.sv > $(RESET_DIR)/netlist.log 2>&1; echo $$? > $(RESET_DIR)/netlist.status
 	@$(call REPORT_RUNS,$(RESET_DIR)/rtl $(RESET_DIR)/netlist)
+
+# Idle power against full load at TT, from gate-level runs of the bench on the placed netlist
+IDLE_POWER_DIR := $(BUILD_DIR)/idle_power
+IDLE_POWER_MAX_PCT ?= 15
+IDLE_POWER_RUNS := workload idle
+TYPICAL_LIB_FILES = $(foreach vt,$(ASAP7_USE_VT), \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+BENCH_TOP := sardana_glm_tb
+
+# A failed run leaves no VCD, which the check reports.
+$(IDLE_POWER_DIR)/cells.v: $(PLACE_DIR)/place.odb
+	@mkdir -p $(IDLE_POWER_DIR)
+	$(call CELL_MODELS,$(PLACE_DIR)/sardana_glm.v,$@)
+$(IDLE_POWER_DIR)/%.vcd: $(IDLE_POWER_DIR)/cells.v tb/glm_model_pkg.sv tb/sardana_glm_tb.sv
+	$(TIMED) $(call SIMULATE_NETLIST_VCD,$@) $(BENCH_TOP) $< $(NETLIST_MODELS) $(PLACE_DIR)/sardana_glm.v \
+	  tb/glm_model_pkg.sv tb/sardana_glm_tb.sv +test=$* > $(IDLE_POWER_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(IDLE_POWER_DIR)/$*.log; echo "gate-level $* run failed"; rm -f $@; }
+
+idle-power: $(PLACE_DIR)/place.odb $(foreach run,$(IDLE_POWER_RUNS),$(IDLE_POWER_DIR)/$(run).vcd) scripts/idle_power.tcl
+	INPUT_DB=$< REPORT_DIR=$(IDLE_POWER_DIR) FUNC_SDC=constraints/sardana_glm_func.sdc BENCH_SCOPE=$(BENCH_TOP)/dut \
+	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) \
+	  $(TIMED) $(RUN_LAYOUT) scripts/idle_power.tcl 2>&1 | tee $(IDLE_POWER_DIR)/idle_power.log
 
 # Landing checks: the bench and its mutants beside the flow through placement
 ci:

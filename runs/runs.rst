@@ -160,3 +160,12 @@ the global routes both corners on their own parasitics and the router's overflow
      - 1,054 and 56 tracks
      - not run
      - 62.1% utilization
+   * - `idle-power-1 <idle-power-1.rst>`_
+     - idle power on placement 4 at TT, gate-level activity: 0.975 mW idle against 16.315 mW workload, 5.98%
+       (at most 15%), 5 passed, 0 failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
