@@ -47,7 +47,7 @@ $(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb flow/config.mk flow/scrip
 # Clock trees with the SRAM clock pins ahead of their registers, repair at both corners, detailed placement
 .PHONY: cts grt clock-report
 cts: $(CTS_DIR)/cts.odb
-$(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/cts.tcl \
+$(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/corner_slacks.tcl \
     flow/scripts/report_stage.tcl
 	@mkdir -p $(CTS_DIR)
 	INPUT_DB=$< STAGE_DIR=$(CTS_DIR) \
@@ -59,7 +59,8 @@ clock-report: $(CTS_DIR)/cts.odb
 
 # Global route, congestion, and timing at both corners on global-route parasitics
 grt: $(GRT_DIR)/grt.odb
-$(GRT_DIR)/grt.odb: $(CTS_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/grt.tcl
+$(GRT_DIR)/grt.odb: $(CTS_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/grt.tcl \
+    flow/scripts/corner_slacks.tcl
 	@mkdir -p $(GRT_DIR)
 	INPUT_DB=$< STAGE_DIR=$(GRT_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/grt.tcl 2>&1 | tee $(GRT_DIR)/grt.log
