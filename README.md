@@ -16,7 +16,8 @@ The block is **not signed off**. The specification, reference model, testbench a
 and the trial netlist is placed on the designed floorplan at 1.0 GHz with setup met at the slow corner (ideal
 clocks). A first clock tree meets setup and hold at both corners on placement wires, but global routing still
 overflows, so detailed routing, GDS and the full sign-off run are still to come. The figures below come from
-commit 6456b59 (placement, bench, mutants) and dc50952 (clock tree, global route, scan and reset runs), and from
+commit 6456b59 (placement, bench, mutants), dc50952 (clock tree, global route, scan and reset runs) and bd06402
+(idle power), and from
 the runs named in the last column, which are described under [runs/](runs/runs.rst).
 
 | Target (specification) | Measured | Run |
@@ -36,7 +37,7 @@ the runs named in the last column, which are described under [runs/](runs/runs.r
 | Signals on M1 to M7, power on M8 and M9 | set in the flow; not routed yet | |
 | Static IR drop 3% per rail, 3 mW per SRAM | not run | |
 | SLVT at most 35% of cells | 6.7% | place-4 |
-| Idle standard-cell power at most 15% of full load at TT | not run | |
+| Idle standard-cell power at most 15% of full load at TT | 5.98% (0.975 of 16.315 mW) from gate-level activity on the placed netlist; no clock tree counted, so an estimate | idle-power-1 |
 | Full scan, 16 chains, chains 0 to 14 within 5% | 15 chains of 1,472 or 1,473 flops and one hclk chain of 201; every chain shifts in simulation | place-4, scan-shift-1 |
 | No control output unknown after reset (four-state) | none unknown after any order of the resets, RTL and placed netlist | reset-x-1 |
 | Placed netlist equal to the RTL | equivalent | equivalence-1, run 6 |
@@ -44,8 +45,10 @@ the runs named in the last column, which are described under [runs/](runs/runs.r
 | Coverage: 90% of lines and branches | 98.9% of lines, 97.9% of branches (not yet in CI) | sign-off run on the RTL of 4095fa8 |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures. Not yet done: a global route without
-overflow, detailed routing, GDS and LVS, equivalence after the tree, the full sign-off run in both modes, IR drop
-and power, and RTL freeze.
+overflow, detailed routing, GDS and LVS, equivalence after the tree, the full sign-off run in both modes, IR drop,
+power with the clock tree counted, and RTL freeze. The top-level bench passes in Verilator, which sign-off uses; in
+the four-state simulator the RTL's assertions fire on unknown state before the first reset, so that run is not
+used.
 
 ## Building and testing
 
