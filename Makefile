@@ -48,7 +48,7 @@ $(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb flow/config.mk flow/scrip
 .PHONY: cts grt clock-report
 cts: $(CTS_DIR)/cts.odb
 $(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/corner_slacks.tcl \
-    flow/scripts/report_stage.tcl
+    flow/scripts/report_stage.tcl flow/scripts/scan_util.tcl flow/scripts/scan_reorder.tcl
 	@mkdir -p $(CTS_DIR)
 	INPUT_DB=$< STAGE_DIR=$(CTS_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log

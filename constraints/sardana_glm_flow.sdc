@@ -7,3 +7,9 @@ source [file join [file dirname [info script]] sardana_glm_clocks.sdc]
 # repairs their hold. The sign-off modes hold it at 0 or 1.
 
 source [file join [file dirname [info script]] sardana_glm_ports.sdc]
+
+# scan_en changes only between shift and capture, at the tester's pace (a 10 ns period in mode shift), and each
+# sign-off mode holds it constant. Its tree is bounded by the shift budget here, so that repair spends nothing on
+# paths that the functional clocks would time from it, to hclk registers in particular.
+set scan_en_bound [expr {10000 - 4000}]
+set_max_delay $scan_en_bound -from [get_ports scan_en]

@@ -56,6 +56,7 @@ export MAX_ROUTING_LAYER = M7
 # Scan
 export SCAN_CHAINS = 16
 export SCAN_BALANCE_PCT = 5
+export SCAN_REORDER_TOLERANCE = 4
 
 # Placement
 export PLACE_DENSITY = 0.60

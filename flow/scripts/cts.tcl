@@ -207,6 +207,8 @@ dict for {name entry} $trials {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/scripts/scan_reorder.tcl
 
 # Leads of the SRAM clock pins over their registers
 proc report_sram_leads {srams sram_registers} {
