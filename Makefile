@@ -14,6 +14,8 @@ FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
 PLACE_DIR := $(BUILD_DIR)/place
 CTS_DIR := $(BUILD_DIR)/cts
 GRT_DIR := $(BUILD_DIR)/grt
+ROUTE_DIR := $(BUILD_DIR)/route
+FINAL_DIR := $(BUILD_DIR)/final
 TIMED = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 SDC_FILES := $(wildcard constraints/*.sdc)
 
@@ -54,8 +56,11 @@ $(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb $(SDC_FILES) flow/config.mk flow/scri
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
 
 # Skew, insertion delay and SRAM clock leads of the trees at both corners
-clock-report: $(CTS_DIR)/cts.odb
-	INPUT_DB=$< STAGE_DIR=$(CTS_DIR) $(RUN_LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(CTS_DIR)/clock_report.log
+CLOCK_REPORT_DB ?= $(CTS_DIR)/cts.odb
+CLOCK_REPORT_DIR ?= $(CTS_DIR)
+clock-report: $(CLOCK_REPORT_DB)
+	INPUT_DB=$< STAGE_DIR=$(CLOCK_REPORT_DIR) $(RUN_LAYOUT) scripts/clock_report.tcl 2>&1 \
+	  | tee $(CLOCK_REPORT_DIR)/clock_report.log
 
 # Global route, congestion, and timing at both corners on global-route parasitics
 grt: $(GRT_DIR)/grt.odb
@@ -64,6 +69,39 @@ $(GRT_DIR)/grt.odb: $(CTS_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/scripts/
 	@mkdir -p $(GRT_DIR)
 	INPUT_DB=$< STAGE_DIR=$(GRT_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/grt.tcl 2>&1 | tee $(GRT_DIR)/grt.log
+
+# Detailed route, fillers and timing on extracted parasitics
+.PHONY: route final signoff
+route: $(ROUTE_DIR)/route.odb
+$(ROUTE_DIR)/route.odb: $(GRT_DIR)/grt.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/route.tcl \
+    flow/scripts/corner_slacks.tcl
+	@mkdir -p $(ROUTE_DIR)
+	INPUT_DB=$< STAGE_DIR=$(ROUTE_DIR) \
+	  $(TIMED) $(RUN_LAYOUT) flow/scripts/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+
+# Final database, netlist, parasitics and GDS with the cells' layouts merged
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+final: $(FINAL_DIR)/sardana_glm.gds
+$(FINAL_DIR)/sardana_glm.gds: $(ROUTE_DIR)/route.odb scripts/gds_merge.py
+	@mkdir -p $(FINAL_DIR)
+	cp $(ROUTE_DIR)/route.odb $(FINAL_DIR)/sardana_glm.odb
+	cp $(ROUTE_DIR)/route.def $(FINAL_DIR)/sardana_glm.def
+	cp $(ROUTE_DIR)/sardana_glm.v $(FINAL_DIR)/sardana_glm.v
+	cp $(ROUTE_DIR)/sardana_glm.spef $(FINAL_DIR)/sardana_glm.spef
+	$(PYTHON_KLAYOUT) scripts/gds_merge.py --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' $(FINAL_DIR)/sardana_glm.def $(FINAL_DIR)/partial.gds 2>&1 | tee $(FINAL_DIR)/gds.log
+	mv $(FINAL_DIR)/partial.gds $@
+
+# The whole sign-off from a clean checkout: the flow to GDS, the sign-off command, and the project's own checks on
+# the final layout. Each step runs even when one before it fails; the target fails if any did.
+SIGNOFF_THREADS ?= 8
+signoff: $(FINAL_DIR)/sardana_glm.gds
+	status=0; \
+	signoff run signoff/sardana_glm.toml -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff || status=1; \
+	$(MAKE) clock-report CLOCK_REPORT_DB=$(FINAL_DIR)/sardana_glm.odb CLOCK_REPORT_DIR=$(FINAL_DIR) || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/sardana_glm.v || status=1; \
+	$(MAKE) reset-x RESET_NETLIST=$(FINAL_DIR)/sardana_glm.v || status=1; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DIR)/place.odb
@@ -79,9 +117,10 @@ equivalence: $(PLACE_DIR)/place.odb
 	tools/equivalence_job.sh $(BUILD_DIR)/equivalence $(SYNTH_DIR)/stages > $(BUILD_DIR)/equivalence/job.yaml
 	cd $$(realpath $(BUILD_DIR)/equivalence) && $(TIMED) $(CHECK_EQUIVALENCE) job.yaml 2>&1 | tee equivalence.log
 
-# Layout picture of the placed design for the README
-picture: $(PLACE_DIR)/place.odb
-	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
+# Layout picture of the final design for the README
+PICTURE_DEF ?= $(FINAL_DIR)/sardana_glm.def
+picture: $(PICTURE_DEF)
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Early sign-off of the constraints and taps on the placed DEF

@@ -32,6 +32,7 @@ export PLACE_SITE = asap7sc7p5t
 export SRAM_MASTER = fakeram7_64x256
 export MACRO_WEST_REGION = 23.76
 export MACRO_CHANNEL = 28.08
+export MACRO_BACK_GAP = 0.54
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export REGION_DENSITY_MAX_PCT = 75
@@ -48,6 +49,7 @@ export TAP_DISTANCE = 25
 export PDN_STRAP_WIDTH = 1.6
 export PDN_STRAP_PITCH = 21.6
 export PDN_SRAM_STRAP_PITCH = 23.4
+export PDN_STACK_COLUMNS = 2
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -86,5 +88,17 @@ export CTS_AREA_PER_PERIOD = 10
 export HOLD_SLACK_MARGIN = 10
 
 # Global route
-export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0.05 M5 0.1 M6 0.05 M7 0.1
 export GRT_CLOCK_LAYERS = M4-M7
+export GRT_REPAIR_MAX_OVERFLOW = 20
+export GRT_CONGESTION_ITERATIONS = 100
+
+# Detailed route and fill
+# Each Vt's own fillers, since a gap takes the implant of its neighbours
+export FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
+  $(cell)_ASAP7_75t_$(vt)))
+
+# GDS: the SRAM's view is an abstract with no layout
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = fakeram7_.*

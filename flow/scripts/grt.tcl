@@ -28,24 +28,51 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 
 # Route, keeping an overflowing result so that its congestion can be read
+proc route_overflow {text} {
+  set overflow ""
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    error "grt: the router printed no total overflow"
+  }
+  return $overflow
+}
 with_output_to_variable text {
-  global_route -allow_congestion -verbose \
-    -congestion_report_file $::env(STAGE_DIR)/congestion.rpt \
-    -guide_file $::env(STAGE_DIR)/route.guide
+  global_route -allow_congestion -verbose -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 }
 puts $text
-set overflow ""
-foreach line [split $text \n] {
-  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
-    set overflow $total
-  }
-}
-if {$overflow eq ""} {
-  error "grt: the router printed no total overflow"
-}
-
-# Timing on global-route parasitics
+set overflow [route_overflow $text]
 estimate_parasitics -global_routing
+set figures [open $::env(STAGE_DIR)/figures.txt w]
+puts $figures "overflow_before_repair $overflow"
+write_corner_slacks [open $::env(STAGE_DIR)/figures_before_repair.txt w]
+
+# Repair on global-route parasitics, then the changed nets routed again. A small overflow may clear here, since
+# the repaired cells are legalized and their nets routed anew.
+if {$overflow < $::env(GRT_REPAIR_MAX_OVERFLOW)} {
+  global_route -start_incremental
+  set cells_before [llength [$block getInsts]]
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  check_placement
+  global_connect
+  with_output_to_variable text {
+    global_route -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $::env(STAGE_DIR)/congestion_incremental.rpt
+  }
+  puts $text
+  set overflow [route_overflow $text]
+  puts $figures "repair_cells [expr {[llength [$block getInsts]] - $cells_before}]"
+  estimate_parasitics -global_routing
+}
+check_antennas
+write_guides $::env(STAGE_DIR)/route.guide
 write_db $::env(STAGE_DIR)/grt.odb
 write_def $::env(STAGE_DIR)/grt.def
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
@@ -53,7 +80,6 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
   > $::env(STAGE_DIR)/hold_paths.rpt
 
-set figures [open $::env(STAGE_DIR)/figures.txt w]
 puts $figures "overflow $overflow"
 write_corner_slacks $figures
 

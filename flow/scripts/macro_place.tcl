@@ -27,11 +27,13 @@ set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 
 # Columns on the site grid
+# Slices 0 and 1 stand back to back with MACRO_BACK_GAP between them, since the SRAM's obstructions on M1 to M4
+# reach its edges and break the spacing rules where two macros abut.
 proc snap_up {value step} {
   expr {$step * ceil($value / $step - 1e-9)}
 }
 set slice_x(0) [expr {$core_x + $::env(MACRO_WEST_REGION)}]
-set slice_x(1) [expr {$core_x + [snap_up [expr {$slice_x(0) + $sram_width - $core_x}] $site_width]}]
+set slice_x(1) [expr {$core_x + [snap_up [expr {$slice_x(0) + $sram_width + $::env(MACRO_BACK_GAP) - $core_x}] $site_width]}]
 set slice_x(2) [expr {$core_x + [snap_up [expr {$slice_x(1) + $sram_width + $::env(MACRO_CHANNEL) - $core_x}] $site_width]}]
 set slice_orient(0) R0
 set slice_orient(1) MY

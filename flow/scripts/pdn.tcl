@@ -19,7 +19,9 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_p
 add_pdn_connect -grid core -layers {M1 M2}
 
 # The stacks pass V6, whose default cut pitch breaks its spacing rule, and V8, whose default breaks the GDS check.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+# A stack at every rail under a strap's full width closes the vertical tracks of M3 to M7 under it, which
+# overflowed the solver region by 62 tracks along the straps, so each stack keeps to PDN_STACK_COLUMNS cuts.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns $::env(PDN_STACK_COLUMNS)
 
 # SRAM grid: one pair of M8 straps over each half of a macro, and stacks from M9 to its M4 rails
 set sram_pitch $::env(PDN_SRAM_STRAP_PITCH)
