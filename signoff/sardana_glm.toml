@@ -23,7 +23,72 @@ sdc = ["constraints/sardana_glm_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and reordered on the clock tree"
+
+# pix_clk reset
+# Shift mode is left out, since its scan muxes take the synchronizer's first stage off pix_rst_n.
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_reset_sync.first_stage"]
+modes = ["func"]
+reason = "pix_rst_n is asynchronous, and glm_reset_sync samples its level in two flip-flops before it becomes the synchronous rst of the pix_clk side"
+
+# Reset link, hclk to pix_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_bus_link.hold", "u_ahb_regs.u_bus_link.u_seen_sync.q"]
+to = ["u_ahb_regs.u_pix_link.u_seen_sync.first_stage", "u_ahb_regs.u_pix_link.u_echo_sync.first_stage"]
+reason = "the hclk side's hold and its view of the pix_clk side's hold are levels, each taken by a glm_sync"
+
+# Reset link, pix_clk to hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_pix_link.hold", "u_ahb_regs.u_pix_link.u_seen_sync.q"]
+to = ["u_ahb_regs.u_bus_link.u_seen_sync.first_stage", "u_ahb_regs.u_bus_link.u_echo_sync.first_stage"]
+reason = "the pix_clk side's hold and its view of the hclk side's hold are levels, each taken by a glm_sync"
+
+# Configuration, hclk to pix_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_config_sender.request"]
+to = ["u_ahb_regs.u_config_receiver.u_request_sync.first_stage"]
+gated_by = ["u_ahb_regs.u_pix_link.link_reset"]
+reason = "four-phase request, a level taken by a glm_sync that the pix_clk side's link reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_config_receiver.acknowledge"]
+to = ["u_ahb_regs.u_config_sender.u_acknowledge_sync.first_stage"]
+gated_by = ["u_ahb_regs.u_bus_link.link_reset"]
+reason = "four-phase acknowledge, a level taken by a glm_sync that the hclk side's link reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_config_sender.transfer"]
+to = ["u_ahb_regs.u_config_receiver.captured"]
+reason = "the transfer register loads only while the handshake is idle, and captured loads in the first cycle of the synchronized request"
+
+# Counters and busy, pix_clk to hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_counter_sender.request"]
+to = ["u_ahb_regs.u_counter_receiver.u_request_sync.first_stage"]
+gated_by = ["u_ahb_regs.u_bus_link.link_reset"]
+reason = "four-phase request, a level taken by a glm_sync that the hclk side's link reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_counter_receiver.acknowledge"]
+to = ["u_ahb_regs.u_counter_sender.u_acknowledge_sync.first_stage"]
+gated_by = ["u_ahb_regs.u_pix_link.link_reset"]
+reason = "four-phase acknowledge, a level taken by a glm_sync that the pix_clk side's link reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_counter_sender.transfer"]
+to = ["u_ahb_regs.u_counter_receiver.captured", "u_ahb_regs.irq_status"]
+reason = "the transfer register loads only while the handshake is idle, and captured and the interrupt status load from it only in the first cycle of the synchronized request"
 
 # Scan ports, which the limits leave to the implementation: 40% of the chain clock's period
 [[timing.port]]
@@ -72,3 +137,9 @@ input_ns = [0.0, 1.2]
 output_ns = [0.0, 1.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Power and drop
+# No feed points are listed. The chip feeds VDD and VSS over the block's M9 strap pins, so the drop is measured
+# from those pins, and the chip's own drop above them is its share of the limit.
+[power]
+mode = "func"
