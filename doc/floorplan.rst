@@ -16,11 +16,11 @@ Synthesized size
    * - Figure
      - Value
    * - Cells
-     - 113,505, of which 22,288 are flip-flops
+     - 113,699, of which 22,288 are flip-flops
    * - Cell and SRAM area (Liberty)
-     - 25,775 um2
+     - 25,868 um2
    * - Cell and SRAM area (LEF outlines, used below)
-     - 26,007 um2
+     - 26,100 um2
    * - SRAM outline
      - 33.25 x 46.8 um, 6 of them
 
@@ -73,23 +73,23 @@ The core is sized for the starting utilization of 54% (``CORE_UTILIZATION``) at 
 
    * - Step
      - Value
-   * - Core area, 26,007 / 0.54
-     - 48,161 um2
-   * - Width, sqrt(1.5 x 48,161), to the grid
-     - 268.7, so 267.84 um (124 steps)
-   * - Height, 267.84 / 1.5, to the grid
-     - 178.56, so 179.28 um (83 steps)
+   * - Core area, 26,100 / 0.54
+     - 48,333 um2
+   * - Width, sqrt(1.5 x 48,333), to the grid
+     - 269.3, so 270.00 um (125 steps)
+   * - Height, 270.00 / 1.5, to the grid
+     - 180.0, so 179.28 um (83 steps)
    * - Core
-     - 267.84 x 179.28 um = 48,018 um2, starting utilization 54.2%, 1.494:1
+     - 270.00 x 179.28 um = 48,406 um2, starting utilization 53.9%, 1.506:1
    * - Die, core plus two margins
-     - 272.16 x 183.60 um
+     - 274.32 x 183.60 um
 
-After the scan swap, taps, port buffers and repair the placed utilization is 59.8% (cells, taps and SRAMs over
+After the scan swap, taps, port buffers and repair the placed utilization is 59.4% (cells, taps and SRAMs over
 the core).
 
 The floorplan check also reports the density of each region, the standard-cell area with its centre in the
 region over the region's free area, and fails one above 75% (``REGION_DENSITY_MAX_PCT``), which leaves room for
-the clock tree and hold buffers. Placement 4 gave these densities:
+the clock tree and hold buffers. The placement of route 1 gave these densities:
 
 .. list-table::
    :header-rows: 1
@@ -99,19 +99,19 @@ the clock tree and hold buffers. Placement 4 gave these densities:
      - Density
    * - West of slice 0
      - 23.8
-     - 43.0%
+     - 40.7%
    * - Strips above and below slices 0 and 1
-     - 66.5
-     - 50.2%
+     - 67.1
+     - 46.6%
    * - Channel before slice 2
      - 28.1
-     - 47.0%
+     - 48.1%
    * - Strips above and below slice 2
      - 33.2
-     - 47.9%
+     - 47.7%
    * - East of slice 2
-     - 116.2
-     - 52.6%
+     - 117.8
+     - 53.1%
 
 Macros
 ------
@@ -137,24 +137,26 @@ area x 1.15 / (0.60 x 179.28 um) wide, rounded up to the grid.
      - 33.25
      - SRAM 0 of bank 0 above SRAM 0 of bank 1, pins west
    * - Slice 1, MY
-     - 59.184
+     - 59.724
      - 33.25
      - SRAM 1 of both banks, mirrored, pins east
    * - Channel (``MACRO_CHANNEL``)
-     - 92.434
+     - 92.974
      - 2,464 x 1.15 / 107.6 = 26.3, so 28.08
      - bank logic and combiner; slices 1 and 2 face it
    * - Slice 2, R0
-     - 120.528
+     - 121.068
      - 33.25
      - SRAM 2 of both banks, pins west
    * - East region
-     - 153.778
-     - 116.22 (the rest)
+     - 154.318
+     - 117.84 (the rest)
      - solver and coefficient FIFO
 
-Slice 1 stands back to back with slice 0. Both it and slice 2 start on the next whole site, 0.014 um later, since
-33.25 um is no whole number of sites. The east region and the strips above and below slice 2 hold 23,661 um2 for the 13,818 um2 of
+Slice 1 stands back to back with slice 0, 0.54 um (``MACRO_BACK_GAP``, ten sites) east of it. The SRAM's
+obstructions on M1 to M4 reach its edges, and two macros that abutted broke the spacing rules on each of those
+layers in the first detailed route. Both slice 1 and slice 2 start on the next whole site, since 33.25 um is no
+whole number of sites. The east region and the strips above and below slice 2 hold 23,661 um2 for the 13,818 um2 of
 the grown solver and output, 58%.
 
 Vertically the corners of the two SRAMs of a slice stand 47.52 um apart (46.8 rounded up to the grid), so both
@@ -184,16 +186,16 @@ Pins on the west and east edges are on M4, those on the north edge on M5 (``IO_P
      - whole edge
    * - AHB-Lite and irq (94 pins), scan_in[15] and scan_out[15]
      - north
-     - over slices 0 and 1, x = 25.92 to 92.43 um
+     - over slices 0 and 1, x = 25.92 to 92.97 um
    * - pix_clk, hclk
      - north
-     - 1 um either side of the middle, x = 136.08 um
+     - 1 um either side of the middle, x = 137.16 um
    * - pix_rst_n, hresetn, scan_en
      - north
      - within 6 um of the middle
    * - scan_in[i], scan_out[i], i = 0 to 14
      - north
-     - above chain i, at x = 2.16 + 267.84 (i + 0.5) / 15 um, 1 um apart
+     - above chain i, at x = 2.16 + 270.00 (i + 0.5) / 15 um, 1 um apart
 
 Taps
 ----
@@ -241,7 +243,10 @@ the grid fails (PDN-0179). Over the SRAMs the M8 straps join the M9 straps that 
 trims each to the stretch between the M9 straps of its own net.
 
 The cut pitch of 0.114 um keeps the stacks' V6 cuts apart as the spacing rule asks, and their V8 cuts as the
-GDS check asks.
+GDS check asks. Each stack from M9 to a rail holds at most two cuts across the strap (``PDN_STACK_COLUMNS``). A
+stack as wide as the strap, at every rail 0.27 um apart, closes every vertical track of M3 to M7 under the strap,
+15% of the die's width, and global routing overflowed along those columns over the solver. Two cuts of a stack
+in parallel give about 60 ohm from M9 to the rail, half the single-cut figure used in the drop estimate above.
 
 Routing layers
 --------------
@@ -273,6 +278,14 @@ the flip-flops are stitched by place into 16 chains, with no lockup latches:
 
 A chain never ends on a flip-flop that takes data from the other clock or from pix_rst_n, which covers every
 synchronizer's first stage; such a flip-flop is moved one place up its chain.
+
+Once the clock tree stands, each chain is ordered again over the same flip-flops (``flow/scripts/scan_reorder.tcl``).
+It runs through them one clock leaf at a time: among the leaves whose arrival at the fast corner lies within 4 ps
+(``SCAN_REORDER_TOLERANCE``) of the latest one left, the nearest comes next, and its flip-flops follow by nearest
+neighbour. A shift link at the fast corner has about 27 ps of clock-to-output against 3 ps of hold time, 8 ps of
+uncertainty and the 10 ps margin, so it meets hold while its capture clock comes no more than about 6 ps after its
+launch clock. Ordered by place alone, the chains took 10,347 hold buffers, and ordered by leaf 2,159 on the same
+placement. The rule for the chain's last flip-flop is applied again after the new order.
 
 Placement
 ---------
@@ -349,34 +362,37 @@ the registers' mean arrival, and setup, then hold, are repaired at both corners 
      - Slow (SS)
      - Fast (FF)
    * - pix_clk insertion delay, least, mean and most
-     - 401, 409, 465 ps
-     - 234, 254, 273 ps
+     - 342, 349, 379 ps
+     - 193, 213, 227 ps
    * - pix_clk skew over all registers
-     - 63 ps (bound 30)
-     - 39 ps (bound 30)
+     - 38 ps (bound 30)
+     - 34 ps (bound 30)
    * - hclk insertion delay, mean, and skew
-     - 165 ps, 2 ps
-     - 104 ps, 2 ps
-   * - Clock gates under the root, arrival at their clock pins
-     - 110 to 203 ps
-     - 69 to 124 ps
+     - 137 ps, 2 ps
+     - 87 ps, 1 ps
    * - SRAM clock leads over their registers
-     - 11 to 71 ps
-     - 29 to 56 ps
+     - 42 to 56 ps
+     - 31 to 45 ps
 
-The builder itself left 16 ps of skew. Setup repair then delayed 25 registers of the banks, the coefficient FIFO
-and the line accumulators by up to 55 ps to close setup, which the 30 ps bound does not allow, and the SRAM of
-bank 0 in slice 1 took its clock only 11 ps ahead. Both stand open in the report.
+These are the figures of route 1's tree. The builder itself leaves about 16 ps of skew, and setup repair then
+moves some registers' clocks to close setup, which the 30 ps bound does not allow. That item stands open in the
+report.
 
 Global route
 ~~~~~~~~~~~~
 
 Signals route on M2 to M7, and the clock nets above the leaves on M4 to M7 (``GRT_CLOCK_LAYERS``), near the M5 that
-their estimate assumed. The router's capacity is cut by 0.15 on M2 and M3 and by 0.1 on M4 to M7
-(``GRT_LAYER_ADJUSTMENTS``). Deeper cuts on the lowest layers, 0.5 and 0.4 and then 0.3 on M2 and M3, overflowed
-by 4,796 and 1,054 tracks, mostly on M2 over the solver. The router found free tracks under the cut on every one
-of those edges, so the cuts had only kept back room that the solver needs.
+their estimate assumed. The router's capacity is cut by 0.15 on M2 and M3, by 0.1 on M5 and M7 and by 0.05 on M4
+and M6 (``GRT_LAYER_ADJUSTMENTS``). Deeper cuts on the lowest layers, 0.5 and 0.4 and then 0.3 on M2 and M3,
+overflowed by 4,796 and 1,054 tracks, although the router found free tracks under the cut on every one of those
+edges. With the stacks of the power grid cut to two cuts the route overflowed on only two grid cells, on M4 and M6
+beside a strap, and the lighter cut on those layers leaves none. Setup and hold are then repaired on the global
+route's parasitics at both corners, and the repaired nets are routed again.
 
-With these cuts the route still overflows by 56 tracks (23 on M2, 32 on M3, 1 on M4), and 2% of the die, around
-the solver east of slice 2, stands above what detailed routing can fill. The layout is therefore not yet ready for
-detailed routing.
+Detailed route
+~~~~~~~~~~~~~~
+
+The router then works on the same layers, antennas are checked, and the gaps of every row are filled with the
+decap and filler cells of the three Vts (``FILL_CELLS``), since a gap takes the implant of its neighbours. The GDS
+is the routed DEF with the cells' layouts merged by KLayout (``scripts/gds_merge.py``); the SRAM has no layout in
+the platform and stays an empty cell (``GDS_ALLOW_EMPTY``).
