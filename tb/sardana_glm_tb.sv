@@ -30,6 +30,7 @@ class glm_pixels;
   static const int FLAT = 3;
   static const int EXTREME = 4;
   static const int WALSH = 5;
+  static const int CANCEL = 6;
 
   static function int unsigned mix(int unsigned x);
     x = x ^ (x >> 16);
@@ -52,6 +53,10 @@ class glm_pixels;
     int column;
     int group;
     int amplitude;
+    int sign_a;
+    int sign_b;
+    int sign_c;
+    int gain;
     for (int j = 0; j < 6; j++) begin
       h[j] = mix(mix(32'(seed) * 32'h9E3779B9 + 32'(line) * 32'h85EBCA6B + 32'(x)) + 32'(j) * 32'hC2B2AE35);
     end
@@ -122,6 +127,31 @@ class glm_pixels;
         endcase
         for (int j = 0; j < 6; j++) begin
           v[j] = clamp(v[j]);
+        end
+      end
+      CANCEL: begin
+        // Over a pair of block columns, with a, b, c = +-1 by the parity of x, x div 2 and the line:
+        // R0 = m0 + g0*a with g0 a power of two, R1 = m1 + g1*a + 9*b, R2 = m2 + g2*a + 5*(b + c) and
+        // Tk = mk + hk*a + tk*(b - c). A window on one pair then has covariances of 2^20 times small
+        // integers, l21 and l31 are exact, and in y3 = B3k - l31*B1k - l32*y2 the first two terms cancel
+        // exactly, which leaves the product l32*y2 to be rounded alone. The values of tk make that product
+        // round up on a sticky bit a few places under the round bit.
+        group = x / 32;
+        for (int j = 0; j < 6; j++) begin
+          h[j] = mix(mix(32'(seed) * 32'h27D4EB2F + 32'(group) * 32'h165667B1) + 32'(j) * 32'hC2B2AE35);
+        end
+        sign_a = (x % 2 == 0) ? 1 : -1;
+        sign_b = ((x / 2) % 2 == 0) ? 1 : -1;
+        sign_c = (line % 2 == 0) ? 1 : -1;
+        v[0] = 200 + int'(h[0] % 600) + (1 << ((h[0] >> 20) % 4)) * sign_a;
+        v[1] = 200 + int'(h[1] % 600) + (int'((h[1] >> 20) % 41) - 20) * sign_a + 9 * sign_b;
+        v[2] = 200 + int'(h[2] % 600) + (int'((h[2] >> 20) % 41) - 20) * sign_a + 5 * (sign_b + sign_c);
+        for (int k = 0; k < 3; k++) begin
+          gain = int'((h[3 + k] >> 10) % 7);
+          gain = 2 * gain + ((gain < 2) ? 9 : 13);
+          gain = h[3 + k][30] ? -gain : gain;
+          v[3 + k] = 200 + int'(h[3 + k] % 600) + (int'((h[3 + k] >> 20) % 41) - 20) * sign_a +
+                     gain * (sign_b - sign_c);
         end
       end
       EXTREME: begin
@@ -398,12 +428,9 @@ class glm_stream_builder;
     end
   endfunction
 
-  // Median over a swath's windows of the smallest of d1, d2 and d3, from a
-  // scratch model, to place a floor among them
-  static function logic [31:0] median_pivot(int pattern, int seed, int lines);
+  // A scratch model that has seen a whole enabled swath, for its windows' pivots
+  static function glm_stream_model scratch_swath(int pattern, int seed, int lines);
     glm_stream_model scratch;
-    logic [31:0] pivots [$];
-    logic [31:0] smallest;
     beat_t b;
     scratch = new();
     for (int y = 0; y < lines; y++) begin
@@ -415,6 +442,16 @@ class glm_stream_builder;
         scratch.beat(b, 1'b1, QUIET_NAN);
       end
     end
+    return scratch;
+  endfunction
+
+  // Median over a swath's windows of the smallest of d1, d2 and d3, to
+  // place a floor among them
+  static function logic [31:0] median_pivot(int pattern, int seed, int lines);
+    glm_stream_model scratch;
+    logic [31:0] pivots [$];
+    logic [31:0] smallest;
+    scratch = scratch_swath(pattern, seed, lines);
     foreach (scratch.rows[r]) begin
       for (int c = 0; c < WINDOWS; c++) begin
         smallest = 32'h7F80_0000;
@@ -429,6 +466,48 @@ class glm_stream_builder;
     end
     pivots.sort();
     return pivots[pivots.size() / 2];
+  endfunction
+
+  // A floor one step above the smallest pivot of a window in the first window
+  // row, which makes that window flat, or equal to it, which does not. Of the
+  // windows whose three pivots are positive normal numbers, we take the one
+  // whose floor has the most mantissa bits set (above) or clear (equal), so
+  // that a floor bit lost or stuck on its way to the compare changes the
+  // window's result.
+  static function logic [31:0] boundary_floor(int pattern, int seed, int lines, logic above, output int window);
+    glm_stream_model scratch;
+    logic [31:0] pivot [3];
+    logic [31:0] floor;
+    logic [31:0] best;
+    int score;
+    int best_score;
+    scratch = scratch_swath(pattern, seed, lines);
+    best = FP_ONE;
+    best_score = -1;
+    window = -1;
+    for (int c = 0; c < WINDOWS; c++) begin
+      pivot = scratch.rows[0].window[c].pivot;
+      if (pivot_is_flat(pivot[0], QUIET_NAN) || pivot_is_flat(pivot[1], QUIET_NAN) ||
+          pivot_is_flat(pivot[2], QUIET_NAN)) begin
+        continue;
+      end
+      floor = pivot[0];
+      for (int p = 1; p < 3; p++) begin
+        if (pivot[p][30:0] < floor[30:0]) begin
+          floor = pivot[p];
+        end
+      end
+      if (above) begin
+        floor = floor + 32'd1;
+      end
+      score = above ? $countones(floor[22:0]) : 23 - $countones(floor[22:0]);
+      if (score > best_score && floor[30:23] != 8'hFF) begin
+        best = floor;
+        best_score = score;
+        window = c;
+      end
+    end
+    return best;
   endfunction
 endclass
 
@@ -1252,9 +1331,14 @@ module sardana_glm_tb;
 
   task automatic run_flat();
     logic [31:0] floor_mid;
+    logic [31:0] boundary [2];
+    int boundary_window [2];
     int flat_expected;
     floor_mid = glm_stream_builder::median_pivot(glm_pixels::FLAT, 61, 32);
-    $display("floor %h", floor_mid);
+    boundary[0] = glm_stream_builder::boundary_floor(glm_pixels::PIVOT, 65, 32, 1'b1, boundary_window[0]);
+    boundary[1] = glm_stream_builder::boundary_floor(glm_pixels::PIVOT, 66, 32, 1'b0, boundary_window[1]);
+    $display("floor %h, %h above the pivot of window %0d, %h at the pivot of window %0d", floor_mid, boundary[0],
+             boundary_window[0], boundary[1], boundary_window[1]);
     configure(1'b1, floor_mid, 4'hF);
     ready_period = 4;
     builder.push_swath(glm_pixels::FLAT, 61, 32, 1'b1, LINE_BEATS);
@@ -1264,6 +1348,10 @@ module sardana_glm_tb;
     builder.push_swath(glm_pixels::FLAT, 63, 32, 1'b1, LINE_BEATS);
     builder.push_command(glm_stream_builder::COMMAND_FLOOR, 32'hBF80_0000);
     builder.push_swath(glm_pixels::FLAT, 64, 32, 1'b1, LINE_BEATS);
+    builder.push_command(glm_stream_builder::COMMAND_FLOOR, boundary[0]);
+    builder.push_swath(glm_pixels::PIVOT, 65, 32, 1'b1, LINE_BEATS);
+    builder.push_command(glm_stream_builder::COMMAND_FLOOR, boundary[1]);
+    builder.push_swath(glm_pixels::PIVOT, 66, 32, 1'b1, LINE_BEATS);
     wait_quiet(20000);
     check_counters("flat");
     check_interrupts("flat", 4'hF);
@@ -1274,13 +1362,17 @@ module sardana_glm_tb;
       end
     end
     $display("flat: %0d of %0d windows flat", flat_expected, WINDOWS * builder.model.rows.size());
-    if (window_check.rows_complete() != 4) begin
+    if (window_check.rows_complete() != 6) begin
       fail("not every window row of the flat run was delivered");
     end
     for (int c = 0; c < WINDOWS; c++) begin
       if (!builder.model.rows[1].window[c].flat) begin
         fail($sformatf("the model finds window %0d not flat under an infinite floor", c));
       end
+    end
+    if (boundary_window[0] < 0 || boundary_window[1] < 0 || !builder.model.rows[4].window[boundary_window[0]].flat ||
+        builder.model.rows[5].window[boundary_window[1]].flat) begin
+      fail("the floors next to a pivot did not give the intended flat and not-flat windows");
     end
   endtask
 
@@ -1289,10 +1381,11 @@ module sardana_glm_tb;
     ready_period = 4;
     builder.push_swath(glm_pixels::EXTREME, 111, 48, 1'b1, LINE_BEATS);
     builder.push_swath(glm_pixels::WALSH, 112, 48, 1'b1, LINE_BEATS);
+    builder.push_swath(glm_pixels::CANCEL, 113, 32, 1'b1, LINE_BEATS);
     wait_quiet(20000);
     check_counters("extremes");
     check_interrupts("extremes", 4'hF);
-    if (window_check.rows_complete() != 4) begin
+    if (window_check.rows_complete() != 5) begin
       fail("not every window row of full-scale pixels was delivered");
     end
   endtask
