@@ -58,8 +58,9 @@ $(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb $(SDC_FILES) flow/config.mk flow/scri
 # Skew, insertion delay and SRAM clock leads of the trees at both corners
 CLOCK_REPORT_DB ?= $(CTS_DIR)/cts.odb
 CLOCK_REPORT_DIR ?= $(CTS_DIR)
+CLOCK_REPORT_SPEF ?=
 clock-report: $(CLOCK_REPORT_DB)
-	INPUT_DB=$< STAGE_DIR=$(CLOCK_REPORT_DIR) $(RUN_LAYOUT) scripts/clock_report.tcl 2>&1 \
+	INPUT_DB=$< STAGE_DIR=$(CLOCK_REPORT_DIR) SPEF_FILE=$(CLOCK_REPORT_SPEF) $(RUN_LAYOUT) scripts/clock_report.tcl 2>&1 \
 	  | tee $(CLOCK_REPORT_DIR)/clock_report.log
 
 # Global route, congestion, and timing at both corners on global-route parasitics
@@ -82,12 +83,12 @@ $(ROUTE_DIR)/route.odb: $(GRT_DIR)/grt.odb $(SDC_FILES) flow/config.mk flow/scri
 # Final database, netlist, parasitics and GDS with the cells' layouts merged
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 final: $(FINAL_DIR)/sardana_glm.gds
-$(FINAL_DIR)/sardana_glm.gds: $(ROUTE_DIR)/route.odb scripts/gds_merge.py
+$(FINAL_DIR)/sardana_glm.gds: $(ROUTE_DIR)/route.odb scripts/gds_merge.py flow/scripts/write_netlist.tcl
 	@mkdir -p $(FINAL_DIR)
 	cp $(ROUTE_DIR)/route.odb $(FINAL_DIR)/sardana_glm.odb
 	cp $(ROUTE_DIR)/route.def $(FINAL_DIR)/sardana_glm.def
-	cp $(ROUTE_DIR)/sardana_glm.v $(FINAL_DIR)/sardana_glm.v
 	cp $(ROUTE_DIR)/sardana_glm.spef $(FINAL_DIR)/sardana_glm.spef
+	INPUT_DB=$< OUTPUT_NETLIST=$(FINAL_DIR)/sardana_glm.v $(RUN_LAYOUT) flow/scripts/write_netlist.tcl
 	$(PYTHON_KLAYOUT) scripts/gds_merge.py --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' $(FINAL_DIR)/sardana_glm.def $(FINAL_DIR)/partial.gds 2>&1 | tee $(FINAL_DIR)/gds.log
 	mv $(FINAL_DIR)/partial.gds $@
@@ -98,9 +99,12 @@ SIGNOFF_THREADS ?= 8
 signoff: $(FINAL_DIR)/sardana_glm.gds
 	status=0; \
 	signoff run signoff/sardana_glm.toml -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff || status=1; \
-	$(MAKE) clock-report CLOCK_REPORT_DB=$(FINAL_DIR)/sardana_glm.odb CLOCK_REPORT_DIR=$(FINAL_DIR) || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/sardana_glm.v || status=1; \
-	$(MAKE) reset-x RESET_NETLIST=$(FINAL_DIR)/sardana_glm.v || status=1; \
+	$(MAKE) clock-report CLOCK_REPORT_DB=$(FINAL_DIR)/sardana_glm.odb CLOCK_REPORT_DIR=$(FINAL_DIR) \
+	  CLOCK_REPORT_SPEF=$(FINAL_DIR)/sardana_glm.spef || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/sardana_glm.v SCAN_DIR=$(FINAL_DIR)/scan || status=1; \
+	$(MAKE) reset-x RESET_NETLIST=$(FINAL_DIR)/sardana_glm.v RESET_DIR=$(FINAL_DIR)/reset || status=1; \
+	$(MAKE) idle-power IDLE_POWER_DIR=$(FINAL_DIR)/idle_power IDLE_POWER_DB=$(FINAL_DIR)/sardana_glm.odb \
+	  IDLE_POWER_NETLIST=$(FINAL_DIR)/sardana_glm.v IDLE_POWER_SPEF=$(FINAL_DIR)/sardana_glm.spef || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -192,17 +196,22 @@ TYPICAL_LIB_FILES = $(foreach vt,$(ASAP7_USE_VT), \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 BENCH_TOP := sardana_glm_tb
 
+# The placed design by default; the sign-off target gives the routed one with its parasitics.
 # A failed run leaves no VCD, which the check reports.
-$(IDLE_POWER_DIR)/cells.v: $(PLACE_DIR)/place.odb
+IDLE_POWER_DB ?= $(PLACE_DIR)/place.odb
+IDLE_POWER_NETLIST ?= $(PLACE_DIR)/sardana_glm.v
+IDLE_POWER_SPEF ?=
+$(IDLE_POWER_DIR)/cells.v: $(IDLE_POWER_DB)
 	@mkdir -p $(IDLE_POWER_DIR)
-	$(call CELL_MODELS,$(PLACE_DIR)/sardana_glm.v,$@)
+	$(call CELL_MODELS,$(IDLE_POWER_NETLIST),$@)
 $(IDLE_POWER_DIR)/%.vcd: $(IDLE_POWER_DIR)/cells.v tb/glm_model_pkg.sv tb/sardana_glm_tb.sv
-	$(TIMED) $(call SIMULATE_NETLIST_VCD,$@) $(BENCH_TOP) $< $(NETLIST_MODELS) $(PLACE_DIR)/sardana_glm.v \
+	$(TIMED) $(call SIMULATE_NETLIST_VCD,$@) $(BENCH_TOP) $< $(NETLIST_MODELS) $(IDLE_POWER_NETLIST) \
 	  tb/glm_model_pkg.sv tb/sardana_glm_tb.sv +test=$* > $(IDLE_POWER_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(IDLE_POWER_DIR)/$*.log; echo "gate-level $* run failed"; rm -f $@; }
 
-idle-power: $(PLACE_DIR)/place.odb $(foreach run,$(IDLE_POWER_RUNS),$(IDLE_POWER_DIR)/$(run).vcd) scripts/idle_power.tcl
-	INPUT_DB=$< REPORT_DIR=$(IDLE_POWER_DIR) FUNC_SDC=constraints/sardana_glm_func.sdc BENCH_SCOPE=$(BENCH_TOP)/dut \
+idle-power: $(IDLE_POWER_DB) $(foreach run,$(IDLE_POWER_RUNS),$(IDLE_POWER_DIR)/$(run).vcd) scripts/idle_power.tcl
+	INPUT_DB=$< SPEF_FILE=$(IDLE_POWER_SPEF) REPORT_DIR=$(IDLE_POWER_DIR) FUNC_SDC=constraints/sardana_glm_func.sdc \
+	  BENCH_SCOPE=$(BENCH_TOP)/dut \
 	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) \
 	  $(TIMED) $(RUN_LAYOUT) scripts/idle_power.tcl 2>&1 | tee $(IDLE_POWER_DIR)/idle_power.log
 
@@ -211,7 +220,7 @@ ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 ci-function:
-	signoff run signoff/sardana_glm.toml --only lock,design,bench,mutants -j 4 --out $(BUILD_DIR)/function
+	signoff run signoff/sardana_glm.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/function
 
 ci-flow: check-tools
 	$(MAKE) place check-floorplan equivalence early unit

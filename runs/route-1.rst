@@ -64,3 +64,17 @@ The whole flow then ran again from synthesis (``make final`` on a clean build fo
 
 Timing after routing is the flow's own, on the router's extraction (one RC set for both corners). The peak memory
 of any stage was 3.1 GB.
+
+The layout of this run is functionally wrong, and was replaced by route 2. The bench's workload run on the final
+netlist (gate-level, for the idle power check) failed from the first windows on, with unknown and wrong
+coefficients, and the sign-off equivalence check found 95 of 22,288 registers whose next state differs from the
+synthesized netlist. The chain reordering had moved the scan_out end of each chain at the buffer next to the old
+last flip-flop. Repair shares those buffers and inverters between the scan output and the flip-flop's functional
+loads, so the loads behind them moved to the new last flip-flop too. The reordering now cuts at the buffer nearest
+the flip-flop among those that serve scan_out alone. Scan shift (33 items) and the four-state reset run (128
+items) had passed on this netlist, since neither depends on the moved loads.
+
+The sign-off groups logic, layout, decks, timing and project ran on this layout for 25 minutes before they were
+stopped: size, placement, grid, macros, crossings (11 of 11), electrical, parasitics, slack (36 of 36), corners
+and lvs passed; equiv failed as above; structure failed on ten unread AHB inputs that were not yet listed; power
+and ir could not run, since the workload failed.

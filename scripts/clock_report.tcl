@@ -10,8 +10,14 @@ define_scene slow -liberty $::env(SLOW_LIB_FILES)
 define_scene fast -liberty $::env(FAST_LIB_FILES)
 load_stage $::env(INPUT_DB)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-estimate_parasitics -placement
+
+# Extracted parasitics of a routed design, or the tree's own estimate
+if {$::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set scenes {slow fast}
 set failures 0

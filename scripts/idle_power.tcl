@@ -1,4 +1,4 @@
-# Idle power against full load on the placed design, at TT with the bench's gate-level activity; exits 1 on any miss
+# Idle power against full load on the placed or routed design, at TT with the bench's gate-level activity; exits 1 on any miss
 
 set passed 0
 set failed 0
@@ -72,7 +72,14 @@ foreach lib $::env(TYPICAL_LIB_FILES) {
 read_db $::env(INPUT_DB)
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed design brings its tree and extracted parasitics, a placed one is estimated
+if {$::env(SPEF_FILE) ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
 
 # Standard cells, without the macros
 set macro_filter {}

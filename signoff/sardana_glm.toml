@@ -90,6 +90,12 @@ from = ["u_ahb_regs.u_counter_sender.transfer"]
 to = ["u_ahb_regs.u_counter_receiver.captured", "u_ahb_regs.irq_status"]
 reason = "the transfer register loads only while the handshake is idle, and captured and the interrupt status load from it only in the first cycle of the synchronized request"
 
+# AHB-Lite inputs that the register map leaves unread
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst[*]", "hprot[*]", "htrans[0]"]
+reason = "the interface ignores haddr[1:0], hburst and hprot, and answers BUSY as it answers IDLE, so htrans[0] is not needed"
+
 # Scan ports, which the limits leave to the implementation: 40% of the chain clock's period
 [[timing.port]]
 name = ["scan_in[15]", "scan_out[15]"]

@@ -16,6 +16,16 @@ proc scan_driver {net} {
   return ""
 }
 
+proc scan_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc scan_point {inst} {
   set box [$inst getBBox]
   list [$box xCenter] [$box yCenter]
@@ -54,16 +64,18 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$flop findITerm QN] getNet]
   }
 
-  # The load on the last flop's output that leads to scan_out, the port itself if nothing stands between
+  # The load nearest the last flop on the stretch of buffers that serves scan_out alone. Repair shares buffers
+  # and inverters between the scan output and the flop's functional loads, and those must stay on the flop.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tail [list $port [$port getNet]]
   while {1} {
-    set driver [scan_driver [lindex $tail 1]]
+    set net [lindex $tail 1]
+    set driver [scan_driver $net]
     if {$driver eq ""} {
       error "scan_reorder: scan_out\[$chain\] has no driver"
     }
     set cell [$driver getInst]
-    if {[string match SDFH* [[$cell getMaster] getName]]} break
+    if {[string match SDFH* [[$cell getMaster] getName]] || [scan_load_count $net] > 1} break
     set input [$cell findITerm A]
     set tail [list $input [$input getNet]]
   }
