@@ -72,7 +72,7 @@ $(GRT_DIR)/grt.odb: $(CTS_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/scripts/
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/grt.tcl 2>&1 | tee $(GRT_DIR)/grt.log
 
 # Detailed route, fillers and timing on extracted parasitics
-.PHONY: route final signoff
+.PHONY: route final views signoff
 route: $(ROUTE_DIR)/route.odb
 $(ROUTE_DIR)/route.odb: $(GRT_DIR)/grt.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/route.tcl \
     flow/scripts/corner_slacks.tcl
@@ -92,6 +92,31 @@ $(FINAL_DIR)/sardana_glm.gds: $(ROUTE_DIR)/route.odb scripts/gds_merge.py flow/s
 	$(PYTHON_KLAYOUT) scripts/gds_merge.py --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' $(FINAL_DIR)/sardana_glm.def $(FINAL_DIR)/partial.gds 2>&1 | tee $(FINAL_DIR)/gds.log
 	mv $(FINAL_DIR)/partial.gds $@
+
+# Hand-off views: the abstract, a timing model at each corner, and the netlist, parasitics, GDS and modes
+# The mode files source the clocks and ports files beside them, so those are copied too.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_COPIES := sardana_glm.v sardana_glm.spef sardana_glm.gds sardana_glm_func.sdc sardana_glm_shift.sdc \
+  sardana_glm_clocks.sdc sardana_glm_ports.sdc
+views: $(VIEWS_DIR)/sardana_glm.lef $(foreach corner,slow typical fast,$(VIEWS_DIR)/sardana_glm_$(corner).lib) \
+  $(addprefix $(VIEWS_DIR)/,$(VIEW_COPIES))
+$(FINAL_DIR)/sardana_glm.odb $(FINAL_DIR)/sardana_glm.v $(FINAL_DIR)/sardana_glm.spef: $(FINAL_DIR)/sardana_glm.gds
+$(VIEWS_DIR)/sardana_glm.lef: $(FINAL_DIR)/sardana_glm.odb flow/scripts/write_views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=abstract INPUT_DB=$< STAGE_DIR=$(VIEWS_DIR) \
+	  $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+$(VIEWS_DIR)/sardana_glm_%.lib: $(FINAL_DIR)/sardana_glm.odb $(FINAL_DIR)/sardana_glm.spef $(SDC_FILES) \
+    flow/scripts/write_views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=$* INPUT_DB=$< SPEF_FILE=$(FINAL_DIR)/sardana_glm.spef VIEW_SDC=constraints/sardana_glm_views.sdc \
+	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" STAGE_DIR=$(VIEWS_DIR) \
+	  $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/$*.log
+$(addprefix $(VIEWS_DIR)/,$(filter-out %.sdc,$(VIEW_COPIES))): $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(addprefix $(VIEWS_DIR)/,$(filter %.sdc,$(VIEW_COPIES))): $(VIEWS_DIR)/%: constraints/%
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # The whole sign-off from a clean checkout: the flow to GDS, the sign-off command, and the project's own checks on
 # the final layout. Each step runs even when one before it fails; the target fails if any did.

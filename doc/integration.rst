@@ -9,28 +9,48 @@ floorplan).
 Views
 -----
 
-The Makefile builds the hand-off views from a clean checkout. Until the block is signed off, each view is that of
+The Makefile builds the hand-off views from a clean checkout. ``make views`` writes them from the final database
+into the views folder of the build (``build/flow/views``). Until the block is signed off, each view is that of
 the last run named in the README.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 25 25 50
 
    * - View
+     - File
      - Content
    * - Netlist
-     - The routed Verilog netlist, with the six fakeram7_64x256 macros as instances.
+     - sardana_glm.v
+     - The routed Verilog netlist without taps, decaps and fillers, with the six fakeram7_64x256 macros as
+       instances.
    * - LEF
-     - The block's abstract: outline, pins and obstructions on M1 to M7, supply pins on M9.
+     - sardana_glm.lef
+     - The block's abstract, a CLASS BLOCK macro of 274.32 x 183.60 um. The 395 signal pins are on M4 on the
+       west and east edges and on M5 on the north edge. VDD and VSS are pins on the M9 straps, which are also
+       repeated as M9 obstructions. Obstructions cover M1 to M9 and the threshold-voltage implant layers, and the
+       M8 straps over the SRAMs are among the M8 obstructions.
    * - Liberty
-     - Timing views at the slow, typical and fast corners, each written in a session of its own from an SDC
-       without driving cells.
+     - sardana_glm_slow.lib, sardana_glm_typical.lib, sardana_glm_fast.lib
+     - One cell, sardana_glm, at the SS, TT and FF corners of the cells, with the SRAM's typical view in all
+       three. Each is written in a session of its own from the functional mode without its set_driving_cell
+       lines (constraints/sardana_glm_views.sdc) and the extracted parasitics. The arcs include the block's
+       clock trees, which the model also gives as clock tree paths, so a top must time it with propagated
+       clocks. The setup and hold arcs contain the block's derates, while the clock-to-output arcs are
+       underated, so that the top's own derates apply to them. The cell's area is the sum of its cells
+       (28,885 um2), not the outline.
    * - SPEF
-     - Extracted parasitics at each corner.
+     - sardana_glm.spef
+     - The router's extraction, one RC set for every corner, since the PDK has a single set of extraction rules.
    * - SDC
-     - The functional and shift modes (constraints/sardana_glm_func.sdc, constraints/sardana_glm_shift.sdc).
+     - sardana_glm_func.sdc, sardana_glm_shift.sdc
+     - The functional and shift modes, with the clocks and ports files that they source (sardana_glm_clocks.sdc,
+       sardana_glm_ports.sdc). The ports file also sources the sign-off tool's SDC helper
+       (/opt/signoff/sdc.tcl), which places the port budgets at the mean clock arrival.
    * - GDS
-     - The block with the SRAM layouts merged.
+     - sardana_glm.gds
+     - The block with the standard cells' layouts merged. The six fakeram7_64x256 cells are empty, since the
+       platform has no layout for that SRAM.
 
 Clocks and resets
 -----------------
