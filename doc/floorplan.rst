@@ -220,7 +220,7 @@ Power grid
    * - M9
      - vertical straps over the core, block pins
      - 1.6
-     - 21.6
+     - 21.6, and a VDD strap 1.6 um inside each of the west and east edges
    * - M8
      - horizontal straps over each SRAM
      - 1.6
@@ -237,13 +237,19 @@ is known). A VDD rail then carries 0.57 uA per um and is fed every 21.6 um, so i
 cuts at about 17 ohm each adds 12 uA x 120 ohm = 1.5 mV. An SRAM at 3 mW draws 4.3 mA through 60 to 120 stacks of
 several cuts, about 3 mV. Both stay far under the 3% (21 mV at 0.7 V) of the limit; sign-off measures the drop.
 
+The pattern starts and ends with VSS straps 5.4 um inside the core's edges, so its nearest VDD straps stand
+16.2 um in. The front end at the west edge switches on every beat, and its rails, fed from one side over that
+length, dropped 22.6 mV (3.2%) at the first sign-off, against 5 mV at the strap itself. A VDD strap 1.6 um inside
+each edge (``PDN_EDGE_STRAP_INSET``) feeds those rails from both sides.
+
 The M8 straps stand only over the SRAMs (``PDN_SRAM_STRAP_PITCH``, two pairs per macro). Over the rows,
 pdngen drops no stack from M9 to a rail that passes through an M8 strap, so every rail near one stays open and
 the grid fails (PDN-0179). Over the SRAMs the M8 straps join the M9 straps that cross each macro, and pdngen
 trims each to the stretch between the M9 straps of its own net.
 
 The cut pitch of 0.114 um keeps the stacks' V6 cuts apart as the spacing rule asks, and their V8 cuts as the
-GDS check asks. Each stack from M9 to a rail holds at most two cuts across the strap (``PDN_STACK_COLUMNS``). A
+GDS check asks. The stacks down to the SRAMs' M4 rails keep to four cuts across the strap
+(``PDN_SRAM_STACK_COLUMNS``), since a landing as wide as the strap breaks M7's largest width of 0.64 um. Each stack from M9 to a rail holds at most two cuts across the strap (``PDN_STACK_COLUMNS``). A
 stack as wide as the strap, at every rail 0.27 um apart, closes every vertical track of M3 to M7 under the strap,
 15% of the die's width, and global routing overflowed along those columns over the solver. Two cuts of a stack
 in parallel give about 60 ohm from M9 to the rail, half the single-cut figure used in the drop estimate above.

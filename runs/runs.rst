@@ -160,6 +160,54 @@ the global routes both corners on their own parasitics and the router's overflow
      - 1,054 and 56 tracks
      - not run
      - 62.1% utilization
+   * - `cts-5 <cts-5.rst>`_
+     - clock tree on place-4 with the scan chains ordered by clock leaf
+     - pix_clk +2.9, crossings -16.8 (slow, from scan_en)
+     - -963.9 (slow, scan_en to hclk registers)
+     - +16.3 (slow), +9.5 (fast)
+     - not routed
+     - not run
+     - 61.1% utilization, 128,841 cells
+   * - `grt-4 <grt-4.rst>`_
+     - global route on cts-5, failing on overflow under the power straps
+     - -21.1 (slow)
+     - -276.5 (slow)
+     - -0.2 (slow), +2.0 (fast)
+     - 62 grid cells
+     - not run
+     - 61.1% utilization
+   * - `grt-5 <grt-5.rst>`_
+     - flow rebuilt with narrow supply stacks; global route with no overflow after repair (trial b)
+     - +18.5 (slow)
+     - 0
+     - +22.1 (slow), +10.1 (fast)
+     - 0
+     - not run
+     - 60.5% utilization, 129,484 cells
+   * - `route-1 <route-1.rst>`_
+     - synthesis to GDS; detailed route clean, but 95 registers wrong through the chain reordering (replaced)
+     - +28.1 (slow), +275.9 (fast), router's extraction
+     - 0
+     - +25.4 (slow), +9.8 (fast)
+     - 0
+     - 0 markers
+     - 60.4% utilization, 128,721 cells before fill
+   * - `route-2 <route-2.rst>`_
+     - clock tree to GDS on route 1's placement, chain ends mended; detailed route clean
+     - +17.5 (slow), +295.0 (fast), router's extraction
+     - 0
+     - +23.3 (slow), +9.6 (fast)
+     - 0
+     - 0 markers
+     - 60.5% utilization, 129,345 cells before fill
+   * - `signoff-1 <signoff-1.rst>`_
+     - whole sign-off on route 2: SIGNOFF FAIL, 26 passed; ir, drc and record failed
+     - +19.7 (func SS), +5,601 (shift SS)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 44 markers (M7.W.2), LVS passed
+     - 60.5% utilization, 129,345 cells
    * - `idle-power-1 <idle-power-1.rst>`_
      - idle power on placement 4 at TT, gate-level activity: 0.975 mW idle against 16.315 mW workload, 5.98%
        (at most 15%), 5 passed, 0 failed
