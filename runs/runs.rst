@@ -208,6 +208,14 @@ the global routes both corners on their own parasitics and the router's overflow
      - 0
      - 44 markers (M7.W.2), LVS passed
      - 60.5% utilization, 129,345 cells
+   * - `route-3 <route-3.rst>`_
+     - floorplan to GDS with VDD edge straps and four-cut SRAM stacks; detailed route clean
+     - +33.3 (slow), +269.5 (fast), router's extraction
+     - 0
+     - +21.9 (slow), +7.7 (fast)
+     - 0
+     - 0 markers
+     - 60.5% utilization, 128,738 cells before fill
    * - `idle-power-1 <idle-power-1.rst>`_
      - idle power on placement 4 at TT, gate-level activity: 0.975 mW idle against 16.315 mW workload, 5.98%
        (at most 15%), 5 passed, 0 failed

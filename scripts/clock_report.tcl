@@ -1,13 +1,7 @@
 # Skew, insertion delay and SRAM clock leads of the built trees at both corners; exits 1 on any bound missed
 
 source flow/scripts/load.tcl
-foreach lib $::env(FAST_LIB_FILES) {
-  if {$lib ni $::env(SLOW_LIB_FILES)} {
-    read_liberty $lib
-  }
-}
-define_scene slow -liberty $::env(SLOW_LIB_FILES)
-define_scene fast -liberty $::env(FAST_LIB_FILES)
+define_corners
 load_stage $::env(INPUT_DB)
 set_propagated_clock [all_clocks]
 

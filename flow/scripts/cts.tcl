@@ -4,14 +4,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/corner_slacks.tcl
 
-# Fast corner beside the slow one
-foreach lib $::env(FAST_LIB_FILES) {
-  if {$lib ni $::env(SLOW_LIB_FILES)} {
-    read_liberty $lib
-  }
-}
-define_scene slow -liberty $::env(SLOW_LIB_FILES)
-define_scene fast -liberty $::env(FAST_LIB_FILES)
+define_corners
 load_stage $::env(INPUT_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -29,3 +29,24 @@ proc load_stage {db_file} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# Both corners: the fast libraries beside the slow ones, then a scene for each
+proc define_corners {} {
+  foreach lib $::env(FAST_LIB_FILES) {
+    if {$lib ni $::env(SLOW_LIB_FILES)} {
+      read_liberty $lib
+    }
+  }
+  define_scene slow -liberty $::env(SLOW_LIB_FILES)
+  define_scene fast -liberty $::env(FAST_LIB_FILES)
+}
+
+# Port budgets against the built tree
+# A first timing update goes ahead, so that the fast library's notes on arcs that the slow cells lack (STA-1122)
+# come out here and not inside the constraint check.
+proc time_built_tree {} {
+  report_worst_slack -max
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}

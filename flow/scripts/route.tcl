@@ -2,18 +2,9 @@
 
 source flow/scripts/load.tcl
 source flow/scripts/corner_slacks.tcl
-foreach lib $::env(FAST_LIB_FILES) {
-  if {$lib ni $::env(SLOW_LIB_FILES)} {
-    read_liberty $lib
-  }
-}
-define_scene slow -liberty $::env(SLOW_LIB_FILES)
-define_scene fast -liberty $::env(FAST_LIB_FILES)
+define_corners
 load_stage $::env(INPUT_DB)
-report_worst_slack -max
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+time_built_tree
 set block [ord::get_db_block]
 
 # Detailed route
