@@ -72,9 +72,10 @@ it passes on the current design (see the README for the run that gave the result
    * - 9
      - With scan_en held at either value, no mode of the flow times and repairs the shift hold paths.
      - medium
-     - The flow's own SDC leaves scan_en free. Only the sign-off modes hold it.
-     - flow constraints leave scan_en free (done), scan shift run through every chain of the placed netlist
-       (pass); sign-off's shift mode at the fast corner is not run yet (open)
+     - The flow's own SDC leaves scan_en free, bounded only by the shift period less its input budget. Only the
+       sign-off modes hold it.
+     - flow constraints leave scan_en free (done), scan shift run through every chain of the routed netlist
+       (pass); sign-off's shift mode holds at the fast corner with +8.5 ps (signoff-2, pass)
    * - 10
      - The hclk domain has a few hundred flip-flops against about 800 per pix_clk chain, so 16 chains can't be
        balanced within 5%.

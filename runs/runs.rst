@@ -3,7 +3,9 @@ Runs
 
 Up to placement, timing is at the slow corner with ideal clocks and estimated wires, hold is not judged, and
 overflow is the global placer's density overflow. The clock tree runs give both corners on placement estimates, and
-the global routes both corners on their own parasitics and the router's overflow in tracks.
+the global routes both corners on their own parasitics and the router's overflow in tracks. ``signoff.csv`` holds
+the main figures of the whole sign-off run signoff-2, written by ``signoff run signoff/sardana_glm.toml --record``;
+later runs are held to it, and it is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +218,14 @@ the global routes both corners on their own parasitics and the router's overflow
      - 0
      - 0 markers
      - 60.5% utilization, 128,738 cells before fill
+   * - `signoff-2 <signoff-2.rst>`_
+     - whole sign-off on route 3: SIGNOFF PASS, 28 passed
+     - +39.0 (func SS), +5,593 (shift SS)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 markers in 107 of 532 windows, LVS passed
+     - 60.5% utilization, 128,738 cells
    * - `idle-power-1 <idle-power-1.rst>`_
      - idle power on placement 4 at TT, gate-level activity: 0.975 mW idle against 16.315 mW workload, 5.98%
        (at most 15%), 5 passed, 0 failed
