@@ -72,7 +72,7 @@ $(GRT_DIR)/grt.odb: $(CTS_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/scripts/
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/grt.tcl 2>&1 | tee $(GRT_DIR)/grt.log
 
 # Detailed route, fillers and timing on extracted parasitics
-.PHONY: route final views signoff
+.PHONY: route final views signoff vt-share
 route: $(ROUTE_DIR)/route.odb
 $(ROUTE_DIR)/route.odb: $(GRT_DIR)/grt.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/route.tcl \
     flow/scripts/corner_slacks.tcl
@@ -124,6 +124,8 @@ SIGNOFF_THREADS ?= 8
 signoff: $(FINAL_DIR)/sardana_glm.gds
 	status=0; \
 	signoff run signoff/sardana_glm.toml -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) vt-share || status=1; \
 	$(MAKE) clock-report CLOCK_REPORT_DB=$(FINAL_DIR)/sardana_glm.odb CLOCK_REPORT_DIR=$(FINAL_DIR) \
 	  CLOCK_REPORT_SPEF=$(FINAL_DIR)/sardana_glm.spef || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/sardana_glm.v SCAN_DIR=$(FINAL_DIR)/scan || status=1; \
@@ -131,6 +133,11 @@ signoff: $(FINAL_DIR)/sardana_glm.gds
 	$(MAKE) idle-power IDLE_POWER_DIR=$(FINAL_DIR)/idle_power IDLE_POWER_DB=$(FINAL_DIR)/sardana_glm.odb \
 	  IDLE_POWER_NETLIST=$(FINAL_DIR)/sardana_glm.v IDLE_POWER_SPEF=$(FINAL_DIR)/sardana_glm.spef || status=1; \
 	exit $$status
+
+# SLVT share of the final design
+VT_SHARE_DB ?= $(FINAL_DIR)/sardana_glm.odb
+vt-share: $(VT_SHARE_DB)
+	INPUT_DB=$< $(RUN_LAYOUT) scripts/vt_share.tcl 2>&1 | tee $(dir $(VT_SHARE_DB))vt_share.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DIR)/place.odb

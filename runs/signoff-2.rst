@@ -59,6 +59,9 @@ The project's own checks on the same layout:
      - Result
    * - Idle power at TT, gate-level activity, extracted parasitics
      - 1.858 mW idle against 18.996 mW workload, 9.78% (at most 15%); 5 passed, 0 failed
+   * - SLVT share of the routed design (``make vt-share``)
+     - 10.1% of 128,738 cells (LVT 15.0%, RVT 74.9%), at most 35%; with a bound of 5% on the command line the
+       check fails, as it should
    * - Scan shift through every chain of the routed netlist
      - 33 passed, 0 failed
    * - Four-state reset run, RTL and routed netlist

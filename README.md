@@ -35,7 +35,7 @@ is described under [runs/](runs/runs.rst), and the sign-off figures stand in [ru
 | DRC and LVS | DRC clean in the 107 of 532 windows that the deck checks; LVS passes (metal traced to every pin, no device extraction in ASAP7) | signoff-2 |
 | Equivalence and gate-level runs | routed netlist proved equal to the synthesized one; RTL check 7 of 7 (1,899 of 68,622 points by 20,000 random cycles); bench on both netlists from three random starts and all ones | signoff-2 |
 | Clock-domain crossings | 203 crossings, all with a listed scheme | signoff-2 |
-| SLVT at most 35% of cells | 10.1% of the routed netlist (LVT 15.0%, RVT 74.9%) | route-3 |
+| SLVT at most 35% of cells | 10.1% of the routed design (LVT 15.0%, RVT 74.9%) | signoff-2 (own check) |
 | Idle standard-cell power at most 15% of full load at TT | 9.78% (1.858 of 18.996 mW), gate-level activity of the bench on the routed netlist with its parasitics | signoff-2 (own check) |
 | Clock skew and insertion delay (own report, 30 ps bound) | pix_clk skew 62.6 ps (SS) and 25.1 ps (FF), insertion 302 to 365 ps (SS) and 184 to 209 ps (FF); five SRAM leads of 28.7 to 39.6 ps against 60 +- 20 at SS; **open** | signoff-2 (own check) |
 | Full scan, 16 chains, chains 0 to 14 within 5% | 15 chains of 1,472 or 1,473 flops and one hclk chain of 201; every chain of the routed netlist shifts in simulation (33 items) | route-3, signoff-2 (own check) |
@@ -78,11 +78,11 @@ bench, coverage and mutant checks beside the flow through placement, the floorpl
 the placed netlist against the RTL, the early sign-off of the constraints and taps, and the unit benches. It took 24.5 minutes on 15 cores for commit ac34ebe, beside a sign-off run.
 
 `make signoff` builds the block from a clean checkout to GDS (about 10 minutes on 8 threads), runs the whole
-sign-off command (81 minutes, 16 GB), and then the project's own checks on the final layout: the clock report, scan shift, the
-four-state reset run and idle power. `make views` writes the hand-off views (LEF, Liberty at three corners,
+sign-off command (81 minutes, 16 GB), and then the project's own checks: the floorplan check, the SLVT share, the
+clock report, scan shift, the four-state reset run and idle power on the final layout. `make views` writes the hand-off views (LEF, Liberty at three corners,
 netlist, SPEF, GDS and the mode SDCs). Stage targets restart from the saved database of the previous stage: `make
 synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, and the checks `check-floorplan`, `equivalence`,
-`early`, `unit`, `clock-report`, `scan-shift`, `reset-x`, `idle-power` and `picture`. The build folder is `build/`,
+`early`, `unit`, `vt-share`, `clock-report`, `scan-shift`, `reset-x`, `idle-power` and `picture`. The build folder is `build/`,
 which is best made a link to a cache folder outside the checkout.
 
 The project needs the installed sign-off command (`signoff`, configured in [signoff/](signoff/)), Verilator,
