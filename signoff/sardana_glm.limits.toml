@@ -73,3 +73,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_window_cycles"
 max = 128
+
+# outline, from the frozen netlist's 26,100 um2 of cells and macros at 54% starting utilization and 1.5:1
+# (core 270.00 x 179.28 um, die 274.32 x 183.60 um)
+[[goal]]
+figure = "die_area_um2"
+max = 50400
