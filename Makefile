@@ -19,29 +19,36 @@ FINAL_DIR := $(BUILD_DIR)/final
 TIMED = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 SDC_FILES := $(wildcard constraints/*.sdc)
 
+# Content stamps: a stage depends on the stamp of its committed inputs, which is rewritten only when their
+# contents change, so a new checkout or a touched file with the same contents redoes nothing.
+STAMP_DIR := $(BUILD_DIR)/stamps
+stamp = $(shell mkdir -p $(STAMP_DIR) && sum="$$(sha256sum $(sort $(2)) | sha256sum)" && \
+  { [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMP_DIR)/$(1); } && \
+  echo $(STAMP_DIR)/$(1))
+
 .PHONY: all synth floorplan place check-floorplan equivalence early unit scan-shift reset-x idle-power ci ci-function \
   ci-flow check-tools picture versions clean
 all: place check-floorplan
 
 # Synthesis
 synth: $(SYNTH_DIR)/sardana_glm.v
-$(SYNTH_DIR)/sardana_glm.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/config.mk
+$(SYNTH_DIR)/sardana_glm.v: $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/config.mk)
 	@mkdir -p $(SYNTH_DIR)
 	$(TIMED) $(SYNTHESIZE) $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Floorplan, macros, pins, taps, power grid and scan flops
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
-$(FLOORPLAN_DIR)/floorplan.odb: $(SYNTH_DIR)/sardana_glm.v $(SDC_FILES) flow/config.mk \
+$(FLOORPLAN_DIR)/floorplan.odb: $(SYNTH_DIR)/sardana_glm.v $(call stamp,floorplan,$(SDC_FILES) flow/config.mk \
     flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl flow/scripts/pin_place.tcl \
-    flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+    flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl)
 	@mkdir -p $(FLOORPLAN_DIR)
 	SYNTH_NETLIST=$< STAGE_DIR=$(FLOORPLAN_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
 
 # Global placement, scan stitching, repair and detailed placement
 place: $(PLACE_DIR)/place.odb
-$(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb flow/config.mk flow/scripts/load.tcl flow/scripts/place.tcl \
-    flow/scripts/scan_util.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl
+$(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb $(call stamp,place,flow/config.mk flow/scripts/load.tcl \
+    flow/scripts/place.tcl flow/scripts/scan_util.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl)
 	@mkdir -p $(PLACE_DIR)
 	INPUT_DB=$< STAGE_DIR=$(PLACE_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
@@ -49,8 +56,9 @@ $(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb flow/config.mk flow/scrip
 # Clock trees with the SRAM clock pins ahead of their registers, repair at both corners, detailed placement
 .PHONY: cts grt clock-report
 cts: $(CTS_DIR)/cts.odb
-$(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/corner_slacks.tcl \
-    flow/scripts/report_stage.tcl flow/scripts/scan_util.tcl flow/scripts/scan_reorder.tcl
+$(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb $(call stamp,cts,$(SDC_FILES) flow/config.mk flow/scripts/load.tcl \
+    flow/scripts/cts.tcl flow/scripts/corner_slacks.tcl flow/scripts/report_stage.tcl flow/scripts/scan_util.tcl \
+    flow/scripts/scan_reorder.tcl)
 	@mkdir -p $(CTS_DIR)
 	INPUT_DB=$< STAGE_DIR=$(CTS_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
@@ -65,8 +73,8 @@ clock-report: $(CLOCK_REPORT_DB)
 
 # Global route, congestion, and timing at both corners on global-route parasitics
 grt: $(GRT_DIR)/grt.odb
-$(GRT_DIR)/grt.odb: $(CTS_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/grt.tcl \
-    flow/scripts/corner_slacks.tcl
+$(GRT_DIR)/grt.odb: $(CTS_DIR)/cts.odb $(call stamp,grt,$(SDC_FILES) flow/config.mk flow/scripts/load.tcl \
+    flow/scripts/grt.tcl flow/scripts/corner_slacks.tcl)
 	@mkdir -p $(GRT_DIR)
 	INPUT_DB=$< STAGE_DIR=$(GRT_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/grt.tcl 2>&1 | tee $(GRT_DIR)/grt.log
@@ -74,56 +82,98 @@ $(GRT_DIR)/grt.odb: $(CTS_DIR)/cts.odb $(SDC_FILES) flow/config.mk flow/scripts/
 # Detailed route, fillers and timing on extracted parasitics
 .PHONY: route final views signoff vt-share
 route: $(ROUTE_DIR)/route.odb
-$(ROUTE_DIR)/route.odb: $(GRT_DIR)/grt.odb $(SDC_FILES) flow/config.mk flow/scripts/load.tcl flow/scripts/route.tcl \
-    flow/scripts/corner_slacks.tcl
+$(ROUTE_DIR)/route.odb: $(GRT_DIR)/grt.odb $(call stamp,route,$(SDC_FILES) flow/config.mk flow/scripts/load.tcl \
+    flow/scripts/route.tcl flow/scripts/corner_slacks.tcl)
 	@mkdir -p $(ROUTE_DIR)
 	INPUT_DB=$< STAGE_DIR=$(ROUTE_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
 
+# Clock ECO on the routed design: leaves balanced and SRAM leads set on extracted parasitics, routed again
+.PHONY: eco
+ECO_DIR := $(BUILD_DIR)/eco
+eco: $(ECO_DIR)/eco.odb
+$(ECO_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(call stamp,eco,$(SDC_FILES) flow/config.mk flow/scripts/load.tcl \
+    flow/scripts/clock_eco.tcl flow/scripts/corner_slacks.tcl)
+	@mkdir -p $(ECO_DIR)
+	INPUT_DB=$< SPEF_FILE=$(ROUTE_DIR)/sardana_glm.spef STAGE_DIR=$(ECO_DIR) \
+	  $(TIMED) $(RUN_LAYOUT) flow/scripts/clock_eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+
 # Final database, netlist, parasitics and GDS with the cells' layouts merged
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 final: $(FINAL_DIR)/sardana_glm.gds
-$(FINAL_DIR)/sardana_glm.gds: $(ROUTE_DIR)/route.odb scripts/gds_merge.py flow/scripts/write_netlist.tcl
+$(FINAL_DIR)/sardana_glm.gds: $(ECO_DIR)/eco.odb $(call stamp,final,scripts/gds_merge.py flow/scripts/write_netlist.tcl)
 	@mkdir -p $(FINAL_DIR)
-	cp $(ROUTE_DIR)/route.odb $(FINAL_DIR)/sardana_glm.odb
-	cp $(ROUTE_DIR)/route.def $(FINAL_DIR)/sardana_glm.def
-	cp $(ROUTE_DIR)/sardana_glm.spef $(FINAL_DIR)/sardana_glm.spef
+	cp $(ECO_DIR)/eco.odb $(FINAL_DIR)/sardana_glm.odb
+	cp $(ECO_DIR)/eco.def $(FINAL_DIR)/sardana_glm.def
+	cp $(ECO_DIR)/sardana_glm.spef $(FINAL_DIR)/sardana_glm.spef
 	INPUT_DB=$< OUTPUT_NETLIST=$(FINAL_DIR)/sardana_glm.v $(RUN_LAYOUT) flow/scripts/write_netlist.tcl
 	$(PYTHON_KLAYOUT) scripts/gds_merge.py --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' $(FINAL_DIR)/sardana_glm.def $(FINAL_DIR)/partial.gds 2>&1 | tee $(FINAL_DIR)/gds.log
 	mv $(FINAL_DIR)/partial.gds $@
 
-# Hand-off views: the abstract, a timing model at each corner, and the netlist, parasitics, GDS and modes
-# The mode files source the clocks and ports files beside them, so those are copied too.
+# Hand-off views: the abstract, a timing model at each corner, both netlists, parasitics, GDS and the modes' own SDC
+# files, then the views check
 VIEWS_DIR := $(BUILD_DIR)/views
-VIEW_COPIES := sardana_glm.v sardana_glm.spef sardana_glm.gds sardana_glm_func.sdc sardana_glm_shift.sdc \
-  sardana_glm_clocks.sdc sardana_glm_ports.sdc
-views: $(VIEWS_DIR)/sardana_glm.lef $(foreach corner,slow typical fast,$(VIEWS_DIR)/sardana_glm_$(corner).lib) \
-  $(addprefix $(VIEWS_DIR)/,$(VIEW_COPIES))
+VIEWS_CHECK_DIR := $(BUILD_DIR)/views_check
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,sardana_glm.lef sardana_glm.v sardana_glm_routed.v sardana_glm.spef \
+  sardana_glm.gds $(foreach corner,$(VIEW_CORNERS),sardana_glm_$(corner).lib) $(foreach mode,$(VIEW_MODES),sardana_glm_$(mode).sdc))
+VIEW_ENV = INPUT_DB=$(FINAL_DIR)/sardana_glm.odb SPEF_FILE=$(FINAL_DIR)/sardana_glm.spef STAGE_DIR=$(VIEWS_DIR)
+views: views-check
 $(FINAL_DIR)/sardana_glm.odb $(FINAL_DIR)/sardana_glm.v $(FINAL_DIR)/sardana_glm.spef: $(FINAL_DIR)/sardana_glm.gds
 $(VIEWS_DIR)/sardana_glm.lef: $(FINAL_DIR)/sardana_glm.odb flow/scripts/write_views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	VIEW=abstract INPUT_DB=$< STAGE_DIR=$(VIEWS_DIR) \
-	  $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
-$(VIEWS_DIR)/sardana_glm_%.lib: $(FINAL_DIR)/sardana_glm.odb $(FINAL_DIR)/sardana_glm.spef $(SDC_FILES) \
-    flow/scripts/write_views.tcl
+	VIEW=abstract $(VIEW_ENV) $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+$(VIEWS_DIR)/sardana_glm_routed.v: $(FINAL_DIR)/sardana_glm.odb flow/scripts/write_views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	VIEW=$* INPUT_DB=$< SPEF_FILE=$(FINAL_DIR)/sardana_glm.spef VIEW_SDC=constraints/sardana_glm_views.sdc \
-	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" STAGE_DIR=$(VIEWS_DIR) \
+	VIEW=netlist $(VIEW_ENV) $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/netlist.log
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sardana_glm_$(corner).lib): $(VIEWS_DIR)/sardana_glm_%.lib: \
+    $(FINAL_DIR)/sardana_glm.odb $(FINAL_DIR)/sardana_glm.spef $(SDC_FILES) flow/scripts/write_views.tcl scripts/port_slacks.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=$* VIEW_SDC=constraints/sardana_glm_views.sdc TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" $(VIEW_ENV) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/$*.log
-$(addprefix $(VIEWS_DIR)/,$(filter-out %.sdc,$(VIEW_COPIES))): $(VIEWS_DIR)/%: $(FINAL_DIR)/%
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-$(addprefix $(VIEWS_DIR)/,$(filter %.sdc,$(VIEW_COPIES))): $(VIEWS_DIR)/%: constraints/%
+$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sardana_glm_$(mode).sdc): $(VIEWS_DIR)/sardana_glm_%.sdc: \
+    $(FINAL_DIR)/sardana_glm.odb $(FINAL_DIR)/sardana_glm.spef $(SDC_FILES) flow/scripts/write_views.tcl scripts/port_slacks.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
+	VIEW=$* SLACKS_FILE=$(VIEWS_CHECK_DIR)/writer_$*_slow.slacks $(VIEW_ENV) \
+	  $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/$*_sdc.log
+$(addprefix $(VIEWS_DIR)/,sardana_glm.v sardana_glm.spef sardana_glm.gds): $(VIEWS_DIR)/%: $(FINAL_DIR)/%
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The whole sign-off from a clean checkout: the flow to GDS, the sign-off command, and the project's own checks on
-# the final layout. Each step runs even when one before it fails; the target fails if any did.
+# Views check: ports, pin plan and abstract, then the models against the final layout at each corner, and the
+# shift mode's SDC read back. Every step runs even when one before it fails; the target fails if any did.
+CHECK_VIEWS = CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) FINAL_DEF=$(FINAL_DIR)/sardana_glm.def $(VIEW_ENV) \
+  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+  $(RUN_LAYOUT) scripts/check_views.tcl
+.PHONY: views-check
+views-check: $(VIEW_FILES) scripts/check_views.tcl scripts/port_slacks.tcl
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	rm -f $(VIEWS_CHECK_DIR)/*.log $(VIEWS_CHECK_DIR)/block_* $(VIEWS_CHECK_DIR)/model_* $(VIEWS_CHECK_DIR)/wrapper*
+	status=0; \
+	CHECK_STEP=static $(CHECK_VIEWS) 2>&1 | tee $(VIEWS_CHECK_DIR)/static.log || status=1; \
+	for corner in $(VIEW_CORNERS); do \
+	  CHECK_STEP=block CHECK_MODE=func CHECK_CORNER=$$corner $(CHECK_VIEWS) 2>&1 \
+	    | tee $(VIEWS_CHECK_DIR)/block_$$corner.log || status=1; \
+	  CHECK_STEP=model CHECK_CORNER=$$corner $(CHECK_VIEWS) 2>&1 | tee $(VIEWS_CHECK_DIR)/model_$$corner.log || status=1; \
+	done; \
+	CHECK_STEP=block CHECK_MODE=shift CHECK_CORNER=slow $(CHECK_VIEWS) 2>&1 \
+	  | tee $(VIEWS_CHECK_DIR)/block_shift_slow.log || status=1; \
+	for log in $(VIEWS_CHECK_DIR)/*.log; do \
+	  grep -E '^(ok|FAIL) ' $$log; grep -q -E '^CHECK (PASS|FAIL)' $$log || echo "FAIL $$log ends without a verdict"; \
+	done | awk '{ count[$$1]++ } END { print count["ok"] + 0 " passed, " count["FAIL"] + 0 " failed" }'; \
+	exit $$status
+
+# The whole sign-off from a clean checkout: the flow to GDS, the sign-off command, and beside it the project's own
+# checks on the final layout and the views; then the timing tables from the sign-off's reports. Each step runs even
+# when one before it fails; the target fails if any did.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
 signoff: $(FINAL_DIR)/sardana_glm.gds
 	status=0; \
-	signoff run signoff/sardana_glm.toml -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff || status=1; \
+	{ signoff run signoff/sardana_glm.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) > $(BUILD_DIR)/signoff.log 2>&1; \
+	  echo $$? > $(BUILD_DIR)/signoff.status; } & \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) vt-share || status=1; \
 	$(MAKE) clock-report CLOCK_REPORT_DB=$(FINAL_DIR)/sardana_glm.odb CLOCK_REPORT_DIR=$(FINAL_DIR) \
@@ -132,7 +182,28 @@ signoff: $(FINAL_DIR)/sardana_glm.gds
 	$(MAKE) reset-x RESET_NETLIST=$(FINAL_DIR)/sardana_glm.v RESET_DIR=$(FINAL_DIR)/reset || status=1; \
 	$(MAKE) idle-power IDLE_POWER_DIR=$(FINAL_DIR)/idle_power IDLE_POWER_DB=$(FINAL_DIR)/sardana_glm.odb \
 	  IDLE_POWER_NETLIST=$(FINAL_DIR)/sardana_glm.v IDLE_POWER_SPEF=$(FINAL_DIR)/sardana_glm.spef || status=1; \
+	$(MAKE) views || status=1; \
+	wait; \
+	tail -3 $(BUILD_DIR)/signoff.log; \
+	[ "$$(cat $(BUILD_DIR)/signoff.status)" = 0 ] || status=1; \
+	$(MAKE) timing-tables || status=1; \
 	exit $$status
+
+# Timing by clock, mode and corner and the worst paths, from the sign-off run's reports and a timing session of
+# its own on the final DEF at each corner
+TABLES_DIR := $(BUILD_DIR)/timing_tables
+.PHONY: timing-tables
+timing-tables:
+	rm -rf $(TABLES_DIR) && mkdir -p $(TABLES_DIR)
+	for run in "SS max $(SLOW_LIB_FILES)" "FF min $(FAST_LIB_FILES)"; do \
+	  set -- $$run; corner=$$1; side=$$2; shift 2; \
+	  LIB_FILES="$$*" CORNER=$$corner PATH_DELAY=$$side PATH_COUNT=10 INPUT_DEF=$(FINAL_DIR)/sardana_glm.def \
+	    SPEF_FILE=$(SIGNOFF_DIR)/parasitics/$$corner.spef MODE_SDC=constraints/sardana_glm_func.sdc \
+	    REPORT_DIR=$(TABLES_DIR) openroad -no_splash -no_init -threads 2 -exit scripts/worst_paths.tcl \
+	    > $(TABLES_DIR)/$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	python3 scripts/timing_tables.py $(SIGNOFF_DIR) $(TABLES_DIR) | tee $(TABLES_DIR)/tables.rst
 
 # SLVT share of the final design
 VT_SHARE_DB ?= $(FINAL_DIR)/sardana_glm.odb
@@ -153,11 +224,11 @@ equivalence: $(PLACE_DIR)/place.odb
 	tools/equivalence_job.sh $(BUILD_DIR)/equivalence $(SYNTH_DIR)/stages > $(BUILD_DIR)/equivalence/job.yaml
 	cd $$(realpath $(BUILD_DIR)/equivalence) && $(TIMED) $(CHECK_EQUIVALENCE) job.yaml 2>&1 | tee equivalence.log
 
-# Layout picture of the final design for the README
+# Placement picture for the README and routed picture of the final design, from its DEF and the netlist beside it
 PICTURE_DEF ?= $(FINAL_DIR)/sardana_glm.def
 picture: $(PICTURE_DEF)
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/layout_picture.tcl
+	$(PYTHON_KLAYOUT) scripts/layout_picture.py $(PICTURE_DEF) --netlist $(basename $(PICTURE_DEF)).v \
+	  --placement runs/placement.png --routed runs/layout.png --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # Early sign-off of the constraints and taps on the placed DEF
 early: $(PLACE_DIR)/place.odb
@@ -214,6 +285,42 @@ reset-x: $(PLACE_DIR)/place.odb
 	$(TIMED) $(SIMULATE_NETLIST) glm_reset_x_tb $(RESET_DIR)/cells.v $(NETLIST_MODELS) $(RESET_NETLIST) \
 	  tb/reset/glm_reset_x_tb.sv > $(RESET_DIR)/netlist.log 2>&1; echo $$? > $(RESET_DIR)/netlist.status
 	@$(call REPORT_RUNS,$(RESET_DIR)/rtl $(RESET_DIR)/netlist)
+
+# Top-level bench runs of design.json, each leaving RUN.log, RUN.status and RUN.time. A run passes as sign-off
+# judges the bench (exit 0 and BENCH PASS as the last line), and its log must hold a line matching the second
+# argument where one is given.
+BENCH_RUNS := $(shell python3 -c 'import json; print(*(arg.removeprefix("+test=") for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES := tb/glm_model_pkg.sv tb/sardana_glm_tb.sv
+BENCH_RTL_FILES = $(call SIMULATE_DEFINE,GLM_WATCH_GATED_CLOCKS) $(RTL_FILES) $(NETLIST_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv $(BENCH_FILES)
+RUN_BENCH = /usr/bin/time -f %e -o $(2).time $(1) +test=$(3) +period_ns=1.0 > $(2).log 2>&1; echo $$? > $(2).status
+REPORT_BENCH = for run in $(1); do \
+    verdict=fail; \
+    [ "$$(cat $$run.status)" = 0 ] && [ "$$(tail -1 $$run.log)" = 'BENCH PASS' ] && ! grep -q 'BENCH FAIL' $$run.log \
+      && grep -q -E '$(or $(2),BENCH PASS)' $$run.log && verdict=pass; \
+    echo "$$run $$verdict $$(tail -1 $$run.time) s"; \
+  done | awk '{ print } $$2 != "pass" { failed++ } END { print NR - failed " passed, " failed + 0 " failed"; exit failed != 0 }'
+
+# Every bench run on the RTL in the four-state simulator
+.PHONY: bench-x acceptance
+BENCH_X_DIR := $(BUILD_DIR)/bench_x
+bench-x:
+	@mkdir -p $(BENCH_X_DIR)
+	@for run in $(BENCH_RUNS); do \
+	  $(call RUN_BENCH,$(SIMULATE) $(BENCH_TOP) $(BENCH_RTL_FILES),$(BENCH_X_DIR)/$$run,$$run); \
+	done
+	@$(call REPORT_BENCH,$(addprefix $(BENCH_X_DIR)/,$(BENCH_RUNS)))
+
+# Acceptance run: the workload's 64-line full-rate swath on the RTL and on the final netlist. The window_cycles
+# figure is printed only when all 189 windows matched the model and none was dropped, so both logs must hold it.
+ACCEPTANCE_DIR := $(BUILD_DIR)/acceptance
+FINAL_NETLIST ?= $(FINAL_DIR)/sardana_glm.v
+acceptance:
+	@mkdir -p $(ACCEPTANCE_DIR)
+	@$(call RUN_BENCH,$(SIMULATE) $(BENCH_TOP) $(BENCH_RTL_FILES),$(ACCEPTANCE_DIR)/rtl,workload)
+	$(call CELL_MODELS,$(FINAL_NETLIST),$(ACCEPTANCE_DIR)/cells.v)
+	@$(call RUN_BENCH,$(SIMULATE_NETLIST) $(BENCH_TOP) $(ACCEPTANCE_DIR)/cells.v $(NETLIST_MODELS) $(FINAL_NETLIST) \
+	  $(BENCH_FILES),$(ACCEPTANCE_DIR)/netlist,workload)
+	@$(call REPORT_BENCH,$(ACCEPTANCE_DIR)/rtl $(ACCEPTANCE_DIR)/netlist,^FIGURE window_cycles [0-9])
 
 # Idle power against full load at TT, from gate-level runs of the bench on the placed netlist
 IDLE_POWER_DIR := $(BUILD_DIR)/idle_power

@@ -79,7 +79,7 @@ export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
-export CTS_ROOT_GATE_MIN_SINKS = 128
+export CTS_ROOT_GATE_MIN_SINKS = 96
 export CTS_ROOT_GATE_COLUMNS = 8
 export CTS_GATE_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_SRAM_CLOCK_LEAD = 60
@@ -88,6 +88,12 @@ export CTS_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_SRAM_TAP_TRIALS = 6
 export CTS_AREA_PER_PERIOD = 10
 export HOLD_SLACK_MARGIN = 10
+
+# Clock ECO after routing: delay cells with a first guess of their delay at SS, and the tolerance, in ps
+export CLOCK_ECO_DELAY_CELLS = BUFx2_ASAP7_75t_R 24.5 BUFx2_ASAP7_75t_L 18.5 BUFx2_ASAP7_75t_SL 15
+export CLOCK_ECO_TOLERANCE = 3
+export CLOCK_ECO_PASSES = 3
+export CLOCK_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # Global route
 export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0 M5 0.1 M6 0 M7 0.1

@@ -5,8 +5,10 @@ define_corners
 load_stage $::env(INPUT_DB)
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics of a routed design, or the tree's own estimate
-if {$::env(SPEF_FILE) ne ""} {
+# Extracted parasitics of a routed design, the global route's estimate, or the tree's own estimate
+if {$::env(SPEF_FILE) eq "global_route"} {
+  estimate_parasitics -global_routing
+} elseif {$::env(SPEF_FILE) ne ""} {
   read_spef $::env(SPEF_FILE)
 } else {
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
@@ -87,6 +89,67 @@ foreach inst [$block getInsts] {
   puts $report $line
 }
 
+# Gated groups: each register under the nearest clock gate above it, or under none
+# For each group, the gate's place and arrival, the distance from the gate to the group's centre, and the spread
+# of its registers' arrivals at each corner.
+proc clock_source {iterm} {
+  set buffers 0
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return [list "" $buffers] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [list "(none)" $buffers] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [list [$inst getName] $buffers] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return [list "(none)" $buffers] }
+    set iterm $input
+    incr buffers
+  }
+}
+set groups [dict create]
+dict for {clock pins} $sinks {
+  foreach pin $pins {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set iterm [$inst findITerm [$pin port_name]]
+    lassign [clock_source $iterm] gate depth
+    set key [expr {$gate eq "(none)" ? "$clock ungated" : $gate}]
+    set box [$inst getBBox]
+    dict lappend groups $key [list $pin [$box xCenter] [$box yCenter] $depth]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set line [format "     %-50s %6s %15s %8s %6s %-27s %-27s" group sinks "gate x,y um" "dist um" levels   "slow least/mean/most ps" "fast least/mean/most ps"]
+puts $line
+puts $report $line
+foreach key [lsort [dict keys $groups]] {
+  set members [dict get $groups $key]
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  set gate [$block findInst $key]
+  if {$gate ne "NULL"} {
+    set box [$gate getBBox]
+    set gx [expr {double([$box xCenter]) / $dbu}]
+    set gy [expr {double([$box yCenter]) / $dbu}]
+  } else {
+    set port [[$block findBTerm [lindex $key 0]] getBBox]
+    set gx [expr {double([$port xCenter]) / $dbu}]
+    set gy [expr {double([$port yCenter]) / $dbu}]
+  }
+  set depths [lmap member $members { lindex $member 3 }]
+  set line [format "     %-50s %6d %7.1f,%-7.1f %8.1f %2d-%-3d" $key [llength $members] $gx $gy     [expr {abs($cx - $gx) + abs($cy - $gy)}] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
+  foreach scene $scenes {
+    set arrivals [lmap member $members { rise_arrival [lindex $member 0] $scene }]
+    append line [format " %7.1f %7.1f %7.1f    " [tcl::mathfunc::min {*}$arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  puts $line
+  puts $report $line
+}
+
 # SRAM clock pins against the registers that launch into their inputs
 # Each lead must lie within CTS_SRAM_LEAD_TOLERANCE of CTS_SRAM_CLOCK_LEAD at the slow corner and stay positive
 # at the fast one.
@@ -123,6 +186,18 @@ foreach sram [$block getInsts] {
     verdict $ok [format "%-36s %-5s clock %.1f ps, %d registers at %.1f ps mean, lead %.1f ps (bound %s)" \
       $name $scene $clock_arrival [llength $registers] $mean $lead $bound]
   }
+
+  # Worst hold slack into the SRAM's inputs at the fast corner, for the record
+  set inputs {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend inputs [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  set worst [lindex [find_timing_paths -path_delay min -scenes fast -to $inputs -group_path_count 1] 0]
+  set line [format "     %-36s fast  worst hold into the inputs %.1f ps" $name [expr {[$worst slack] * 1e12}]]
+  puts $line
+  puts $report $line
 }
 
 close $report

@@ -131,15 +131,18 @@ while {[llength $nets]} {
 }
 
 # SRAM clock pins on the tree, CTS_SRAM_CLOCK_LEAD ahead of the mean of their registers at the slow corner
-# Each SRAM gets a buffer of its own beside its clock pin, since the pin's 25 fF on a tap of the tree slows the tap's
-# other loads. The candidates are the CTS_SRAM_TAP_TRIALS taps nearest the pin among those up to 120 ps before the
-# target, which leaves room for the buffer and its wires. Each SRAM in turn tries its candidates while the others
-# stay on their choices, and keeps the one whose arrival at the pin comes nearest the target. A second round repeats
-# this, since a buffer's wire on a tap also slows that tap's other loads by up to 30 ps.
+# Each SRAM gets a buffer of its own, which stands beside the driver of its tap and drives the long wire to the
+# clock pin. A buffer beside the pin left that wire on the tap, where it slowed the tap's other loads by up to 45 ps
+# (four SRAMs on one tap made the ungated registers below it the latest of the tree). The candidates are the
+# CTS_SRAM_TAP_TRIALS taps nearest the pin among those up to 120 ps before the target. Each SRAM in turn tries its
+# candidates while the others stay on their choices, and keeps the one whose arrival at the pin comes nearest the
+# target; a second round repeats this.
 proc move_input {buffer net} {
   set pin [get_pins [$buffer getName]/A]
   disconnect_pin [get_nets [[[$buffer findITerm A] getNet] getName]] $pin
   connect_pin [get_nets [$net getName]] $pin
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] + [$box dy]}]
 }
 
 set sram_registers [dict create]
@@ -163,11 +166,11 @@ foreach sram $srams {
   if {![llength $candidates]} {
     error "cts: no tap of the tree within 120 ps before the clock target of $name"
   }
-  set sram_box [$sram getBBox]
-  set side [expr {[$pin_box xCenter] - [$sram_box xMin] < [$sram_box xMax] - [$pin_box xCenter] ? -1 : 1}]
-  connect_pin [get_nets [[lindex $candidates 0] getName]] [get_pins $name/clk]
+  set first [lindex $candidates 0]
+  set driver_box [[[$first getFirstOutput] getInst] getBBox]
+  connect_pin [get_nets [$first getName]] [get_pins $name/clk]
   set buffer [insert_buffer -buffer_cell $::env(CTS_SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/clk] \
-    -location [list [expr {$pin_x + $side * 2 * $::env(MACRO_ROWS_HALO_X)}] $pin_y] \
+    -location [list [expr {double([$driver_box xMin]) / $dbu}] [expr {double([$driver_box yMax]) / $dbu}]] \
     -buffer_name sram_clock -net_name sram_clock]
   dict set trials $name [list [$block findInst [get_name $buffer]] $target $candidates "" 1e30]
 }
@@ -218,6 +221,28 @@ proc report_sram_leads {srams sram_registers} {
 }
 estimate_parasitics -placement
 report_sram_leads $srams $sram_registers
+
+# Clock nets out of repair
+# Repair that resizes or buffers a clock net moves the arrivals that the tree and the SRAM taps were set for.
+set clock_nets [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set pins {CLK GCLK}
+  } elseif {[string match clkbuf_* [$inst getName]] || [string match sram_clock* [$inst getName]]} {
+    set pins {A Y}
+  } else {
+    continue
+  }
+  foreach pin $pins {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set clock_nets [$net getName] 1
+    }
+  }
+}
+set_dont_touch [get_nets [dict keys $clock_nets]]
+puts "cts: [dict size $clock_nets] clock nets kept out of repair"
 
 # Repair on the built tree
 set cells_before [llength [$block getInsts]]
