@@ -25,6 +25,9 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) -
 # Simulation of a unit bench: TOP FILES.., run from the repository root
 SIMULATE = $(SIM_TOOL) sim --threads 2 --top
 
+# A macro defined on the simulator's command line: NAME
+SIMULATE_DEFINE = -D$(1)
+
 # Four-state simulation of a netlist with zero-delay cell models and no timing: TOP FILES..
 SIMULATE_NETLIST = $(SIM_TOOL) sim --threads 3 -nospecify --top
 
