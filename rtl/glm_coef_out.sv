@@ -142,7 +142,8 @@ module glm_coef_out #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) count <= COUNT_WIDTH'(DEPTH));
+  // Off while rst is high or still unknown before the first reset
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= COUNT_WIDTH'(DEPTH));
 
   assert property (@(posedge clk) disable iff (rst) result_ready |-> count < COUNT_WIDTH'(DEPTH));
 

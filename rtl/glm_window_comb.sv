@@ -414,6 +414,7 @@ module glm_window_comb #(
   // A request already excludes every overwrite that it could meet
   assert property (@(posedge clk) disable iff (rst) read_request |-> row_active && !overwritten);
 
-  assert property (@(posedge clk) disable iff (rst) credits <= CREDIT_WIDTH'(CREDITS));
+  // Off while rst is high or still unknown before the first reset
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= CREDIT_WIDTH'(CREDITS));
 
 endmodule
