@@ -317,7 +317,10 @@ cycles. A read that follows a write to the same register, in the next transfer, 
 
 The counters live on the pix_clk side and are copied to the hclk side continuously. An event shows in its counter,
 and in IRQ_STATUS, within 200 ns. The copies are always a coherent set taken at one pix_clk cycle. The first copy
-that arrives after hresetn rises loads the counters without setting any IRQ_STATUS bit.
+that arrives after hresetn rises loads the counters without setting any IRQ_STATUS bit. With pix_clk at 1.0 GHz
+and pix_rst_n high, it is loaded at the ninth hclk rising edge at which hresetn is high, so a read whose data
+phase follows that edge returns it and every earlier read returns 0. The reset link releases the counter crossing
+at the sixth of these edges, and the request then takes three more through its synchronizer and the capture.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~

@@ -189,6 +189,198 @@ window) and the read deadlines (16 cycles a window) are what bind in a burst.
 Windows leave the solver in the order they entered, three beats each, into the coefficient FIFO. When the FIFO has
 no room the solver waits, which uses the margin of the burst schedule.
 
+Size by unit
+------------
+
+The statement of work estimated about 50,000 placed cells, and the frozen netlist has 113,699. Most of the
+difference is the solver. Its pace needs three contexts (Solver, above), and a context takes about 25,000 cells,
+so the three contexts hold 74,704 cells, 66% of the block. The solver sizing run (run record "Solver size:
+CONTEXTS and WINDOWS from the first synthesis") synthesized each candidate point, and 3 x 3 is the smallest that
+keeps the 12-cycle pace. Without the solver the block has 35,874 cells, and the window combiner and the product
+generator are the largest of its units.
+
+The first table is the frozen synthesized netlist, the synthesis of route 1, which route 3 used unchanged. Areas
+are the slow-corner Liberty areas that synthesis reports, so the total is the synthesis total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - Pixel input
+     - 750
+     - 379
+     - 139.3
+   * - Product generator
+     - 7,859
+     - 1,381
+     - 1,234.5
+   * - Line accumulators
+     - 4,986
+     - 1,363
+     - 736.8
+   * - Block-sum bank logic
+     - 3,963
+     - 611
+     - 537.2
+   * - Block-sum SRAMs
+     - 6
+     - 0
+     - 9,104.5
+   * - Window combiner
+     - 12,612
+     - 2,974
+     - 1,910.0
+   * - Solver queue and result
+     - 3,121
+     - 260
+     - 447.3
+   * - Solver context 0
+     - 25,089
+     - 4,165
+     - 3,552.8
+   * - Solver context 1
+     - 24,614
+     - 4,165
+     - 3,522.1
+   * - Solver context 2
+     - 25,001
+     - 4,165
+     - 3,550.2
+   * - Coefficient output
+     - 3,889
+     - 2,364
+     - 877.4
+   * - Registers and crossings
+     - 1,804
+     - 458
+     - 254.5
+   * - Other logic
+     - 5
+     - 3
+     - 1.0
+   * - Total
+     - 113,699
+     - 22,288
+     - 25,867.6
+
+The second table is the final layout of route 3, counted from its DEF and netlist. The cells that the layout flow
+adds have rows of their own: the clock tree (the trees' buffers, the SRAM clock buffers and the test-enable buffer
+of the clock gates), the repair buffers for setup, slew and hold, and the port buffers. Fill, decap, tap and
+end-cap cells have no timing view, so their area is their LEF outline. The 128,744 cells without taps and fill are
+the 128,738 placed cells that sign-off counts plus the six SRAMs. The logic of the units grows by 10% from
+synthesis to layout, and most of that is the scan swap (0.073 um2 on each of 22,288 flip-flops, 1,627 um2).
+Repair also restructured 709 gates, and these count in the unit that their connections give them. Other logic is
+the pix_rst_n synchronizer with the few gates in front of it, and in the layout also 16 tie cells whose outputs
+drive nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - Pixel input
+     - 750
+     - 379
+     - 169.8
+   * - Product generator
+     - 7,809
+     - 1,381
+     - 1,331.9
+   * - Line accumulators
+     - 4,992
+     - 1,363
+     - 840.9
+   * - Block-sum bank logic
+     - 4,312
+     - 611
+     - 601.2
+   * - Block-sum SRAMs
+     - 6
+     - 0
+     - 9,104.5
+   * - Window combiner
+     - 12,436
+     - 2,974
+     - 2,136.4
+   * - Solver queue and result
+     - 3,089
+     - 260
+     - 462.9
+   * - Solver context 0
+     - 24,863
+     - 4,165
+     - 3,865.1
+   * - Solver context 1
+     - 24,456
+     - 4,165
+     - 3,840.6
+   * - Solver context 2
+     - 24,743
+     - 4,165
+     - 3,856.3
+   * - Coefficient output
+     - 3,866
+     - 2,364
+     - 1,049.0
+   * - Registers and crossings
+     - 1,819
+     - 458
+     - 289.5
+   * - Other logic
+     - 33
+     - 3
+     - 3.0
+   * - Clock tree
+     - 1,065
+     - 0
+     - 199.7
+   * - Repair buffers
+     - 14,122
+     - 0
+     - 1,112.1
+   * - Port buffers
+     - 383
+     - 0
+     - 29.1
+   * - Total without taps and fill
+     - 128,744
+     - 22,288
+     - 28,891.9
+   * - Taps and end caps
+     - 5,034
+     - 0
+     - 146.8
+   * - Fill and decap
+     - 156,564
+     - 0
+     - 17,702.7
+   * - Total placed
+     - 290,342
+     - 22,288
+     - 46,741.5
+
+Synthesis flattens the hierarchy. Registers, clock gates and SRAMs keep their module path in their names (for
+example u_solver.g_context[2].u_context.u_fused.add_sum[101]), but the other 91,376 cells of the netlist are
+unnamed. An unnamed cell is counted in the unit of the registers, SRAMs and output ports that its outputs reach
+through other unnamed cells and buffers, that is, the unit that captures its paths. Units register their outputs,
+so the cut falls at the unit ports, and the logic in front of the SRAMs counts as bank logic. Where the paths of a
+cell reach several units, the units of its sources decide, and the 181 cells that these leave open go to the unit
+of most of their direct loads. The unit areas found this way lie within 6% of those of the separate synthesis that keeps the unit
+boundaries (Sardana-GLM floorplan, Synthesized size). The map from names to units is ``scripts/units.py``, which
+the placement picture uses too, and ``scripts/cell_table.py`` prints both tables. The Liberty files are the
+flow's ``SLOW_LIB_FILES`` and the LEF files its ``SC_LEF`` and ``ADDITIONAL_LEFS``::
+
+   python3 scripts/cell_table.py build/flow/synth/sardana_glm.v --lib SLOW_LIB_FILES
+   python3 scripts/cell_table.py build/flow/final/sardana_glm.v --def build/flow/final/sardana_glm.def \
+     --lib SLOW_LIB_FILES --lef SC_LEF ADDITIONAL_LEFS
+
 Clocks, resets and modes
 ------------------------
 
@@ -296,3 +488,18 @@ workload run streams one 64-line swath with lines back to back and coef_ready at
 prints FIGURE window_cycles X, where X is the run's input cycles per line divided by four, only when every window
 matched and none was dropped. That figure is the goal bench_window_cycles <= 128. The same run prints FIGURE
 read_slack_cycles, the smallest margin between a combiner read and the overwrite of the same SRAM entry.
+
+The workload run is also the acceptance run of the statement of work. ``make acceptance`` runs it on the RTL and on
+the final netlist, and passes only when both print that figure.
+
+The flat run ends with two directed swaths. In each, d1, d2 and d3 in turn lie one FP32 step below the floor in one
+window, at the floor in another and one step above it in a third, while the other two pivots of each window lie far
+above. The pixels are built so that the reference covariances are exactly zero, so the pivots follow from the pixel
+values alone and not from the seed. The two floors have complementary mantissas, so every mantissa bit of the floor
+is set in one swath and clear in the other. The regs run reads SWATHS in every hclk cycle after hresetn and checks
+the edge at which the first counter copy is loaded, as the interface document gives it.
+
+One check reaches into the RTL and is left out of the sign-off command's runs, which do not define
+GLM_WATCH_GATED_CLOCKS. With it defined (``make bench-x`` and the RTL run of ``make acceptance``, both in the
+four-state simulator), the bench counts the edges of each solver context's gated clock while no context holds a
+window, in the idle run and between the workload's bursts, and fails on any edge.

@@ -31,6 +31,49 @@ class glm_pixels;
   static const int EXTREME = 4;
   static const int WALSH = 5;
   static const int CANCEL = 6;
+  static const int FLOOR_STEPS = 7;
+  static const int FLOOR_STEPS_COMPLEMENT = 8;
+
+  // Gain of a channel whose pivot lies far above the stepped one
+  static const int FAR_GAIN = 255;
+
+  // The stepped channel of FLOOR_STEPS and FLOOR_STEPS_COMPLEMENT has gains on two patterns, so that its pivot is
+  // 2^20 (gain^2 + second_gain^2) plus 2,048 for each nudged pixel pair, and its floor sits at floor_pairs nudged
+  // pairs. The two floors (0x508BCB01 and 0x50F434FE) have complementary mantissas, so that a floor bit stuck at
+  // either value on its way to the compare turns a window in one of the two swaths.
+  static function void step_setup(int pattern, output int gain, output int second_gain, output int floor_pairs);
+    gain = 127;
+    second_gain = (pattern == FLOOR_STEPS) ? 42 : 123;
+    floor_pairs = (pattern == FLOOR_STEPS) ? 257 : 254;
+  endfunction
+
+  static function longint stepped_pivot(int pattern, int pairs);
+    int gain;
+    int second_gain;
+    int floor_pairs;
+    step_setup(pattern, gain, second_gain, floor_pairs);
+    return (longint'(gain * gain + second_gain * second_gain) << 20) + longint'(pairs) * 2048;
+  endfunction
+
+  static function logic [31:0] stepped_floor(int pattern);
+    int gain;
+    int second_gain;
+    int floor_pairs;
+    step_setup(pattern, gain, second_gain, floor_pairs);
+    return fp_from_integer(stepped_pivot(pattern, floor_pairs), 0);
+  endfunction
+
+  // Case of a pair of block columns in the stepped patterns: the reference channel whose pivot is stepped and its
+  // number of steps, or channel -1 for a filler. Cases sit on the odd pairs 1 to 17, so each has a window of its
+  // own (window 2 * pair) with fillers on both sides.
+  static function void floor_case(int pair, output int channel, output int steps);
+    channel = -1;
+    steps = 0;
+    if (pair % 2 == 1 && pair < 18) begin
+      channel = (pair / 2) / 3;
+      steps = (pair / 2) % 3;
+    end
+  endfunction
 
   static function int unsigned mix(int unsigned x);
     x = x ^ (x >> 16);
@@ -57,6 +100,12 @@ class glm_pixels;
     int sign_b;
     int sign_c;
     int gain;
+    int steps;
+    int second_gain;
+    int floor_pairs;
+    int sign_q;
+    int pair_x;
+    int pair_index;
     for (int j = 0; j < 6; j++) begin
       h[j] = mix(mix(32'(seed) * 32'h9E3779B9 + 32'(line) * 32'h85EBCA6B + 32'(x)) + 32'(j) * 32'hC2B2AE35);
     end
@@ -152,6 +201,34 @@ class glm_pixels;
           gain = h[3 + k][30] ? -gain : gain;
           v[3 + k] = 200 + int'(h[3 + k] % 600) + (int'((h[3 + k] >> 20) % 41) - 20) * sign_a +
                      gain * (sign_b - sign_c);
+        end
+      end
+      FLOOR_STEPS, FLOOR_STEPS_COMPLEMENT: begin
+        // Ri = 512 + 255*si with s0, s1, s2 = +-1 by bit 0 of x, bit 1 of x and bit 0 of the line. The stepped
+        // channel takes gain*si + second_gain*q instead, with q = +-1 by bit 3 of x. The patterns are orthogonal
+        // over a pair of block columns, so the reference covariances are exactly zero and d1, d2 and d3 are C11,
+        // C22 and C33. A nudged pixel pair (+1 at x, -1 at x + 4, where bit 2 of x is clear) adds exactly 2,048,
+        // one FP32 step at that size, to the stepped pivot and leaves the covariances at zero. There are 16 pairs
+        // a line, taken in order from line 0.
+        floor_case(x / 32, group, steps);
+        step_setup(pattern, gain, second_gain, floor_pairs);
+        sign_a = (x % 2 == 0) ? 1 : -1;
+        sign_b = ((x / 2) % 2 == 0) ? 1 : -1;
+        sign_c = (line % 2 == 0) ? 1 : -1;
+        sign_q = ((x / 8) % 2 == 0) ? 1 : -1;
+        v[0] = 512 + FAR_GAIN * sign_a;
+        v[1] = 512 + FAR_GAIN * sign_b;
+        v[2] = 512 + FAR_GAIN * sign_c;
+        if (group >= 0) begin
+          v[group] = 512 + gain * ((group == 0) ? sign_a : ((group == 1) ? sign_b : sign_c)) + second_gain * sign_q;
+          pair_x = (x % 32) - (((x / 4) % 2 == 0) ? 0 : 4);
+          pair_index = 16 * line + 4 * (pair_x / 8) + pair_x % 4;
+          if (pair_index < floor_pairs - 1 + steps) begin
+            v[group] += ((x / 4) % 2 == 0) ? 1 : -1;
+          end
+        end
+        for (int k = 0; k < 3; k++) begin
+          v[3 + k] = 300 + (v[k] + v[(k + 1) % 3]) / 4 + int'(h[3 + k] % 8);
         end
       end
       EXTREME: begin
@@ -467,48 +544,6 @@ class glm_stream_builder;
     pivots.sort();
     return pivots[pivots.size() / 2];
   endfunction
-
-  // A floor one step above the smallest pivot of a window in the first window
-  // row, which makes that window flat, or equal to it, which does not. Of the
-  // windows whose three pivots are positive normal numbers, we take the one
-  // whose floor has the most mantissa bits set (above) or clear (equal), so
-  // that a floor bit lost or stuck on its way to the compare changes the
-  // window's result.
-  static function logic [31:0] boundary_floor(int pattern, int seed, int lines, logic above, output int window);
-    glm_stream_model scratch;
-    logic [31:0] pivot [3];
-    logic [31:0] floor;
-    logic [31:0] best;
-    int score;
-    int best_score;
-    scratch = scratch_swath(pattern, seed, lines);
-    best = FP_ONE;
-    best_score = -1;
-    window = -1;
-    for (int c = 0; c < WINDOWS; c++) begin
-      pivot = scratch.rows[0].window[c].pivot;
-      if (pivot_is_flat(pivot[0], QUIET_NAN) || pivot_is_flat(pivot[1], QUIET_NAN) ||
-          pivot_is_flat(pivot[2], QUIET_NAN)) begin
-        continue;
-      end
-      floor = pivot[0];
-      for (int p = 1; p < 3; p++) begin
-        if (pivot[p][30:0] < floor[30:0]) begin
-          floor = pivot[p];
-        end
-      end
-      if (above) begin
-        floor = floor + 32'd1;
-      end
-      score = above ? $countones(floor[22:0]) : 23 - $countones(floor[22:0]);
-      if (score > best_score && floor[30:23] != 8'hFF) begin
-        best = floor;
-        best_score = score;
-        window = c;
-      end
-    end
-    return best;
-  endfunction
 endclass
 
 // Window checker: matches each taken window to the model's rows, in order
@@ -673,6 +708,10 @@ module sardana_glm_tb;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real WATCHDOG_NS = 400_000.0;
 
+  // hclk rising edge, counted from the first with hresetn high, that loads the first counter copy (Sardana-GLM
+  // interface, Registers)
+  localparam int FIRST_COPY_EDGE = 9;
+
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
   localparam logic [11:0] ADDRESS_FLOOR = 12'h008;
@@ -821,6 +860,47 @@ module sardana_glm_tb;
     finish_run();
   end
 
+  // Solver context clocks
+  // A context with no window must see no edge on its gated clock. The clocks are reached by hierarchical reference
+  // into the RTL, so only runs compiled with GLM_WATCH_GATED_CLOCKS check them (make bench-x, and the RTL run of
+  // make acceptance). Sign-off's bench, coverage, mutant and gate-level runs leave it undefined and do not see
+  // this check.
+  localparam int CONTEXTS = 3;
+  logic clocks_quiet;
+  int quiet_edges [CONTEXTS];
+
+`ifdef GLM_WATCH_GATED_CLOCKS
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context_clock
+    always @(posedge dut.u_solver.g_context[c].u_context.gated_clk) begin
+      if (clocks_quiet) begin
+        quiet_edges[c]++;
+      end
+    end
+  end
+`endif
+
+  task automatic quiet_clocks_begin();
+    foreach (quiet_edges[c]) begin
+      quiet_edges[c] = 0;
+    end
+    clocks_quiet = 1'b1;
+  endtask
+
+  task automatic quiet_clocks_end(string label, int cycles);
+    clocks_quiet = 1'b0;
+`ifdef GLM_WATCH_GATED_CLOCKS
+    $display("%s: solver context clocks watched for %0d idle cycles, edges %0d %0d %0d", label, cycles,
+             quiet_edges[0], quiet_edges[1], quiet_edges[2]);
+    foreach (quiet_edges[c]) begin
+      if (quiet_edges[c] != 0) begin
+        fail($sformatf("%s: context %0d clock had %0d edges while the context was idle", label, c, quiet_edges[c]));
+      end
+    end
+`else
+    $display("NOTE %s: solver context clocks not watched in this build", label);
+`endif
+  endtask
+
   // Driver and comparator, both on the falling edge of pix_clk
 
   typedef struct {
@@ -838,6 +918,7 @@ module sardana_glm_tb;
   event ahb_done;
 
   int line_starts;
+  int last_beats;
   longint first_line_cycle;
   longint last_line_cycle;
   int ready_period;
@@ -933,6 +1014,9 @@ module sardana_glm_tb;
         if (coef_valid === 1'b1 && coef_ready) begin
           glm_bench_log::cycle = pix_cycle;
           window_check.take_beat(coef_channel, coef_window, coef_data, coef_last, coef_flat);
+          if (coef_last === 1'b1) begin
+            last_beats++;
+          end
         end
         previous_offered = coef_valid === 1'b1 && !coef_ready;
         previous_data = coef_data;
@@ -1179,6 +1263,9 @@ module sardana_glm_tb;
     ready_period = 4;
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
     builder.push_swath(glm_pixels::CORRELATED, 11, 64, 1'b1, LINE_BEATS);
+    fork
+      quiet_between_bursts();
+    join_none
     wait_lines(10);
     expect_register(ADDRESS_STATUS, 32'h1, 32'h1, "STATUS.BUSY in a swath");
     wait_quiet(20000);
@@ -1212,10 +1299,28 @@ module sardana_glm_tb;
     end
   endtask
 
+  // From the last beat of each window row but the last to the start of line 15 of the block row after next, which
+  // starts the next burst, no context holds a window.
+  task automatic quiet_between_bursts();
+    longint start;
+    for (int row = 0; row < 2; row++) begin
+      while (last_beats <= row) begin
+        @(negedge pix_clk);
+      end
+      wait_pix_cycles(16);
+      start = pix_cycle;
+      quiet_clocks_begin();
+      wait_lines(16 * (row + 2) + 16);
+      quiet_clocks_end($sformatf("between bursts %0d and %0d", row, row + 1), int'(pix_cycle - start));
+    end
+  endtask
+
   task automatic run_idle();
     configure(1'b1, FP_ONE, 4'hF);
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    quiet_clocks_begin();
     wait_pix_cycles(4000);
+    quiet_clocks_end("idle", 4000);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     expect_register(ADDRESS_STATUS, 32'h3, 32'h0, "idle STATUS");
     check_counters("idle");
@@ -1331,14 +1436,22 @@ module sardana_glm_tb;
 
   task automatic run_flat();
     logic [31:0] floor_mid;
-    logic [31:0] boundary [2];
-    int boundary_window [2];
+    logic [31:0] stepped_floor [2];
+    int stepped_pattern [2];
+    logic [31:0] expected;
+    window_result_t result;
+    int channel;
+    int steps;
+    int gain;
+    int second_gain;
+    int floor_pairs;
     int flat_expected;
     floor_mid = glm_stream_builder::median_pivot(glm_pixels::FLAT, 61, 32);
-    boundary[0] = glm_stream_builder::boundary_floor(glm_pixels::PIVOT, 65, 32, 1'b1, boundary_window[0]);
-    boundary[1] = glm_stream_builder::boundary_floor(glm_pixels::PIVOT, 66, 32, 1'b0, boundary_window[1]);
-    $display("floor %h, %h above the pivot of window %0d, %h at the pivot of window %0d", floor_mid, boundary[0],
-             boundary_window[0], boundary[1], boundary_window[1]);
+    stepped_pattern = '{glm_pixels::FLOOR_STEPS, glm_pixels::FLOOR_STEPS_COMPLEMENT};
+    foreach (stepped_pattern[i]) begin
+      stepped_floor[i] = glm_pixels::stepped_floor(stepped_pattern[i]);
+    end
+    $display("floor %h, then %h and %h for the stepped pivots", floor_mid, stepped_floor[0], stepped_floor[1]);
     configure(1'b1, floor_mid, 4'hF);
     ready_period = 4;
     builder.push_swath(glm_pixels::FLAT, 61, 32, 1'b1, LINE_BEATS);
@@ -1348,10 +1461,10 @@ module sardana_glm_tb;
     builder.push_swath(glm_pixels::FLAT, 63, 32, 1'b1, LINE_BEATS);
     builder.push_command(glm_stream_builder::COMMAND_FLOOR, 32'hBF80_0000);
     builder.push_swath(glm_pixels::FLAT, 64, 32, 1'b1, LINE_BEATS);
-    builder.push_command(glm_stream_builder::COMMAND_FLOOR, boundary[0]);
-    builder.push_swath(glm_pixels::PIVOT, 65, 32, 1'b1, LINE_BEATS);
-    builder.push_command(glm_stream_builder::COMMAND_FLOOR, boundary[1]);
-    builder.push_swath(glm_pixels::PIVOT, 66, 32, 1'b1, LINE_BEATS);
+    foreach (stepped_pattern[i]) begin
+      builder.push_command(glm_stream_builder::COMMAND_FLOOR, stepped_floor[i]);
+      builder.push_swath(stepped_pattern[i], 65 + i, 32, 1'b1, LINE_BEATS);
+    end
     wait_quiet(20000);
     check_counters("flat");
     check_interrupts("flat", 4'hF);
@@ -1370,9 +1483,32 @@ module sardana_glm_tb;
         fail($sformatf("the model finds window %0d not flat under an infinite floor", c));
       end
     end
-    if (boundary_window[0] < 0 || boundary_window[1] < 0 || !builder.model.rows[4].window[boundary_window[0]].flat ||
-        builder.model.rows[5].window[boundary_window[1]].flat) begin
-      fail("the floors next to a pivot did not give the intended flat and not-flat windows");
+
+    // Each of d1, d2 and d3 one step below, at and one step above each stepped floor
+    foreach (stepped_pattern[i]) begin
+      glm_pixels::step_setup(stepped_pattern[i], gain, second_gain, floor_pairs);
+      for (int pair = 0; pair < 32; pair++) begin
+        glm_pixels::floor_case(pair, channel, steps);
+        if (channel < 0) begin
+          continue;
+        end
+        result = builder.model.rows[4 + i].window[2 * pair];
+        expected = fp_from_integer(glm_pixels::stepped_pivot(stepped_pattern[i], floor_pairs - 1 + steps), 0);
+        $display("floor step: floor %h, window %0d, d%0d %h %s the floor, flat %b", stepped_floor[i], 2 * pair,
+                 channel + 1, result.pivot[channel],
+                 (steps == 0) ? "one step below" : ((steps == 1) ? "at" : "one step above"), result.flat);
+        if (result.pivot[channel] !== expected || result.flat !== (steps == 0)) begin
+          fail($sformatf("floor %h, window %0d: the model gives d%0d %h and flat %b, expected %h and flat %b",
+                         stepped_floor[i], 2 * pair, channel + 1, result.pivot[channel], result.flat, expected,
+                         steps == 0));
+        end
+        for (int p = 0; p < 3; p++) begin
+          if (p != channel && result.pivot[p][30:0] <= stepped_floor[i][30:0]) begin
+            fail($sformatf("floor %h, window %0d: d%0d %h is not above the floor", stepped_floor[i], 2 * pair,
+                           p + 1, result.pivot[p]));
+          end
+        end
+      end
     end
   endtask
 
@@ -1539,6 +1675,11 @@ module sardana_glm_tb;
     check_counters("regs");
     expect_register(ADDRESS_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.SWATH_DONE");
 
+    // the first counter copy after hresetn, read in every hclk cycle, at both phases of pix_clk against hclk
+    for (int low_cycles = 1; low_cycles <= 4; low_cycles++) begin
+      regs_first_copy(low_cycles);
+    end
+
     // hresetn alone: registers reset, pix_clk side and counters kept, no
     // IRQ_STATUS bit from the first copy, and a transfer in the first cycle
     regs_hreset_first_cycle();
@@ -1634,6 +1775,47 @@ module sardana_glm_tb;
     ahb_lock = 1'b0;
     expect_register(ADDRESS_FLOOR, 32'hFFFF_FFFF, 32'h3F80_0000,
                     "PIVOT_FLOOR after IDLE, BUSY and unselected transfers");
+  endtask
+
+  // hresetn low for some cycles, then a read of SWATHS in every cycle, which returns 0 until the first counter
+  // copy has been loaded and the count after it
+  task automatic regs_first_copy(int low_cycles);
+    logic [15:0] expected;
+    int copy_edge;
+    expected = 16'(builder.model.swaths);
+    if (expected == 0) begin
+      fail("no swath was counted before the first-copy check");
+    end
+    ahb_acquire();
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (low_cycles) begin
+      @(negedge hclk);
+    end
+    hresetn = 1'b1;
+    hsel = 1'b1;
+    haddr = ADDRESS_SWATHS;
+    htrans = HTRANS_NONSEQ;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    copy_edge = -1;
+    // data phase of the read taken at hclk edge number edge_number, the first with hresetn high being 1
+    for (int edge_number = 1; edge_number <= 2 * FIRST_COPY_EDGE; edge_number++) begin
+      @(negedge hclk);
+      #(HCLK_PERIOD_NS / 4.0);
+      if (copy_edge < 0 && hrdata === {16'd0, expected}) begin
+        copy_edge = edge_number;
+      end else if (copy_edge < 0 && hrdata !== 32'd0) begin
+        fail($sformatf("SWATHS reads %h after hclk edge %0d of hresetn high", hrdata, edge_number));
+      end
+    end
+    ahb_idle_bus();
+    ahb_lock = 1'b0;
+    $display("first counter copy after hresetn low for %0d cycles: loaded at hclk edge %0d", low_cycles, copy_edge);
+    if (copy_edge != FIRST_COPY_EDGE) begin
+      fail($sformatf("first counter copy after hresetn at hclk edge %0d, edge %0d expected", copy_edge,
+                     FIRST_COPY_EDGE));
+    end
   endtask
 
   // hresetn low for some cycles, then a write in the first cycle after it rises
@@ -1750,6 +1932,8 @@ module sardana_glm_tb;
     run_done = 1'b0;
     pix_cycle = 0;
     line_starts = 0;
+    last_beats = 0;
+    clocks_quiet = 1'b0;
     ready_period = 1;
     ready_low = 1'b0;
     ready_random = 1'b0;
