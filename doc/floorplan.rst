@@ -308,11 +308,12 @@ own arcs keep the 10% derate of the constraints. pix_clk has 22,087 register sin
 
 Before the tree, the clock gates of the big groups are moved under the pix_clk pin, so that the tree above them is
 short and a group that stops takes its whole branch with it. A gate counts as a group's when it stands on pix_clk
-itself and drives at least 128 pins (``CTS_ROOT_GATE_MIN_SINKS``). That takes the 28 gates of the front end, the
-banks, the combiner, the solver and the coefficient output, the smallest of which are the FIFO entries' gates
-with 138 registers each, and leaves the counters' gate (96) where placement put it. The gates stand in 8 columns
-(``CTS_ROOT_GATE_COLUMNS``) one grid step apart, in rows 0.54 um apart from 1.08 um below the core's top edge, and
-are fixed once they are legal.
+itself and drives at least 96 pins (``CTS_ROOT_GATE_MIN_SINKS``). That takes all 29 gates: the front end, the
+banks, the combiner, the solver, the coefficient output (the FIFO entries' gates have 138 registers each) and the
+counters (96). The counters' gate stood where placement put it in route 3, one level above its registers, and the
+builder balanced its clock pin like a register's, so that its group came a gate delay and a leaf later than the
+rest (30 ps). The gates stand in 8 columns (``CTS_ROOT_GATE_COLUMNS``) one grid step apart, in rows 0.54 um apart
+from 1.08 um below the core's top edge, and are fixed once they are legal.
 
 Their test enables are moved to a BUFx8 of their own behind the scan_en port buffer (``CTS_GATE_ENABLE_BUFFER``).
 The flow constraints count the scan_en budget of 400 ps from the mean register arrival, about 410 ps, while the
@@ -350,39 +351,17 @@ The SRAM clock pins are taken off pix_clk before the tree and hung on it afterwa
 inputs. At the fast corner the data reached an SRAM input about 53 ps after a common edge at placement, against
 50 ps of hold, 8 ps of uncertainty and the 10 ps margin, so any lead above 15 ps there meets hold. The lead takes
 that much setup from the address and write-data paths and gives it to the read path, which placement showed to be
-the longer one. Each SRAM gets a BUFx8 beside its clock pin (``CTS_SRAM_CLOCK_BUFFER``), since the pin's 25 fF on
-a tap of the tree slowed that tap's other loads by up to 90 ps in the first tree. The buffer's input is tried on
-the six taps (``CTS_SRAM_TAP_TRIALS``) nearest the pin among those up to 120 ps before the target, which covers
-the buffer and up to about 100 um of wire, and stays on the one whose arrival comes nearest the target. The clock
-report accepts a lead within 20 ps of the target at the slow corner (``CTS_SRAM_LEAD_TOLERANCE``, a third of the
-lead) and any positive lead at the fast one.
+the longer one. Each SRAM gets a BUFx8 of its own (``CTS_SRAM_CLOCK_BUFFER``) that stands beside the driver of its
+tap and drives the long wire to the clock pin. In route 3 the buffer stood beside the pin, and four such wires of
+about 100 um on one tap made the ungated registers below it the latest of the tree (400 ps against 356). The
+buffer's input is tried on the six taps (``CTS_SRAM_TAP_TRIALS``) nearest the pin among those up to 120 ps before
+the target, and stays on the one whose arrival comes nearest the target. The clock report accepts a lead within
+20 ps of the target at the slow corner (``CTS_SRAM_LEAD_TOLERANCE``, a third of the lead) and any positive lead at
+the fast one.
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from
-the registers' mean arrival, and setup, then hold, are repaired at both corners before detailed placement.
-``make clock-report`` measures the result from the database (``scripts/clock_report.tcl``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Slow (SS)
-     - Fast (FF)
-   * - pix_clk insertion delay, least, mean and most
-     - 342, 349, 379 ps
-     - 193, 213, 227 ps
-   * - pix_clk skew over all registers
-     - 38 ps (bound 30)
-     - 34 ps (bound 30)
-   * - hclk insertion delay, mean, and skew
-     - 137 ps, 2 ps
-     - 87 ps, 1 ps
-   * - SRAM clock leads over their registers
-     - 42 to 56 ps
-     - 31 to 45 ps
-
-These are the figures of route 1's tree. The builder itself leaves about 16 ps of skew, and setup repair then
-moves some registers' clocks to close setup, which the 30 ps bound does not allow. That item stands open in the
-report.
+the registers' mean arrival. The tree's nets are then kept out of repair (set_dont_touch), and setup, then hold,
+are repaired at both corners before detailed placement.
 
 Global route
 ~~~~~~~~~~~~
@@ -402,3 +381,44 @@ The router then works on the same layers, antennas are checked, and the gaps of 
 decap and filler cells of the three Vts (``FILL_CELLS``), since a gap takes the implant of its neighbours. The GDS
 is the routed DEF with the cells' layouts merged by KLayout (``scripts/gds_merge.py``); the SRAM has no layout in
 the platform and stays an empty cell (``GDS_ALLOW_EMPTY``).
+
+Clock ECO after routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On placement estimates the builder balances the gated groups to within a few picoseconds, but once routed every
+group comes earlier by a different amount (16 to 47 ps in route 3), so the balance does not survive extraction.
+The ``eco`` stage (``flow/scripts/clock_eco.tcl``) therefore balances the tree on the routed design's extracted
+parasitics. It groups the register clock pins by the leaf cell that drives them, takes the latest leaf's mean
+arrival at SS as the target, and puts BUFx2 delay cells (RVT, LVT and SLVT, about 25, 18 and 14 ps at SS,
+``CLOCK_ECO_DELAY_CELLS``) ahead of every leaf that is more than 3 ps early (``CLOCK_ECO_TOLERANCE``). Each SRAM
+clock gets delay cells until it leads its registers by 60 ps. Three passes (``CLOCK_ECO_PASSES``) measure the
+cells' delays anew; a leaf whose lack is smaller than a cell gets a chain cell swapped to a slower Vt. The new
+cells are legalized with every other cell locked, their nets and the nets they split are routed again, and the
+design is extracted. Hold is then repaired with the clock cells and nets kept out of it, any endpoint that repair
+leaves inside its margin gets a BUFx2 of RVT ahead of its pin (``CLOCK_ECO_HOLD_CELL``), and those are routed and
+extracted again. ``make clock-report`` measures the result (``scripts/clock_report.tcl``), here on attempt 1's
+route followed by the ECO (record clock-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow (SS)
+     - Fast (FF)
+   * - pix_clk insertion delay, least, mean and most
+     - 323, 336, 352 ps
+     - 190, 201, 213 ps
+   * - pix_clk skew over all registers
+     - 29.1 ps (bound 30)
+     - 23.1 ps (bound 30)
+   * - hclk insertion delay, mean, and skew
+     - 111 ps, 1.4 ps
+     - 68 ps, 1.2 ps
+   * - SRAM clock leads over their registers
+     - 48.8 to 59.2 ps (bound 60 +- 20)
+     - 34.5 to 41.2 ps
+   * - Delay cells in the tree, hold cells added
+     - 1,259 and 14
+     -
+
+The closing layout's figures are in the README and its sign-off record.
