@@ -183,6 +183,8 @@ signoff: $(FINAL_DIR)/sardana_glm.gds
 	$(MAKE) idle-power IDLE_POWER_DIR=$(FINAL_DIR)/idle_power IDLE_POWER_DB=$(FINAL_DIR)/sardana_glm.odb \
 	  IDLE_POWER_NETLIST=$(FINAL_DIR)/sardana_glm.v IDLE_POWER_SPEF=$(FINAL_DIR)/sardana_glm.spef || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) bench-x || status=1; \
+	$(MAKE) acceptance || status=1; \
 	wait; \
 	tail -3 $(BUILD_DIR)/signoff.log; \
 	[ "$$(cat $(BUILD_DIR)/signoff.status)" = 0 ] || status=1; \
@@ -362,7 +364,7 @@ ci-function:
 	signoff run signoff/sardana_glm.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/function
 
 ci-flow: check-tools
-	$(MAKE) place check-floorplan equivalence early unit
+	$(MAKE) place check-floorplan equivalence early unit bench-x
 
 check-tools:
 	@for tool in $(TOOL_COMMANDS) signoff verilator openroad; do \
