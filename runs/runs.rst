@@ -235,3 +235,65 @@ later runs are held to it, and it is not edited by hand.
      - 
      - 
      - 
+   * - `paths-signoff-2 <paths-signoff-2.rst>`_
+     - timing tables by clock, mode and corner and the ten worst paths of signoff-2 (func SS setup: four clock-limited,
+       six logic depth; FF hold: ten scan links)
+     - pix_clk +39.0, hclk +663.7, crossings +214.2 (func SS)
+     - 0 in every mode and corner
+     - pix_clk +8.5, hclk +11.6 (func FF)
+     - 
+     - 
+     - 
+   * - `views-1 <views-1.rst>`_
+     - views and views check on route 3: 20 passed, 0 failed; fails on a pin moved to the east edge and on a cut
+       model arc
+     - models within 4.1 ps of the block's port slacks
+     - 
+     - 
+     - 
+     - 
+     - LEF 274.32 x 183.60 um
+   * - `bench-x-1 <bench-x-1.rst>`_
+     - every bench run on the RTL in four states: 12 passed after two assertions were qualified by reset (12 failed
+       before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `bench-floor-1 <bench-floor-1.rst>`_
+     - directed floor case, independent of the seed; fails on both off-by-one compares and on all 46 stuck mantissa
+       bits of the floor
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `bench-mutants-1 <bench-mutants-1.rst>`_
+     - mutants after the new checks: 27 of 30 (90%), 19 of 20 in control logic; arguments for survivors 25 and 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `bench-acceptance-1 <bench-acceptance-1.rst>`_
+     - acceptance run, workload swath on the RTL and on route 3's final netlist: 2 passed, window_cycles 128, 189
+       windows, none dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `clock-1 <clock-1.rst>`_
+     - clock tree 6 (attempt 1) and clock ECO 1 (attempt 2) on place-4's settings; clock report passes after the ECO
+       (skew 29.1 ps SS, 23.1 ps FF, SRAM leads 48.8 to 59.2 ps)
+     - +27.1 (slow) routed, +21.2 (slow) after the ECO, router's extraction
+     - 0
+     - +9.8 (fast) routed, +10.1 (fast) after the ECO
+     - 0
+     - 0 markers
+     - 60.1% utilization at the tree, 1,259 delay and 14 hold cells in the ECO
