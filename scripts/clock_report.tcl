@@ -28,15 +28,6 @@ proc verdict {ok text} {
   }
 }
 
-# Late rising-edge arrival at a pin in one scene, in ps
-proc rise_arrival {pin scene} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "clock_report: no rising clock arrival at [get_full_name $pin] in $scene"
-  }
-  return $late
-}
-
 # Register clock pins by clock; macros and clock gates are no sinks
 set sinks [dict create]
 foreach clock [all_clocks] {
@@ -156,24 +147,13 @@ foreach key [lsort [dict keys $groups]] {
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ne $::env(SRAM_MASTER)} continue
   set name [$sram getName]
-  set registers [dict create]
-  foreach iterm [$sram getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach start [get_fanin -to [get_pins $name/[[$iterm getMTerm] getName]] -flat -startpoints_only] {
-      if {[get_property $start is_port]} continue
-      set clock_pin [get_pins -quiet [get_full_name [$start instance]]/CLK]
-      if {$clock_pin ne ""} {
-        dict set registers [get_full_name $clock_pin] $clock_pin
-      }
-    }
-  }
-  set registers [dict values $registers]
+  set registers [launch_clock_pins $sram]
   if {![llength $registers]} {
     verdict 0 "$name has no launching register"
     continue
   }
   foreach scene $scenes {
-    set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { rise_arrival $pin $scene }]] / [llength $registers]}]
+    set mean [mean_arrival $registers $scene]
     set clock_arrival [rise_arrival [get_pins $name/clk] $scene]
     set lead [expr {$mean - $clock_arrival}]
     if {$scene eq "slow"} {

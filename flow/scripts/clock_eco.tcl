@@ -14,15 +14,6 @@ write_corner_slacks $figures
 close $figures
 set figures [open $::env(STAGE_DIR)/figures.txt w]
 
-# Late rising-edge arrival at a pin in one scene, in ps
-proc rise_arrival {pin scene} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "clock_eco: no rising clock arrival at [get_full_name $pin] in $scene"
-  }
-  return $late
-}
-
 # Leaves of the pix_clk tree: each register clock pin under the cell that drives it
 set leaves [dict create]
 foreach pin [all_registers -clock pix_clk -rise_clock pix_clk -edge_triggered -clock_pins] {
@@ -37,11 +28,7 @@ foreach pin [all_registers -clock pix_clk -rise_clock pix_clk -edge_triggered -c
 proc leaf_means {} {
   set means [dict create]
   dict for {driver pins} $::leaves {
-    set total 0.0
-    foreach pin $pins {
-      set total [expr {$total + [rise_arrival $pin slow]}]
-    }
-    dict set means $driver [expr {$total / [llength $pins]}]
+    dict set means $driver [mean_arrival $pins slow]
   }
   return $means
 }
@@ -120,26 +107,10 @@ proc delay_clock {driver chain} {
   }
 }
 
-# Registers that launch into each SRAM
-proc sram_registers {sram} {
-  set name [$sram getName]
-  set registers [dict create]
-  foreach iterm [$sram getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach start [get_fanin -to [get_pins $name/[[$iterm getMTerm] getName]] -flat -startpoints_only] {
-      if {[get_property $start is_port]} continue
-      set clock_pin [get_pins -quiet [get_full_name [$start instance]]/CLK]
-      if {$clock_pin ne ""} {
-        dict set registers [get_full_name $clock_pin] $clock_pin
-      }
-    }
-  }
-  return [dict values $registers]
-}
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
-    lappend srams [list $inst [sram_registers $inst]]
+    lappend srams [list $inst [launch_clock_pins $inst]]
   }
 }
 
@@ -262,11 +233,7 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
   }
   foreach entry $srams {
     lassign $entry sram registers
-    set total 0.0
-    foreach pin $registers {
-      set total [expr {$total + [rise_arrival $pin slow]}]
-    }
-    set aim [expr {$total / [llength $registers] - $::env(CTS_SRAM_CLOCK_LEAD)}]
+    set aim [expr {[mean_arrival $registers slow] - $::env(CTS_SRAM_CLOCK_LEAD)}]
     set arrival [rise_arrival [get_pins [$sram getName]/clk] slow]
     puts [format "clock_eco: pass %d %s clock %.1f ps, aim %.1f ps" $pass [$sram getName] $arrival $aim]
     if {$aim - $arrival > $tolerance} {
@@ -340,16 +307,8 @@ write_def $::env(STAGE_DIR)/eco.def
 write_verilog -remove_cells $::env(TAP_CELL_NAME) $::env(STAGE_DIR)/sardana_glm.v
 
 # Timing on the last extraction
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-  > $::env(STAGE_DIR)/setup_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
-  > $::env(STAGE_DIR)/hold_paths.rpt
-set violations 0
-if {[file exists $::env(STAGE_DIR)/route_drc.rpt]} {
-  set report [open $::env(STAGE_DIR)/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
+write_path_reports
+set violations [route_violations]
 puts $figures "route_violations $violations"
 puts $figures "antenna_violations $antennas"
 write_corner_slacks $figures

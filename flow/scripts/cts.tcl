@@ -77,40 +77,6 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 report_cts
 estimate_parasitics -placement
 
-# Late rising-edge arrival at a pin in one scene
-proc rise_arrival {pin scene} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "cts: no rising clock arrival at [get_full_name $pin] in $scene"
-  }
-  return $late
-}
-
-# Clock pins of the registers that launch into an SRAM's inputs
-proc launch_clock_pins {sram} {
-  set name [$sram getName]
-  set found [dict create]
-  foreach iterm [$sram getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach start [get_fanin -to [get_pins $name/[[$iterm getMTerm] getName]] -flat -startpoints_only] {
-      if {[get_property $start is_port]} continue
-      set clock_pin [get_pins -quiet [get_full_name [$start instance]]/CLK]
-      if {$clock_pin ne ""} {
-        dict set found [get_full_name $clock_pin] $clock_pin
-      }
-    }
-  }
-  return [dict values $found]
-}
-
-proc mean_arrival {pins scene} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [rise_arrival $pin $scene]}]
-  }
-  expr {$total / [llength $pins]}
-}
-
 # Ungated pix_clk tree: every buffer output reached from the port without a clock gate
 set taps {}
 set nets [list [$block findNet pix_clk]]
@@ -276,10 +242,7 @@ write_db $::env(STAGE_DIR)/cts.odb
 write_def $::env(STAGE_DIR)/cts.def
 
 # Worst paths at each corner
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-  > $::env(STAGE_DIR)/setup_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
-  > $::env(STAGE_DIR)/hold_paths.rpt
+write_path_reports
 
 source flow/scripts/report_stage.tcl
 

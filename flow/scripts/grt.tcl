@@ -63,10 +63,7 @@ check_antennas
 write_guides $::env(STAGE_DIR)/route.guide
 write_db $::env(STAGE_DIR)/grt.odb
 write_def $::env(STAGE_DIR)/grt.def
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-  > $::env(STAGE_DIR)/setup_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
-  > $::env(STAGE_DIR)/hold_paths.rpt
+write_path_reports
 
 puts $figures "overflow $overflow"
 write_corner_slacks $figures

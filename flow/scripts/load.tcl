@@ -50,3 +50,55 @@ proc time_built_tree {} {
   read_constraints
   set_propagated_clock [all_clocks]
 }
+
+# Late rising-edge arrival at a pin in one scene, in ps
+proc rise_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising clock arrival at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+
+proc mean_arrival {pins scene} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [rise_arrival $pin $scene]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Clock pins of the registers that launch into an SRAM's inputs
+proc launch_clock_pins {sram} {
+  set name [$sram getName]
+  set found [dict create]
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach start [get_fanin -to [get_pins $name/[[$iterm getMTerm] getName]] -flat -startpoints_only] {
+      if {[get_property $start is_port]} continue
+      set clock_pin [get_pins -quiet [get_full_name [$start instance]]/CLK]
+      if {$clock_pin ne ""} {
+        dict set found [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Worst paths at each corner, and the detailed router's violations in its report
+proc write_path_reports {} {
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    > $::env(STAGE_DIR)/setup_paths.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    > $::env(STAGE_DIR)/hold_paths.rpt
+}
+
+proc route_violations {} {
+  set violations 0
+  if {[file exists $::env(STAGE_DIR)/route_drc.rpt]} {
+    set report [open $::env(STAGE_DIR)/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+  }
+  return $violations
+}

@@ -24,18 +24,10 @@ write_verilog -remove_cells $::env(TAP_CELL_NAME) $::env(STAGE_DIR)/sardana_glm.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/sardana_glm.spef
 read_spef $::env(STAGE_DIR)/sardana_glm.spef
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-  > $::env(STAGE_DIR)/setup_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
-  > $::env(STAGE_DIR)/hold_paths.rpt
+write_path_reports
 
 # Figures
-set violations 0
-if {[file exists $::env(STAGE_DIR)/route_drc.rpt]} {
-  set report [open $::env(STAGE_DIR)/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
+set violations [route_violations]
 set figures [open $::env(STAGE_DIR)/figures.txt w]
 puts $figures "route_violations $violations"
 puts $figures "antenna_violations $antennas"
