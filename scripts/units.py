@@ -43,7 +43,7 @@ NAME_RULES = [
     (r"u_coef_out\.", "coef_out"),
     (r"u_ahb_regs\.", "registers"),
     (r"u_reset_sync\.", "other"),
-    (r"(clkbuf_|sram_clock|clock_eco|gate_test_enable_buffer)", "clock"),
+    (r"(clkbuf_|sram_clock|sram_tap|clock_eco|gate_test_enable_buffer)", "clock"),
     (r"(rebuffer|hold|load_slew)\d", "repair"),
     (r"(input|output)\d", "port"),
     (r"(TAP_|PHY_EDGE_)", "taps"),

@@ -263,7 +263,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
     set pins {CLK GCLK}
-  } elseif {[regexp {^(clkbuf_|sram_clock|clock_eco_delay)} [$inst getName]]} {
+  } elseif {[regexp {^(clkbuf_|sram_clock|sram_tap|clock_eco_delay)} [$inst getName]]} {
     set pins {A Y}
   } else {
     continue

@@ -97,12 +97,14 @@ while {[llength $nets]} {
 }
 
 # SRAM clock pins on the tree, CTS_SRAM_CLOCK_LEAD ahead of the mean of their registers at the slow corner
-# Each SRAM gets a buffer of its own, which stands beside the driver of its tap and drives the long wire to the
-# clock pin. A buffer beside the pin left that wire on the tap, where it slowed the tap's other loads by up to 45 ps
-# (four SRAMs on one tap made the ungated registers below it the latest of the tree). The candidates are the
-# CTS_SRAM_TAP_TRIALS taps nearest the pin among those up to 120 ps before the target. Each SRAM in turn tries its
-# candidates while the others stay on their choices, and keeps the one whose arrival at the pin comes nearest the
-# target; a second round repeats this.
+# Each SRAM gets two buffers of its own: one beside the driver of its tap, which drives the long wire
+# (CTS_SRAM_TAP_BUFFER), and one beside the clock pin, which drives the pin's 25 fF (CTS_SRAM_CLOCK_BUFFER). With
+# only the buffer beside the pin, the long wire stood on the tap and slowed its other loads by up to 45 ps (four
+# SRAMs on one tap made the ungated registers below it the latest of the tree). With only the buffer beside the
+# tap, two of them stood on one short row beside an SRAM and drew the pins' current there: VSS dropped 3.28% in
+# that spot (route 4). The candidates are the CTS_SRAM_TAP_TRIALS taps nearest the pin among those up to 120 ps
+# before the target. Each SRAM in turn tries its candidates while the others stay on their choices, and keeps the
+# one whose arrival at the pin comes nearest the target; a second round repeats this.
 proc move_input {buffer net} {
   set pin [get_pins [$buffer getName]/A]
   disconnect_pin [get_nets [[[$buffer findITerm A] getNet] getName]] $pin
@@ -134,10 +136,16 @@ foreach sram $srams {
   }
   set first [lindex $candidates 0]
   set driver_box [[[$first getFirstOutput] getInst] getBBox]
+  set sram_box [$sram getBBox]
+  set side [expr {[$pin_box xCenter] - [$sram_box xMin] < [$sram_box xMax] - [$pin_box xCenter] ? -1 : 1}]
   connect_pin [get_nets [$first getName]] [get_pins $name/clk]
-  set buffer [insert_buffer -buffer_cell $::env(CTS_SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/clk] \
-    -location [list [expr {double([$driver_box xMin]) / $dbu}] [expr {double([$driver_box yMax]) / $dbu}]] \
+  set pin_buffer [insert_buffer -buffer_cell $::env(CTS_SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/clk] \
+    -location [list [expr {$pin_x + $side * 2 * $::env(MACRO_ROWS_HALO_X)}] $pin_y] \
     -buffer_name sram_clock -net_name sram_clock]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_SRAM_TAP_BUFFER) -load_pins [get_pins [get_name $pin_buffer]/A] \
+    -location [list [expr {double([$driver_box xMin]) / $dbu}] [expr {double([$driver_box yMax]) / $dbu}]] \
+    -buffer_name sram_tap -net_name sram_tap]
+  set_dont_touch [get_cells [get_name $pin_buffer]]
   dict set trials $name [list [$block findInst [get_name $buffer]] $target $candidates "" 1e30]
 }
 for {set round 1} {$round <= 2} {incr round} {
@@ -195,7 +203,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
     set pins {CLK GCLK}
-  } elseif {[string match clkbuf_* [$inst getName]] || [string match sram_clock* [$inst getName]]} {
+  } elseif {[regexp {^(clkbuf_|sram_clock|sram_tap)} [$inst getName]]} {
     set pins {A Y}
   } else {
     continue
