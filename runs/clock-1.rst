@@ -394,3 +394,38 @@ run gives it after the ECO. The closing sign-off run gives the figures on sign-o
 
 Not checked here: the ECO's leaf balance at TT; how the skew holds under sign-off's extraction, which the clock
 report does not read (it reads the flow's SPEF).
+
+After sign-off 3: the SRAM clock buffers split (route 5)
+--------------------------------------------------------
+
+Sign-off 3 failed on the drop at two SRAM clock buffers that attempt 1 had placed together beside one tap's driver
+(record signoff-3). Each SRAM now has a BUFx4 beside its tap for the long wire and its BUFx8 beside the pin for the
+pin's load (commit a60fd09). On the same placement, through the tree, global route, route and the ECO:
+
+.. list-table:: Clock report on the ECO's extraction (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Route 4 (attempt 2)
+     - Route 5
+   * - pix_clk skew, SS / FF
+     - 29.1 / 23.1
+     - 22.7 / 22.5
+   * - pix_clk insertion at SS, least / mean / most
+     - 322.9 / 336.4 / 352.0
+     - 324.7 / 337.3 / 347.3
+   * - SRAM leads at SS / FF
+     - 48.8 to 59.2 / 34.5 to 41.2
+     - 57.8 to 63.5 / 40.8 to 43.2
+   * - SRAM hold at FF, worst input of each SRAM
+     - 14.4 to 45.3
+     - 23.0 to 46.1
+   * - Delay cells, hold cells of the ECO
+     - 1,259, 14
+     - 1,313, 12
+   * - Setup SS / hold FF, flow's extraction
+     - +21.2 / +10.1
+     - +33.5 / +10.0
+
+The buffer beside the pin makes the SRAM path's delay depend less on the tap's place, so the ECO hits the lead
+target within 4 ps, and the leaf means end 327.8 to 347.1 ps (19.3 ps apart, 27.8 in route 4).
