@@ -351,9 +351,11 @@ The SRAM clock pins are taken off pix_clk before the tree and hung on it afterwa
 inputs. At the fast corner the data reached an SRAM input about 53 ps after a common edge at placement, against
 50 ps of hold, 8 ps of uncertainty and the 10 ps margin, so any lead above 15 ps there meets hold. The lead takes
 that much setup from the address and write-data paths and gives it to the read path, which placement showed to be
-the longer one. Each SRAM gets a BUFx8 of its own (``CTS_SRAM_CLOCK_BUFFER``) that stands beside the driver of its
-tap and drives the long wire to the clock pin. In route 3 the buffer stood beside the pin, and four such wires of
-about 100 um on one tap made the ungated registers below it the latest of the tree (400 ps against 356). The
+the longer one. Each SRAM gets two buffers of its own: a BUFx4 beside the driver of its tap, which drives the long
+wire (``CTS_SRAM_TAP_BUFFER``), and a BUFx8 beside the clock pin, which drives the pin (``CTS_SRAM_CLOCK_BUFFER``).
+In route 3 only the buffer beside the pin stood there, and four wires of about 100 um on one tap made the ungated
+registers below it the latest of the tree (400 ps against 356). In route 4 only a buffer beside the tap stood
+there, and two of them on one short row beside an SRAM dropped VSS by 3.28% in that spot. The tap
 buffer's input is tried on the six taps (``CTS_SRAM_TAP_TRIALS``) nearest the pin among those up to 120 ps before
 the target, and stays on the one whose arrival comes nearest the target. The clock report accepts a lead within
 20 ps of the target at the slow corner (``CTS_SRAM_LEAD_TOLERANCE``, a third of the lead) and any positive lead at
@@ -396,8 +398,8 @@ cells' delays anew; a leaf whose lack is smaller than a cell gets a chain cell s
 cells are legalized with every other cell locked, their nets and the nets they split are routed again, and the
 design is extracted. Hold is then repaired with the clock cells and nets kept out of it, any endpoint that repair
 leaves inside its margin gets a BUFx2 of RVT ahead of its pin (``CLOCK_ECO_HOLD_CELL``), and those are routed and
-extracted again. ``make clock-report`` measures the result (``scripts/clock_report.tcl``), here on attempt 1's
-route followed by the ECO (record clock-1):
+extracted again. ``make clock-report`` measures the result (``scripts/clock_report.tcl``), here on route 5, the
+closing layout (record clock-1):
 
 .. list-table::
    :header-rows: 1
@@ -406,19 +408,22 @@ route followed by the ECO (record clock-1):
      - Slow (SS)
      - Fast (FF)
    * - pix_clk insertion delay, least, mean and most
-     - 323, 336, 352 ps
-     - 190, 201, 213 ps
+     - 325, 337, 347 ps
+     - 191, 201, 214 ps
    * - pix_clk skew over all registers
-     - 29.1 ps (bound 30)
-     - 23.1 ps (bound 30)
+     - 22.7 ps (bound 30)
+     - 22.5 ps (bound 30)
    * - hclk insertion delay, mean, and skew
-     - 111 ps, 1.4 ps
+     - 111 ps, 1.1 ps
      - 68 ps, 1.2 ps
    * - SRAM clock leads over their registers
-     - 48.8 to 59.2 ps (bound 60 +- 20)
-     - 34.5 to 41.2 ps
+     - 57.8 to 63.5 ps (bound 60 +- 20)
+     - 40.8 to 43.2 ps
+   * - Worst hold into each SRAM
+     -
+     - 23.0 to 46.1 ps
    * - Delay cells in the tree, hold cells added
-     - 1,259 and 14
+     - 1,313 and 12
      -
 
 The closing layout's figures are in the README and its sign-off record.
