@@ -7,16 +7,15 @@ edge and is configured over AHB-Lite on the north edge. The chip places, times a
 views below alone. The ports and registers are specified in the interface document (Sardana-GLM interface), and
 the layout in the floorplan document (Sardana-GLM floorplan).
 
-The figures on this page come from the final layout of run route-4 and from its views and views check, run
-views-2. The static drop and the sign-off extraction are those of signoff-2 on the layout of route-3, because the
-sign-off run of route-4 (signoff-3) had not finished when the views were read.
+The figures on this page come from the final layout of run route-5 and from its views and views check, run
+views-3. The static drop and the sign-off extraction are those of its sign-off run, signoff-4, which passed.
 
 Views
 -----
 
 ``make views`` writes every view from the final database into ``build/flow/views`` and then runs the views check
-(below). From a built final layout it took about two minutes at eight threads, beside a sign-off run (run
-views-2).
+(below). From a built final layout it took a little over two minutes at eight threads, beside a sign-off run
+(run views-3).
 
 .. list-table::
    :header-rows: 1
@@ -46,15 +45,15 @@ views-2).
      - 25 MB
      - The same netlist with every tap, decap and filler cell, for the chip's LVS and physical checks.
    * - sardana_glm.spef
-     - 205 MB
+     - 207 MB
      - The router's extraction. The kit's extraction rules hold a single RC corner, so this one file serves SS,
-       TT and FF alike. Sign-off extracts again with the same rules and read about 6 ps more setup slack at SS
-       on route-3 (signoff-2).
+       TT and FF alike. Sign-off extracts again with the same rules and reads about 6 ps more setup slack at
+       SS (39.5 against 33.5 ps, signoff-4).
    * - sardana_glm_func.sdc, sardana_glm_shift.sdc
      - 0.2 MB each
      - The two modes, standalone: every port budget is a number, and no file is sourced (see Port budgets).
    * - sardana_glm.gds
-     - 193 MB
+     - 192 MB
      - The block with the standard cells' layouts merged.
 
 The GDS holds the six SRAMs as empty cells named fakeram7_64x256, because the platform has no layout for that
@@ -146,18 +145,18 @@ sharp clock edge on the pin, underated).
      - TT (ps)
      - FF (ps)
    * - pix_clk
-     - 250 to 330
-     - 187 to 248
-     - 149 to 201
+     - 243 to 326
+     - 180 to 246
+     - 143 to 201
    * - hclk
-     - 87 to 93
+     - 88 to 93
      - 68 to 72
      - 57 to 60
 
-The clock report of route-4 gives the late arrivals at the registers alone (no SRAMs or clock gates), with the
-BUFx8 driver on each clock pin and the 5% derates of the block's own constraints. For pix_clk it reads 322.9 to
-352.0 ps at SS (190.3 to 213.4 ps at FF), a skew of 29.1 ps within the bound of 30 ps, and for hclk 110.4 to
-111.8 ps (67.0 to 68.2 ps at FF).
+The clock report of route-5 gives the late arrivals at the registers alone (no SRAMs or clock gates), with the
+BUFx8 driver on each clock pin and the 5% derates of the block's own constraints. For pix_clk it reads 324.7 to
+347.3 ps at SS (191.2 to 213.7 ps at FF), a skew of 22.7 ps within the bound of 30 ps, and for hclk 110.9 to
+112.0 ps (67.1 to 68.3 ps at FF).
 
 pix_rst_n is asynchronous and may come from any reset source. It is synchronized inside, must be held low for at
 least four pix_clk rising edges, and needs no timing at the chip beyond a clean edge. hresetn is used directly as
@@ -190,33 +189,33 @@ and a BUFx8 on the clocks).
      - FF (ps)
    * - pix_* inputs, coef_ready
      - input delay 400 ps (coef_ready 450 ps), at least 0
-     - 736 (786), 291
-     - 649 (699), 217
-     - 599 (649), 173
+     - 737 (787), 291
+     - 651 (701), 217
+     - 601 (651), 174
    * - coef_* outputs, 5 fF
      - output delay 450 ps, at least 0
-     - 159, -336
-     - 233, -249
-     - 277, -199
+     - 159, -337
+     - 233, -251
+     - 276, -201
    * - AHB inputs
      - input delay 1.2 ns, at least 0
      - 1311, 97
-     - 1283, 72
+     - 1283, 73
      - 1267, 59
    * - hrdata, hreadyout, hresp, irq, 10 fF
      - output delay 1.2 ns, at least 0
      - 1103, -111
-     - 1128, -83
+     - 1127, -83
      - 1141, -67
 
 Each cell gives the -max and then the -min delay in ps. For example, at SS a pixel input must settle at the west
-edge no later than 736 ps after the pix_clk edge reaches that BUFx8, and must not change before 291 ps after it.
+edge no later than 737 ps after the pix_clk edge reaches that BUFx8, and must not change before 291 ps after it.
 Scan ports take 40% of their clock's period both ways, and scan_en 40% of the pix_clk period.
 
 The models lack the block's common-path credit between the reference register and the register of a port, so timed
-through a model a functional output reads up to 10.4 ps less slack at SS than in the block's own timing (6.5 ps at
-FF, both on hrdata). A scan output in the functional mode reads up to 22.7 ps less at SS (13.2 ps at FF, both on
-scan_out[5]).
+through a model a functional output reads up to 14.7 ps less slack at SS than in the block's own timing (8.0 ps at
+FF, both on coef_data), and an AHB output up to 10.4 ps (6.5 ps at FF). A scan output in the functional mode reads
+up to 27.6 ps less at SS (15.4 ps at FF, both on scan_out[6]).
 pix_rst_n's bound of one pix_clk period ignores clock latency inside the block, which a model can't express, so its
 model arc is no timing requirement.
 
@@ -233,10 +232,10 @@ Power
 -----
 
 VDD and VSS are the M9 straps, fed from above by the chip's grid. The block's limit for static drop is 3% per
-rail, with 3 mW taken for each SRAM. Sign-off measured 1.77% on VDD and 2.24% on VSS with ideal supplies at the
-block's M9 pins (signoff-2, on the layout of route-3), so that figure is the block's own share. The drop in the
-chip's grid down to those pins adds to it and is the integrator's. Where the chip's limit is also 3%, the chip
-has at most 0.76% left above VSS.
+rail, with 3 mW taken for each SRAM. Sign-off measured 1.71% on VDD and 2.62% on VSS with ideal supplies at the
+block's M9 pins (signoff-4), so that figure is the block's own share. The drop in the chip's grid down to those
+pins adds to it and is the integrator's. Where the chip's limit is also 3%, the chip has at most 0.38% left above
+VSS.
 
 SRAM
 ----
@@ -271,7 +270,7 @@ Views check
   The block is timed here without its common-path credit, which the model can't carry (see Port budgets).
 
 The bound of 5 ps is half the hold margin that the flow keeps beyond the uncertainty. The models come within
-0.9 ps on the pix_clk ports and 4.1 ps on the hclk ports (views-2). The check does not compare pix_rst_n's
+0.9 ps on the pix_clk ports and 4.0 ps on the hclk ports (views-3). The check does not compare pix_rst_n's
 setup, the shift mode through a model (the models are functional), paths between the clocks, pulse width and
 minimum period, the models' slew and capacitance limits, the GDS against the abstract, or the abstract's pin
 spans within an edge.
