@@ -297,3 +297,29 @@ later runs are held to it, and it is not edited by hand.
      - 0
      - 0 markers
      - 60.1% utilization at the tree, 1,259 delay and 14 hold cells in the ECO
+   * - `views-3 <views-3.rst>`_
+     - views and views check on route 5, from make signoff: 20 passed, 0 failed
+     - models within 4.0 ps of the block's port slacks
+     - 
+     - 
+     - 
+     - 
+     - LEF 274.32 x 183.60 um, as in views-1
+   * - `signoff-3 <signoff-3.rst>`_
+     - make signoff on a clean clone of 1b8835b, route 4: SIGNOFF FAIL, 27 passed; ir failed (VSS 3.28%, VDD 2.94%
+       at two SRAM clock buffers on one row); all own checks passed
+     - +28.6 (func SS)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 markers in 107 of 532 windows, LVS passed
+     - 60.9% utilization, 19,907 um2 of cells
+   * - `signoff-4 <signoff-4.rst>`_
+     - make signoff on a clean clone of a60fd09, route 5 (release 1.0): SIGNOFF PASS, 29 passed; every own check
+       passed, clock report included (skew 22.7 ps SS)
+     - +39.5 (func SS), +5,580 (shift SS)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 markers in 107 of 532 windows, LVS passed
+     - 60.9% utilization, 130,075 cells, 20,016 um2 of cells
