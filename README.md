@@ -85,9 +85,10 @@ workload run and sign-off's equivalence check found it.
 ## Release 1.0
 
 Release 1.0 is commit a60fd09. Its figures are those of `make signoff` run from a clean checkout of that commit
-with an empty build folder (run signoff-4, 1 h 37 min on 8 threads, SIGNOFF PASS); later commits change only this README and the records
-under runs/. `make views` writes the hand-off views into `build/flow/views` from the final database, then checks
-them (`make views-check`, run views-3: 20 passed, 0 failed):
+with an empty build folder (run signoff-4, 1 h 37 min on 8 threads, SIGNOFF PASS); later commits change only
+documents (this README, doc/ and runs/) and remove signoff/pending, whose one row, the clock report, this run
+closed. `make views` writes the hand-off views into `build/flow/views` from the final database, then checks them
+(`make views-check`, run views-3: 20 passed, 0 failed):
 
 | View | File | Size |
 |---|---|---|
