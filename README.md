@@ -96,8 +96,8 @@ closed. `make views` writes the hand-off views into `build/flow/views` from the 
 | Liberty timing models of the functional mode at SS, TT and FF, one session a corner | sardana_glm_slow.lib, sardana_glm_typical.lib, sardana_glm_fast.lib | 1.0 MB each |
 | Netlist for simulation, without taps, decaps and fillers | sardana_glm.v | 18 MB |
 | Routed netlist with every physical cell | sardana_glm_routed.v | 25 MB |
-| Parasitics (one RC corner, the kit's only extraction rules) | sardana_glm.spef | 205 MB |
-| GDS with the standard cells merged; the six fakeram7_64x256 cells are empty and must be replaced by the integrator | sardana_glm.gds | 193 MB |
+| Parasitics (one RC corner, the kit's only extraction rules) | sardana_glm.spef | 207 MB |
+| GDS with the standard cells merged; the six fakeram7_64x256 cells are empty and must be replaced by the integrator | sardana_glm.gds | 192 MB |
 | Standalone mode SDCs, port budgets written as numbers | sardana_glm_func.sdc, sardana_glm_shift.sdc | 0.2 MB each |
 
 The integration notes (Sardana-GLM integration notes) give the pin map, abutment, clocks and resets, port
