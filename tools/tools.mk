@@ -10,6 +10,9 @@ EQUIV_TOOL := eqcheck
 # Synthesis: OUT_DIR SDC RTL_FILES..
 SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 
+# Synthesis of one unit alone, for size reports: OUT_DIR TOP SDC KEEP_MODULES RTL_FILES..
+SYNTHESIZE_UNIT = $(SYNTH_TOOL) tools/synth_unit.tcl
+
 # Layout: SCRIPT, with the flow's settings in the environment
 RUN_LAYOUT = $(LAYOUT_TOOL) -no_splash -exit
 
