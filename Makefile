@@ -32,9 +32,25 @@ all: place check-floorplan
 
 # Synthesis
 synth: $(SYNTH_DIR)/sardana_glm.v
-$(SYNTH_DIR)/sardana_glm.v: $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/config.mk)
+$(SYNTH_DIR)/sardana_glm.v: $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/synth_setup.tcl tools/tools.mk \
+    flow/config.mk)
 	@mkdir -p $(SYNTH_DIR)
 	$(TIMED) $(SYNTHESIZE) $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# One solver context synthesized alone, its fused unit and clock gates kept apart, and its cells by function
+CONTEXT_DIR := $(BUILD_DIR)/context
+CONTEXT_KEEP ?= glm_fp_fused glm_clock_gate
+.PHONY: context-size
+context-size: $(CONTEXT_DIR)/breakdown.txt
+$(CONTEXT_DIR)/glm_solver_ctx.v: $(call stamp,context,$(RTL_FILES) constraints/glm_solver_ctx_unit.sdc \
+    tools/synth_unit.tcl tools/synth_setup.tcl tools/tools.mk flow/config.mk)
+	@mkdir -p $(CONTEXT_DIR)
+	$(TIMED) $(SYNTHESIZE_UNIT) $(CONTEXT_DIR) glm_solver_ctx constraints/glm_solver_ctx_unit.sdc \
+	  "$(CONTEXT_KEEP)" $(RTL_FILES) 2>&1 | tee $(CONTEXT_DIR)/synth.log
+$(CONTEXT_DIR)/breakdown.txt: $(CONTEXT_DIR)/glm_solver_ctx.v scripts/context_breakdown.py
+	python3 scripts/context_breakdown.py $(CONTEXT_DIR)/glm_solver_ctx.v $(SLOW_LIB_FILES) > $@.partial
+	mv $@.partial $@
+	cat $@
 
 # Floorplan, macros, pins, taps, power grid and scan flops
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb

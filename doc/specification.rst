@@ -48,8 +48,8 @@ lines (8,192 cycles at full rate) and carries 63 windows, so windows come at one
        means, converts them to FP32, and watches the read deadlines.
    * - Solver
      - glm_solver, glm_solver_ctx
-     - CONTEXTS contexts, each with one fused unit (glm_fp_fused), one reciprocal unit (glm_fp_recip) and WINDOWS
-       register sets. Runs the fixed LDL^T sequence and the flat-window rule.
+     - CONTEXTS contexts, each with one fused unit (glm_fp_fused) and WINDOWS register sets, and one reciprocal
+       unit (glm_fp_recip) that the contexts share. Runs the fixed LDL^T sequence and the flat-window rule.
    * - Coefficient output
      - glm_coef_out
      - 16-beat FIFO and the valid/ready stream.
@@ -154,8 +154,18 @@ to 5, with channels numbered 1 to 3 as in the interface document), B_ik at 6 + 3
 to 17), mT0 to mT2 (18 to 20) and the flat offsets mTk - mRk (21 to 23). It runs the fixed sequence of the interface
 document: 30 fused operations and 3 reciprocals.
 
-A context owns one fused unit, one reciprocal unit, WINDOWS register sets (one per window in flight) and a
-sequencer. The pace is set by the chain of dependent operations, not by issue slots. The chain r1, l21, d2, r2, l32,
+A context owns one fused unit, WINDOWS register sets (one per window in flight) and a sequencer, and the contexts
+share one reciprocal unit. A context asks for the reciprocal unit when one of its sets has a reciprocal ready, and
+a round-robin grant among the contexts that ask comes back in the same cycle, so a granted reciprocal enters the
+unit exactly as it would enter a unit of its own. The unit is busy about a quarter of the cycles, since a window
+needs three reciprocals and the block takes a window every 11 cycles or so. Each word of a register set has its own
+clock gate, opened only when the word is loaded or written, so the flip-flops need no feedback multiplexer. The
+fused unit's sum a + b*c + d*e is exact before its one rounding, so the program orders the factors and the two
+products of each operation to keep the registers that each operand port reads from few (reciprocal results are
+always read through port c, where they are forwarded from the unit). The run record "Context 1" gives the cells of
+a context by function before and after these changes.
+
+The pace is set by the chain of dependent operations, not by issue slots. The chain r1, l21, d2, r2, l32,
 d3, r3, x3, x2, u, x1, o, o holds 3 reciprocals and 10 fused operations, so with fused latency L_F and reciprocal
 latency L_R a window holds its register set for about 3 L_R + 10 L_F cycles plus loading and output. CONTEXTS
 contexts with WINDOWS windows each give one window per (3 L_R + 10 L_F)/(CONTEXTS x WINDOWS) cycles, and the issue

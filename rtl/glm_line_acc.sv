@@ -1,7 +1,8 @@
 // Line accumulators: the 21 line sums of a block column
-// Each term is registered at the input together with its own copy of the enable, clear and capture bits, so the
-// accumulator loop sees one flip-flop per control and the clear as an AND on the feedback operand. At the last
-// beat of a block column the new sum goes into a holding register, and sum_valid follows in the next cycle.
+// Each term is registered at the input together with its own copy of the clear bit, so the accumulator loop sees
+// the clear as an AND on the feedback operand. The totals load on their own clock gate, opened by a registered
+// term, and at the last beat of a block column the new sums go into holding registers on a second gate, so that
+// no register of the datapath needs a feedback multiplexer. sum_valid follows the holding load by a cycle.
 module glm_line_acc (
   input  logic         clk,
   input  logic         rst,
@@ -27,9 +28,9 @@ module glm_line_acc (
   logic              gated_clk;
   logic              stage_valid;
   logic              stage_capture;
-  logic [Fields-1:0] field_enable;
+  logic              total_clk;
+  logic              capture_clk;
   logic [Fields-1:0] field_clear;
-  logic [Fields-1:0] field_capture;
   logic [5:0]        stage_column;
   logic [3:0]        stage_line;
   logic [3:0]        stage_row;
@@ -42,17 +43,30 @@ module glm_line_acc (
     .gated_clk   (gated_clk)
   );
 
-  // Control copies, one set per accumulator
+  // Load gates of the totals and the holding registers
+  glm_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (test_enable),
+    .gated_clk   (total_clk)
+  );
+
+  glm_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (stage_capture),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  // Control, with a copy of the clear per accumulator
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
       stage_capture <= 1'b0;
-      field_enable <= '0;
       sum_valid <= 1'b0;
     end else begin
       stage_valid <= term_valid;
       stage_capture <= term_valid & term_last;
-      field_enable <= {Fields{term_valid}};
       sum_valid <= stage_capture;
     end
   end
@@ -60,10 +74,8 @@ module glm_line_acc (
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       field_clear <= '0;
-      field_capture <= '0;
     end else begin
       field_clear <= {Fields{term_first}};
-      field_capture <= {Fields{term_valid & term_last}};
     end
   end
 
@@ -72,11 +84,12 @@ module glm_line_acc (
     stage_column <= term_column;
     stage_line <= term_line;
     stage_row <= term_row;
-    if (stage_capture) begin
-      sum_column <= stage_column;
-      sum_line <= stage_line;
-      sum_row <= stage_row;
-    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    sum_column <= stage_column;
+    sum_line <= stage_line;
+    sum_row <= stage_row;
   end
 
   // Product accumulators
@@ -93,13 +106,12 @@ module glm_line_acc (
     assign feedback = field_clear[field] ? 24'd0 : total;
     assign next_total = feedback + {3'd0, term};
 
-    always_ff @(posedge gated_clk) begin
-      if (field_enable[field]) begin
-        total <= next_total;
-      end
-      if (field_capture[field]) begin
-        sum_products[24 * field +: 24] <= next_total;
-      end
+    always_ff @(posedge total_clk) begin
+      total <= next_total;
+    end
+
+    always_ff @(posedge capture_clk) begin
+      sum_products[24 * field +: 24] <= next_total;
     end
   end
 
@@ -117,13 +129,12 @@ module glm_line_acc (
     assign feedback = field_clear[15 + channel] ? 14'd0 : total;
     assign next_total = feedback + {3'd0, term};
 
-    always_ff @(posedge gated_clk) begin
-      if (field_enable[15 + channel]) begin
-        total <= next_total;
-      end
-      if (field_capture[15 + channel]) begin
-        sum_channels[14 * channel +: 14] <= next_total;
-      end
+    always_ff @(posedge total_clk) begin
+      total <= next_total;
+    end
+
+    always_ff @(posedge capture_clk) begin
+      sum_channels[14 * channel +: 14] <= next_total;
     end
   end
 

@@ -1,7 +1,8 @@
 // Solver: CONTEXTS contexts of WINDOWS register sets each, fed by the window combiner one window at a time.
 // An arriving window goes into a free set of the context with the most free sets, chosen a cycle ahead, and
 // its place is queued in arrival order. The window at the head of the queue leaves as three beats once its
-// context has finished it, and its set is then freed with a set_free pulse.
+// context has finished it, and its set is then freed with a set_free pulse. The contexts share one reciprocal
+// unit, granted to one context a cycle in turn among those that ask.
 module glm_solver #(
   parameter int CONTEXTS = 3,
   parameter int WINDOWS = 3
@@ -31,6 +32,7 @@ module glm_solver #(
   localparam int CONTEXT_BITS = (CONTEXTS > 1) ? $clog2(CONTEXTS) : 1;
   localparam int SETS = CONTEXTS * WINDOWS;
   localparam logic [5:0] LAST_COLUMN = 6'd62;
+  localparam int RECIP_TAG_BITS = SET_BITS + 2;
 
   // Clock gate of the shared registers
   logic any_occupied;
@@ -120,6 +122,16 @@ module glm_solver #(
   logic               context_flat [CONTEXTS];
   logic [1:0]         beat;
 
+  logic [CONTEXTS-1:0]       recip_request;
+  logic [CONTEXTS-1:0]       recip_granted;
+  logic [CONTEXTS-1:0]       recip_in_valid;
+  logic [31:0]               recip_x [CONTEXTS];
+  logic [RECIP_TAG_BITS-1:0] recip_in_tag [CONTEXTS];
+  logic                      recip_out_valid;
+  logic [31:0]               recip_result;
+  logic [CONTEXT_BITS-1:0]   recip_out_context;
+  logic [RECIP_TAG_BITS-1:0] recip_out_tag;
+
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     glm_solver_ctx #(
       .WINDOWS (WINDOWS)
@@ -136,9 +148,84 @@ module glm_solver #(
       .read_set     (head_set),
       .read_channel (beat),
       .read_data    (context_data[c]),
-      .read_flat    (context_flat[c])
+      .read_flat    (context_flat[c]),
+      .recip_request   (recip_request[c]),
+      .recip_granted   (recip_granted[c]),
+      .recip_in_valid  (recip_in_valid[c]),
+      .recip_x         (recip_x[c]),
+      .recip_in_tag    (recip_in_tag[c]),
+      .recip_out_valid (recip_out_valid && recip_out_context == CONTEXT_BITS'(c)),
+      .recip_result    (recip_result),
+      .recip_out_tag   (recip_out_tag)
     );
   end
+
+  // Shared reciprocal
+  // A grant reaches the context's select stage in the cycle of the request, so the operand enters the unit two
+  // cycles later, as with a unit of its own, and the context's count of finished reciprocals stays exact. The
+  // turn passes to the next context after each grant.
+  logic [CONTEXT_BITS-1:0]                recip_turn;
+  logic                                   shared_in_valid;
+  logic [31:0]                            shared_x;
+  logic [CONTEXT_BITS+RECIP_TAG_BITS-1:0] shared_in_tag;
+  logic [CONTEXT_BITS+RECIP_TAG_BITS-1:0] shared_out_tag;
+
+  function automatic int recip_rank(input int c, input logic [CONTEXT_BITS-1:0] turn);
+    return (c >= int'(turn)) ? c - int'(turn) : c + CONTEXTS - int'(turn);
+  endfunction
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      recip_granted[c] = recip_request[c];
+      for (int d = 0; d < CONTEXTS; d++) begin
+        if (d != c && recip_request[d] && recip_rank(d, recip_turn) < recip_rank(c, recip_turn)) begin
+          recip_granted[c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      recip_turn <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (recip_granted[c]) begin
+          recip_turn <= (c == CONTEXTS - 1) ? '0 : CONTEXT_BITS'(c + 1);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    shared_in_valid = |recip_in_valid;
+    shared_x = '0;
+    shared_in_tag = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (recip_in_valid[c]) begin
+        shared_x = shared_x | recip_x[c];
+        shared_in_tag = shared_in_tag | {CONTEXT_BITS'(c), recip_in_tag[c]};
+      end
+    end
+  end
+
+  glm_fp_recip #(
+    .TAG_WIDTH (CONTEXT_BITS + RECIP_TAG_BITS)
+  ) u_recip (
+    .clk       (gated_clk),
+    .rst       (rst),
+    .in_valid  (shared_in_valid),
+    .x         (shared_x),
+    .in_tag    (shared_in_tag),
+    .out_valid (recip_out_valid),
+    .result    (recip_result),
+    .out_tag   (shared_out_tag)
+  );
+
+  assign {recip_out_context, recip_out_tag} = shared_out_tag;
+
+  // At most one context sends an operand in a cycle
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(recip_in_valid));
 
   // Arrival order
   // The queue shifts toward entry 0 on every release, so the head window is always a register.

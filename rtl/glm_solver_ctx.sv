@@ -1,11 +1,13 @@
-// One solver context: a fused unit, a reciprocal unit and WINDOWS register sets, one window per set.
-// Each set runs the fixed sequence as an in-order program of 30 fused operations beside an in-order stream of
-// 3 reciprocals, and every cycle the scoreboard issues the next fused operation of the oldest set whose
-// operands are ready, and likewise one reciprocal. Because both units have fixed latencies, a result is counted
-// as done a cycle before it leaves the unit, and the operand read takes it from the unit's output.
+// One solver context: a fused unit and WINDOWS register sets, one window per set, with a share of the solver's
+// reciprocal unit. Each set runs the fixed sequence as an in-order program of 30 fused operations beside an
+// in-order stream of 3 reciprocals, and every cycle the scoreboard issues the next fused operation of the oldest
+// set whose operands are ready, and likewise one reciprocal once the solver grants the context the reciprocal
+// unit. Because both units have fixed latencies, a result is counted as done a cycle before it leaves the unit,
+// and the operand read takes it from the unit's output.
 module glm_solver_ctx #(
   parameter int WINDOWS = 3,
-  localparam int SET_BITS = (WINDOWS > 1) ? $clog2(WINDOWS) : 1
+  localparam int SET_BITS = (WINDOWS > 1) ? $clog2(WINDOWS) : 1,
+  localparam int RECIP_TAG_BITS = SET_BITS + 2
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -22,7 +24,16 @@ module glm_solver_ctx #(
   input  logic [SET_BITS-1:0] read_set,
   input  logic [1:0]          read_channel,
   output logic [127:0]        read_data,
-  output logic                read_flat
+  output logic                read_flat,
+
+  output logic                      recip_request,
+  input  logic                      recip_granted,
+  output logic                      recip_in_valid,
+  output logic [31:0]               recip_x,
+  output logic [RECIP_TAG_BITS-1:0] recip_in_tag,
+  input  logic                      recip_out_valid,
+  input  logic [31:0]               recip_result,
+  input  logic [RECIP_TAG_BITS-1:0] recip_out_tag
 );
 
   import glm_fp_pkg::FUSED_LATENCY;
@@ -56,7 +67,6 @@ module glm_solver_ctx #(
   localparam logic [4:0] IDLE_PC = 5'd30;
   localparam logic [1:0] RECIP_IDLE = 2'd3;
   localparam int FUSED_TAG_BITS = SET_BITS + 6;
-  localparam int RECIP_TAG_BITS = SET_BITS + 2;
 
   typedef struct packed {
     logic [4:0] dest;
@@ -71,6 +81,9 @@ module glm_solver_ctx #(
 
   // Fused program
   // The channel steps go channel 0, 1, 2 for each step, so that the three chains overlap in the unit.
+  // The factors of each product, and the two products, are ordered so that each operand port reads from as few
+  // registers as it can, since the fused unit's sum does not depend on their order. Reciprocals are read through
+  // port c alone, where they are forwarded from the reciprocal unit.
   function automatic fused_op_t program_op(input logic [4:0] pc);
     fused_op_t op;
     logic [4:0] k;
@@ -97,9 +110,9 @@ module glm_solver_ctx #(
       // e32 = C32 - l21*C31
       op.dest = REG_C32_E32;
       op.a = REG_C32_E32;
-      op.b = REG_L21;
+      op.b = REG_C31;
       op.negate_b = 1'b1;
-      op.c = REG_C31;
+      op.c = REG_L21;
     end else if (pc == 5'd3) begin
       // l31 = C31*r1
       op.dest = REG_C22_L31;
@@ -109,9 +122,9 @@ module glm_solver_ctx #(
       // y2 = B2k - l21*B1k
       op.dest = REG_B2_Y2_X2 + k;
       op.a = REG_B2_Y2_X2 + k;
-      op.b = REG_L21;
+      op.b = REG_B1_U_X1 + k;
       op.negate_b = 1'b1;
-      op.c = REG_B1_U_X1 + k;
+      op.c = REG_L21;
     end else if (pc == 5'd7) begin
       // l32 = e32*r2
       op.dest = REG_L32;
@@ -121,9 +134,9 @@ module glm_solver_ctx #(
       // d3 = C33 - l31*C31 - l32*e32
       op.dest = REG_C33_D3_R3;
       op.a = REG_C33_D3_R3;
-      op.b = REG_C22_L31;
+      op.b = REG_C31;
       op.negate_b = 1'b1;
-      op.c = REG_C31;
+      op.c = REG_C22_L31;
       op.d = REG_L32;
       op.negate_d = 1'b1;
       op.e = REG_C32_E32;
@@ -131,9 +144,9 @@ module glm_solver_ctx #(
       // y3 = B3k - l31*B1k - l32*y2
       op.dest = REG_B3_Y3_X3 + k;
       op.a = REG_B3_Y3_X3 + k;
-      op.b = REG_C22_L31;
+      op.b = REG_B1_U_X1 + k;
       op.negate_b = 1'b1;
-      op.c = REG_B1_U_X1 + k;
+      op.c = REG_C22_L31;
       op.d = REG_L32;
       op.negate_d = 1'b1;
       op.e = REG_B2_Y2_X2 + k;
@@ -162,9 +175,9 @@ module glm_solver_ctx #(
       // x1 = u - l31*x3
       op.dest = REG_B1_U_X1 + k;
       op.a = REG_B1_U_X1 + k;
-      op.b = REG_C22_L31;
+      op.b = REG_B3_Y3_X3 + k;
       op.negate_b = 1'b1;
-      op.c = REG_B3_Y3_X3 + k;
+      op.c = REG_C22_L31;
     end else if (pc <= 5'd26) begin
       // o = mTk - x1*mR1 - x2*mR2
       op.dest = REG_MT_O + k;
@@ -172,9 +185,9 @@ module glm_solver_ctx #(
       op.b = REG_B1_U_X1 + k;
       op.negate_b = 1'b1;
       op.c = REG_MR1;
-      op.d = REG_B2_Y2_X2 + k;
+      op.d = REG_MR2;
       op.negate_d = 1'b1;
-      op.e = REG_MR2;
+      op.e = REG_B2_Y2_X2 + k;
     end else begin
       // o = o - x3*mR3
       op.dest = REG_MT_O + k;
@@ -332,7 +345,7 @@ module glm_solver_ctx #(
     end
     for (int s = 0; s < WINDOWS; s++) begin
       fused_grant[s] = fused_ready[s];
-      recip_grant[s] = recip_ready[s];
+      recip_grant[s] = recip_ready[s] && recip_granted;
       for (int t = 0; t < WINDOWS; t++) begin
         if (t != s && older[t][s]) begin
           if (fused_ready[t]) begin
@@ -345,6 +358,8 @@ module glm_solver_ctx #(
       end
     end
   end
+
+  assign recip_request = |recip_ready;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -456,9 +471,6 @@ module glm_solver_ctx #(
   logic [SET_BITS-1:0]       fused_out_set;
   logic [4:0]                fused_out_dest;
   logic                      fused_out_last;
-  logic                      recip_out_valid;
-  logic [31:0]               recip_result;
-  logic [RECIP_TAG_BITS-1:0] recip_out_tag;
   logic [SET_BITS-1:0]       recip_out_set;
   logic [4:0]                recip_out_dest;
 
@@ -551,9 +563,6 @@ module glm_solver_ctx #(
   logic [31:0]               fused_d;
   logic [31:0]               fused_e;
   logic [FUSED_TAG_BITS-1:0] fused_in_tag;
-  logic                      recip_in_valid;
-  logic [31:0]               recip_x;
-  logic [RECIP_TAG_BITS-1:0] recip_in_tag;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -593,51 +602,51 @@ module glm_solver_ctx #(
     .out_tag   (fused_out_tag)
   );
 
-  glm_fp_recip #(
-    .TAG_WIDTH (RECIP_TAG_BITS)
-  ) u_recip (
-    .clk       (gated_clk),
-    .rst       (rst),
-    .in_valid  (recip_in_valid),
-    .x         (recip_x),
-    .in_tag    (recip_in_tag),
-    .out_valid (recip_out_valid),
-    .result    (recip_result),
-    .out_tag   (recip_out_tag)
-  );
-
   // Register file writes
   // The free set that the parent has chosen for the next window samples load_values on every cycle, so that
   // the wide load does not wait for load_valid. load_valid then only starts the set's program.
+  // Each word has its own clock gate, opened by its write, so that a word holds its value without a feedback
+  // multiplexer on every bit and a word that is not written draws no clock.
   for (genvar s = 0; s < WINDOWS; s++) begin : g_set
     for (genvar r = 0; r < REGISTERS; r++) begin : g_register
+      localparam bit LOADS = r < LOADED;
+      localparam bit FUSED = FUSED_DESTINATIONS[r];
+      localparam bit RECIP = RECIP_DESTINATIONS[r];
+
       logic [31:0] stored;
-      logic [31:0] load_value;
+      logic [31:0] write_value;
       logic        load_write;
       logic        fused_write;
       logic        recip_write;
+      logic        word_clk;
 
-      if (r < LOADED) begin : g_loaded
-        assign load_value = load_values[32*r+:32];
-        assign load_write = load_enable[s];
-      end else begin : g_computed
-        assign load_value = '0;
-        assign load_write = 1'b0;
+      assign load_write = LOADS && load_enable[s];
+      assign fused_write = FUSED && fused_out_valid && fused_out_set == SET_BITS'(s) && fused_out_dest == 5'(r);
+      assign recip_write = RECIP && recip_out_valid && recip_out_set == SET_BITS'(s) && recip_out_dest == 5'(r);
+
+      // Load first, then the fused result, as the write priority
+      if (LOADS && (FUSED || RECIP)) begin : g_loaded_and_computed
+        assign write_value = load_write ? load_values[32*r+:32] : (FUSED && (fused_write || !RECIP)) ? fused_result
+                                                                                                      : recip_result;
+      end else if (LOADS) begin : g_loaded
+        assign write_value = load_values[32*r+:32];
+      end else if (FUSED && RECIP) begin : g_computed_both
+        assign write_value = fused_write ? fused_result : recip_result;
+      end else if (FUSED) begin : g_computed
+        assign write_value = fused_result;
+      end else begin : g_recip_only
+        assign write_value = recip_result;
       end
 
-      assign fused_write = FUSED_DESTINATIONS[r] && fused_out_valid && fused_out_set == SET_BITS'(s)
-                           && fused_out_dest == 5'(r);
-      assign recip_write = RECIP_DESTINATIONS[r] && recip_out_valid && recip_out_set == SET_BITS'(s)
-                           && recip_out_dest == 5'(r);
+      glm_clock_gate u_word_gate (
+        .clk         (gated_clk),
+        .enable      (load_write | fused_write | recip_write),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+      );
 
-      always_ff @(posedge gated_clk) begin
-        if (load_write) begin
-          stored <= load_value;
-        end else if (fused_write) begin
-          stored <= fused_result;
-        end else if (recip_write) begin
-          stored <= recip_result;
-        end
+      always_ff @(posedge word_clk) begin
+        stored <= write_value;
       end
 
       assign register_file[s][r] = stored;

@@ -149,3 +149,8 @@ load_ff = 10
 # from those pins, and the chip's own drop above them is its share of the limit.
 [power]
 mode = "func"
+
+# Area recovery of release 1.1: the synthesized netlist at most 95,000 cells (release 1.0: 113,693)
+[[goal]]
+figure = "synth_cells"
+max = 95000
