@@ -243,6 +243,46 @@ module glm_ahb_regs_tb;
     end
   end
 
+  // Reset link order
+  // After a pix_clk reset the pix_clk side may leave its link reset only once the hclk side has seen the pix_clk
+  // side's hold and then its release. bus_seen is sampled at the falling edge of hclk, half a period after it
+  // moves.
+  bit pix_link_pending = 1'b0;
+  bit bus_saw_hold = 1'b0;
+  bit bus_saw_release = 1'b0;
+  int link_order_faults = 0;
+
+  always @(posedge pix_clk) begin
+    if (rst) begin
+      pix_link_pending = 1'b1;
+      bus_saw_hold = 1'b0;
+      bus_saw_release = 1'b0;
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (pix_link_pending) begin
+      if (dut.bus_seen === 1'b1) begin
+        bus_saw_hold = 1'b1;
+      end else if (bus_saw_hold) begin
+        bus_saw_release = 1'b1;
+      end
+    end
+  end
+
+  always @(negedge pix_clk) begin
+    if (pix_link_pending && !rst && dut.pix_link_reset === 1'b0) begin
+      if (!bus_saw_release) begin
+        link_order_faults++;
+        if (link_order_faults <= 5) begin
+          $display("FAIL at %0t: pix_clk link reset fell before the hclk side saw %s", $time,
+                   bus_saw_hold ? "the release of its hold" : "its hold");
+        end
+      end
+      pix_link_pending = 1'b0;
+    end
+  end
+
   // Every pair in force on the pix_clk side was once the pair of the registers, or the reset pair.
   logic [32:0] previous_pair = RESET_PAIR;
 
@@ -935,6 +975,44 @@ module glm_ahb_regs_tb;
     end
   endtask
 
+  // A pix_clk reset 1 to 3 cycles wide at each of the first 12 pix_clk edges of a counter copy, with fresh counts
+  // in flight, so that a reload of the counter transfer near the capture would show.
+  task automatic test_pix_reset_link();
+    int order_faults;
+    int violations;
+    logic [32:0] pair;
+    pair = {model_enable, model_floor};
+    for (int width = 1; width <= 3; width++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        pix_events(200, 20);
+        delay(counter_limit);
+        order_faults = link_order_faults;
+        violations = window_violations;
+        while (dut.counter_request !== 1'b0) begin
+          @(negedge pix_clk);
+        end
+        while (dut.counter_request !== 1'b1) begin
+          @(negedge pix_clk);
+        end
+        repeat (offset) @(posedge pix_clk);
+        #SKEW;
+        rst = 1'b1;
+        repeat (width) @(posedge pix_clk);
+        #SKEW;
+        rst = 1'b0;
+        delay(counter_limit);
+        check(link_order_faults == order_faults,
+              $sformatf("pix_clk reset of %0d cycles at edge %0d of a counter copy: link released in order", width,
+                        offset));
+        check(window_violations == violations,
+              $sformatf("pix_clk reset of %0d cycles at edge %0d of a counter copy: no capture near a reload",
+                        width, offset));
+        check_counters("counters after a pix_clk reset in a counter copy");
+        check({cfg_enable, cfg_floor} === pair, "pair back after a pix_clk reset in a counter copy");
+      end
+    end
+  endtask
+
   // A transfer in the first cycle after hresetn rises
   task automatic test_first_cycle();
     bus_op_t ops[$];
@@ -973,6 +1051,7 @@ module glm_ahb_regs_tb;
     test_pix_reset(40);
     test_short_pix_reset(60);
     test_first_cycle();
+    test_pix_reset_link();
   endtask
 
   initial begin
@@ -1018,6 +1097,7 @@ module glm_ahb_regs_tb;
     test_bus_reset_in_counters(10);
     test_pix_reset(10);
     test_short_pix_reset(20);
+    test_pix_reset_link();
 
     $display("Captures: %0d configuration, %0d counters. Sets met clears %0d times.", config_captures,
              counter_captures, set_clear_meetings);
@@ -1027,6 +1107,8 @@ module glm_ahb_regs_tb;
     check(status_mismatches == 0, "IRQ_STATUS follows its model at every edge");
     check(irq_mismatches == 0, "irq follows its model at every edge");
     check(reset_output_faults == 0, "hreadyout high, hresp OKAY and irq low during hresetn");
+    check(link_order_faults == 0,
+          "pix_clk link reset released only after the hclk side saw the hold and its release");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -424,6 +424,105 @@ module glm_solver_tb #(
     endcase
   endfunction
 
+  // Floors whose sign or exponent decides the pivot check
+  // The window has no cross terms, so d1, d2 and d3 are exactly C11, C22 and C33. The two pivots that are not
+  // stepped lie far above every finite floor of the list.
+  localparam int FLOOR_CASES = 13;
+
+  function automatic void floor_case(input logic [31:0] pivot, input int index, output string name,
+                                     output logic [31:0] floor_value, output logic flat);
+    logic [7:0] exponent;
+    exponent = pivot[30:23];
+    case (index)
+      0: begin
+        name = "exponent one below, mantissa all ones";
+        floor_value = {1'b0, exponent - 8'd1, 23'h7FFFFF};
+        flat = 1'b0;
+      end
+      1: begin
+        name = "equal to the pivot";
+        floor_value = pivot;
+        flat = 1'b0;
+      end
+      2: begin
+        name = "same exponent, one step above";
+        floor_value = pivot + 32'd1;
+        flat = 1'b1;
+      end
+      3: begin
+        name = "exponent one above, mantissa zero";
+        floor_value = {1'b0, exponent + 8'd1, 23'h0};
+        flat = 1'b1;
+      end
+      4: begin
+        name = "+inf";
+        floor_value = 32'h7F800000;
+        flat = 1'b1;
+      end
+      5: begin
+        name = "denormal";
+        floor_value = {9'h000, 23'($urandom) | 23'h1};
+        flat = 1'b0;
+      end
+      6: begin
+        name = "largest denormal";
+        floor_value = 32'h007FFFFF;
+        flat = 1'b0;
+      end
+      7: begin
+        name = "negative, magnitude one step above";
+        floor_value = {1'b1, pivot[30:0] + 31'd1};
+        flat = 1'b0;
+      end
+      8: begin
+        name = "negative, exponent one above";
+        floor_value = {1'b1, exponent + 8'd1, 23'h0};
+        flat = 1'b0;
+      end
+      9: begin
+        name = "-inf";
+        floor_value = 32'hFF800000;
+        flat = 1'b0;
+      end
+      10: begin
+        name = "quiet NaN";
+        floor_value = QUIET_NAN;
+        flat = 1'b0;
+      end
+      11: begin
+        name = "NaN next to +inf";
+        floor_value = 32'h7F800001;
+        flat = 1'b0;
+      end
+      default: begin
+        name = "negative NaN";
+        floor_value = 32'hFFFFFFFF;
+        flat = 1'b0;
+      end
+    endcase
+  endfunction
+
+  function automatic void floor_window(input int pivot_index, input logic [31:0] pivot,
+                                       output logic [31:0] values [24]);
+    for (int v = 0; v < 24; v++) begin
+      values[v] = random_float(100, 160);
+    end
+    for (int v = 15; v < 24; v++) begin
+      values[v][31] = 1'b0;
+    end
+    values[1] = 32'h0;
+    values[3] = 32'h0;
+    values[4] = 32'h0;
+    values[0] = {9'h0F0, 23'($urandom)};
+    values[2] = {9'h0F0, 23'($urandom)};
+    values[5] = {9'h0F0, 23'($urandom)};
+    case (pivot_index)
+      0: values[0] = pivot;
+      1: values[2] = pivot;
+      default: values[5] = pivot;
+    endcase
+  endfunction
+
   // Design under test
   logic         clk;
   logic         rst;
@@ -493,6 +592,7 @@ module glm_solver_tb #(
   int     flat_seen [4];
   int     kind_seen [KINDS];
   logic   wrong_expectation;
+  string  window_label [int];
   logic   held_valid;
   logic [127:0] held_data;
   logic [1:0]   held_channel;
@@ -555,6 +655,9 @@ module glm_solver_tb #(
                      result_flat);
             $display("      expected data %h channel %0d column %0d last %0b flat %0b", want.data, want.channel,
                      want.column, want.last, want.flat);
+            if (window_label.exists(want.window)) begin
+              $display("      %s", window_label[want.window]);
+            end
           end
           window_ok = 1'b0;
         end
@@ -634,6 +737,7 @@ module glm_solver_tb #(
   int          column;
   longint      latency;
   real         pace;
+  int          floor_windows;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -718,6 +822,40 @@ module glm_solver_tb #(
       end
     end
     wait_idle();
+
+    // Floor sign and exponent
+    // Pivot exponents 0x55 and 0xAA are complements, so that every exponent bit of the floor, stuck at 0 or at 1,
+    // turns the check of at least one case.
+    ready_percent = 100;
+    floor_windows = 0;
+    for (int exponent = 8'h55; exponent <= 8'hAA; exponent += 8'h55) begin
+      for (int pivot_index = 0; pivot_index < 3; pivot_index++) begin
+        logic [31:0] pivot;
+        pivot = {1'b0, 8'(exponent), 23'($urandom_range(23'h7FFFFE, 1))};
+        floor_window(pivot_index, pivot, values);
+        $display("floor cases: d%0d %08h", pivot_index + 1, pivot);
+        for (int index = 0; index < FLOOR_CASES; index++) begin
+          string       name;
+          logic        flat;
+          window_result_t probe;
+          floor_case(pivot, index, name, floor_value, flat);
+          probe = reference_window(values, floor_value);
+          if (probe.pivot[pivot_index] !== pivot || probe.flat !== flat
+              || (flat && floor_value != 32'h7F800000 && probe.flat_reason != 2'(pivot_index))) begin
+            $display("ERROR floor case %s: model gives d%0d %08h, flat %0b, expected %08h and flat %0b", name,
+                     pivot_index + 1, probe.pivot[pivot_index], probe.flat, pivot, flat);
+            beat_errors++;
+          end
+          window_label[windows_sent] = $sformatf("floor case: d%0d %08h, floor %08h (%s), flat %0b",
+                                                 pivot_index + 1, pivot, floor_value, name, flat);
+          send_window(values, floor_value, 6'(column));
+          column = (column == 62) ? 0 : column + 1;
+          floor_windows++;
+        end
+      end
+    end
+    wait_idle();
+    $display("floor cases: %0d windows", floor_windows);
 
     // Final checks
     if (credits != CONTEXTS * WINDOWS) begin
