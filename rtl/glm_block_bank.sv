@@ -84,9 +84,16 @@ module glm_block_bank (
   assign write_line = sum_line;
 
   // Work gate
+  // The SRAMs run on this clock too, so the enable covers every cycle in which a bank may be enabled (bank_enable
+  // is never set outside read_request, sum_valid and rmw_write). An SRAM keeps its output over a cycle without
+  // an access, so an edge that the gate holds back changes nothing.
+  logic gate_enable;
+
+  assign gate_enable = rmw_add | sum_valid | rmw_write | read_request | rst;
+
   glm_clock_gate u_gate (
     .clk         (clk),
-    .enable      (rmw_add | rst),
+    .enable      (gate_enable),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
@@ -130,7 +137,7 @@ module glm_block_bank (
   assign address = read_grant ? read_column : sum_column;
 
   glm_sram_64x256 u_bank0_sram0 (
-    .clk        (clk),
+    .clk        (gated_clk),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (address),
@@ -139,7 +146,7 @@ module glm_block_bank (
   );
 
   glm_sram_64x256 u_bank0_sram1 (
-    .clk        (clk),
+    .clk        (gated_clk),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (address),
@@ -148,7 +155,7 @@ module glm_block_bank (
   );
 
   glm_sram_64x256 u_bank0_sram2 (
-    .clk        (clk),
+    .clk        (gated_clk),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (address),
@@ -157,7 +164,7 @@ module glm_block_bank (
   );
 
   glm_sram_64x256 u_bank1_sram0 (
-    .clk        (clk),
+    .clk        (gated_clk),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (address),
@@ -166,7 +173,7 @@ module glm_block_bank (
   );
 
   glm_sram_64x256 u_bank1_sram1 (
-    .clk        (clk),
+    .clk        (gated_clk),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (address),
@@ -175,7 +182,7 @@ module glm_block_bank (
   );
 
   glm_sram_64x256 u_bank1_sram2 (
-    .clk        (clk),
+    .clk        (gated_clk),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (address),
@@ -195,5 +202,6 @@ module glm_block_bank (
   assert property (@(posedge clk) disable iff (rst) read_grant |-> !(sum_valid || rmw_write));
   assert property (@(posedge clk) disable iff (rst) read_grant |-> (bank_write == 2'b00));
   assert property (@(posedge clk) disable iff (rst) sum_valid |-> !(rmw_add || rmw_write));
+  assert property (@(posedge clk) disable iff (rst) (|bank_enable) |-> gate_enable);
 
 endmodule

@@ -112,6 +112,43 @@ foreach net [dict keys $registers_on] {
   }
 }
 
+# Each clock net's root: the clock gate above it, through the tree's buffers and inverters, or the clock port
+proc clock_root {net} {
+  while 1 {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      set port [get_ports -quiet -of_objects $net]
+      return [expr {[llength $port] == 1 ? [list port [get_full_name $port]] : ""}]
+    }
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [list gate [get_full_name $cell]]
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [get_nets -of_objects $inputs]
+  }
+}
+set root_of {}
+set registers_below {}
+set untraced {}
+dict for {net count} $registers_on {
+  set root [clock_root [get_nets $net]]
+  if {$root eq ""} {
+    lappend untraced $net
+    continue
+  }
+  dict set root_of $net $root
+  add_to registers_below $count $root
+}
+verdict [expr {![llength $untraced]}] clock_roots [format "%d of %d register clock nets traced to a gate or port%s" \
+  [dict size $root_of] [dict size $registers_on] [expr {[llength $untraced] ? ", not [lindex $untraced 0]" : ""}]]
+
 # Power of each run; the dump counts time in ps
 foreach run $runs {
   lassign [dict get $windows $run] vcd start_ns end_ns
@@ -172,6 +209,16 @@ foreach run $runs {
   }
   dict set power $run clocked $clocked
 
+  # Edges that each clock gate passes, at its output; a gate that the VCD does not reach can't be judged
+  foreach gate $gates {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    lassign [get_property $output activity] rate duty origin
+    dict set power $run gate [get_full_name $gate] [list $rate $origin]
+  }
+  foreach port [get_ports {pix_clk hclk}] {
+    dict set power $run port [get_full_name $port] [lindex [get_property $port activity] 0]
+  }
+
   # The placed netlist has no clock tree, so each clock port drives its loads directly and the tool counts no
   # switching power for that net. We estimate it from the pin load alone, at the TT libraries' 0.7 V.
   set supply_volts 0.7
@@ -220,27 +267,40 @@ foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $idle_clocke
   puts [format "  %-34s %10d %10d" $name $workload_count $count]
 }
 
-# A gate's rate is given as the share of pix_clk edges that it passes
+# Clock gates and ungated ports, each with the registers below it and the share of pix_clk edges that it passes
 puts ""
-puts [format "%-64s %9s %9s %9s" "clock nets by source" registers workload idle]
+puts [format "%-64s %9s %9s %9s" "clock gates and ports" registers workload idle]
 set pix_rate [lindex [get_property [get_ports pix_clk] activity] 0]
-set open_gates 0
-foreach {net count} [lsort -integer -decreasing -stride 2 -index 1 $registers_on] {
-  lassign [dict get $source_of $net] kind source
-  if {$kind eq "port"} {
-    set name "[get_full_name $source] (port, ungated)"
-  } else {
-    set cell [get_cells -of_objects $source]
-    set name "[get_full_name $cell] ([get_property $cell ref_name])"
-    if {[dict get $power idle rate $net] > 0} {
-      incr open_gates
+set open_gates {}
+set unannotated_gates {}
+foreach gate $gates {
+  set name [get_full_name $gate]
+  set count [expr {[dict exists $registers_below [list gate $name]] ? [dict get $registers_below [list gate $name]] : 0}]
+  set rates {}
+  foreach run $runs {
+    lassign [dict get $power $run gate $name] rate origin
+    if {$origin ne "vcd"} {
+      lappend unannotated_gates "$name ($run)"
     }
+    lappend rates [expr {100.0 * $rate / $pix_rate}]
   }
-  puts [format "  %-62s %9d %8.1f%% %8.1f%%" $name $count \
-    [expr {100.0 * [dict get $power workload rate $net] / $pix_rate}] \
-    [expr {100.0 * [dict get $power idle rate $net] / $pix_rate}]]
+  if {[lindex [dict get $power idle gate $name] 0] > 0} {
+    lappend open_gates $name
+  }
+  puts [format "  %-62s %9d %8.1f%% %8.1f%%" "$name ([get_property $gate ref_name])" $count {*}$rates]
 }
-puts "  $open_gates of [llength $gates] gates pass edges while idle"
+foreach port [get_ports {pix_clk hclk}] {
+  set name [get_full_name $port]
+  set count [expr {[dict exists $registers_below [list port $name]] ? [dict get $registers_below [list port $name]] : 0}]
+  puts [format "  %-62s %9d %8.1f%% %8.1f%%" "$name (port, ungated)" $count \
+    [expr {100.0 * [dict get $power workload port $name] / $pix_rate}] \
+    [expr {100.0 * [dict get $power idle port $name] / $pix_rate}]]
+}
+verdict [expr {![llength $unannotated_gates]}] gate_activity [format "%d of %d clock gate outputs from the VCD%s" \
+  [expr {[llength $gates] - [llength [lsort -unique [lmap item $unannotated_gates { lindex $item 0 }]]]}] [llength $gates] \
+  [expr {[llength $unannotated_gates] ? ", not [lindex $unannotated_gates 0]" : ""}]]
+verdict [expr {![llength $open_gates] && [llength $gates]}] open_gates [format "%d of %d clock gates pass edges while idle%s" \
+  [llength $open_gates] [llength $gates] [expr {[llength $open_gates] ? " ([join $open_gates {, }])" : ""}]]
 puts ""
 
 # Idle against full load

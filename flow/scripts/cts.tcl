@@ -60,11 +60,13 @@ set_dont_touch [get_cells gate_test_enable_buffer]
 
 # SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well before the registers. They are hung on
-# the register tree once it stands.
+# the register tree once it stands, below the net that clocks them in the netlist (the bank's clock gate).
 set srams {}
+set sram_clock_nets [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
     lappend srams $inst
+    dict set sram_clock_nets [$inst getName] [[[$inst findITerm clk] getNet] getName]
     [$inst findITerm clk] disconnect
   }
 }
@@ -72,45 +74,71 @@ foreach inst [$block getInsts] {
 # Trees
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
+# The slew bound is also a hard limit at the sinks, so that the builder aims below it: routed leaf wires added 2 ps
+# over the bound on the combiner's wide registers when it was only the aim.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -max_sink_slew $::env(CTS_MAX_SLEW)
 report_cts
 estimate_parasitics -placement
 
-# Ungated pix_clk tree: every buffer output reached from the port without a clock gate
-set taps {}
-set nets [list [$block findNet pix_clk]]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set cell [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$cell getMaster] getName]]} continue
-      set output [$cell findITerm Y]
-      lappend next [$output getNet]
-      set box [$cell getBBox]
-      lappend taps [list [$output getNet] [rise_arrival [get_pins [$cell getName]/Y] slow] \
-        [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-    }
+# Taps below a clock net: the net itself when a cell drives it, and every buffer output reached from it without
+# another clock gate
+proc tree_taps {root} {
+  set taps {}
+  set driver [$root getFirstOutput]
+  if {$driver ne "NULL"} {
+    set cell [$driver getInst]
+    set box [$cell getBBox]
+    lappend taps [list $root [rise_arrival [get_pins [$cell getName]/[[$driver getMTerm] getName]] slow] \
+      [expr {double([$box xCenter]) / $::dbu}] [expr {double([$box yCenter]) / $::dbu}]]
   }
-  set nets $next
+  set nets [list $root]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^BUF} [[$cell getMaster] getName]]} continue
+        set output [$cell findITerm Y]
+        lappend next [$output getNet]
+        set box [$cell getBBox]
+        lappend taps [list [$output getNet] [rise_arrival [get_pins [$cell getName]/Y] slow] \
+          [expr {double([$box xCenter]) / $::dbu}] [expr {double([$box yCenter]) / $::dbu}]]
+      }
+    }
+    set nets $next
+  }
+  return $taps
+}
+set taps_below [dict create]
+foreach net [lsort -unique [dict values $sram_clock_nets]] {
+  dict set taps_below $net [tree_taps [$block findNet $net]]
+  puts [format "cts: %d taps below %s" [llength [dict get $taps_below $net]] $net]
 }
 
 # SRAM clock pins on the tree, CTS_SRAM_CLOCK_LEAD ahead of the mean of their registers at the slow corner
-# Each SRAM gets two buffers of its own: one beside the driver of its tap, which drives the long wire
-# (CTS_SRAM_TAP_BUFFER), and one beside the clock pin, which drives the pin's 25 fF (CTS_SRAM_CLOCK_BUFFER). With
-# only the buffer beside the pin, the long wire stood on the tap and slowed its other loads by up to 45 ps (four
-# SRAMs on one tap made the ungated registers below it the latest of the tree). With only the buffer beside the
-# tap, two of them stood on one short row beside an SRAM and drew the pins' current there: VSS dropped 3.28% in
-# that spot (route 4). The candidates are the CTS_SRAM_TAP_TRIALS taps nearest the pin among those up to 120 ps
-# before the target. Each SRAM in turn tries its candidates while the others stay on their choices, and keeps the
-# one whose arrival at the pin comes nearest the target; a second round repeats this.
-proc move_input {buffer net} {
+# Each SRAM hangs below the clock net that drives it in the netlist (the bank's clock gate) on two buffers of its
+# own: one beside the driver of its tap, which drives the long wire, and one beside the clock pin, which drives the
+# pin's 25 fF (CTS_SRAM_CLOCK_BUFFER). With only the buffer beside the pin, the long wire stood on the tap and slowed
+# its other loads by up to 45 ps. With only the buffer beside the tap, two of them stood on one short row beside an
+# SRAM and drew the pins' current there: VSS dropped 3.28% in that spot (route 4), so tap buffers that share a
+# driver are set four rows apart above it. Beside a gate in the top rows, legalization still puts two in one row.
+# The bank's branch starts beside the clock pin, up to 200 um from an SRAM, and has only three taps ahead of the
+# target. A CTS_SRAM_TAP_BUFFER beside the tap left the farthest SRAM 45 ps late, and repeaters along the wire only
+# added their own delay, so the tap buffer may be any larger size of CTS_BUFFERS too. Each SRAM is first hung on the
+# tap nearest its pin, which gives the delay from tap to pin, and the candidates are the CTS_SRAM_TAP_TRIALS taps
+# whose arrival plus that delay comes nearest the target. Each SRAM in turn tries every candidate at every size while
+# the others stay on their choices, and keeps the pair with the best score: the distance from the target, doubled
+# when late (the clock ECO can delay an SRAM clock but not advance it), plus 3 ps for each size step. A second
+# round repeats this.
+set tap_sizes [lrange $::env(CTS_BUFFERS) [lsearch $::env(CTS_BUFFERS) $::env(CTS_SRAM_TAP_BUFFER)] end]
+
+proc move_input {buffer net {rows 1}} {
   set pin [get_pins [$buffer getName]/A]
   disconnect_pin [get_nets [[[$buffer findITerm A] getNet] getName]] $pin
   connect_pin [get_nets [$net getName]] $pin
   set box [[[$net getFirstOutput] getInst] getBBox]
-  $buffer setLocation [$box xMin] [expr {[$box yMin] + [$box dy]}]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] + [$box dy] * $rows}]
 }
 
 set sram_registers [dict create]
@@ -123,18 +151,17 @@ foreach sram $srams {
   set pin_box [[$sram findITerm clk] getBBox]
   set pin_x [expr {double([$pin_box xCenter]) / $dbu}]
   set pin_y [expr {double([$pin_box yCenter]) / $dbu}]
-  set ranked {}
-  foreach tap $taps {
+  set usable {}
+  foreach tap [dict get $taps_below [dict get $sram_clock_nets $name]] {
     lassign $tap net arrival x y
-    if {$arrival <= $target && $arrival >= $target - 120} {
-      lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    if {$arrival <= $target} {
+      lappend usable [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $arrival]
     }
   }
-  set candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 $::env(CTS_SRAM_TAP_TRIALS)-1] { lindex $item 1 }]
-  if {![llength $candidates]} {
-    error "cts: no tap of the tree within 120 ps before the clock target of $name"
+  if {![llength $usable]} {
+    error "cts: no tap below [dict get $sram_clock_nets $name] before the clock target of $name"
   }
-  set first [lindex $candidates 0]
+  set first [lindex [lsort -real -index 0 $usable] 0 1]
   set driver_box [[[$first getFirstOutput] getInst] getBBox]
   set sram_box [$sram getBBox]
   set side [expr {[$pin_box xCenter] - [$sram_box xMin] < [$sram_box xMax] - [$pin_box xCenter] ? -1 : 1}]
@@ -145,32 +172,55 @@ foreach sram $srams {
   set buffer [insert_buffer -buffer_cell $::env(CTS_SRAM_TAP_BUFFER) -load_pins [get_pins [get_name $pin_buffer]/A] \
     -location [list [expr {double([$driver_box xMin]) / $dbu}] [expr {double([$driver_box yMax]) / $dbu}]] \
     -buffer_name sram_tap -net_name sram_tap]
+  dict set trials $name [list [$block findInst [get_name $buffer]] $target $usable $first 1e30]
   set_dont_touch [get_cells [get_name $pin_buffer]]
-  dict set trials $name [list [$block findInst [get_name $buffer]] $target $candidates "" 1e30]
-}
-for {set round 1} {$round <= 2} {incr round} {
-  dict for {name entry} $trials {
-    lassign $entry buffer target candidates best best_error
-    set best_error 1e30
-    foreach candidate $candidates {
-      move_input $buffer $candidate
-      estimate_parasitics -placement
-      set error [expr {abs([rise_arrival [get_pins $name/clk] slow] - $target)}]
-      if {$error < $best_error} {
-        set best $candidate
-        set best_error $error
-      }
-    }
-    move_input $buffer $best
-    dict set trials $name [list $buffer $target $candidates $best $best_error]
-  }
 }
 estimate_parasitics -placement
 dict for {name entry} $trials {
-  lassign $entry buffer target candidates best best_error
+  lassign $entry buffer target usable first
+  set tap_delay [expr {[rise_arrival [get_pins $name/clk] slow] - [lindex [lsearch -inline -index 1 $usable $first] 2]}]
+  set ranked [lmap tap $usable { list [expr {abs([lindex $tap 2] + $tap_delay - $target)}] [lindex $tap 1] }]
+  set candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 $::env(CTS_SRAM_TAP_TRIALS)-1] { lindex $item 1 }]
+  puts [format "cts: %s tap to pin %.1f ps, %d candidates of %d taps" $name $tap_delay [llength $candidates] \
+    [llength $usable]]
+  dict set trials $name [list $buffer $target $candidates "" ""]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  dict for {name entry} $trials {
+    lassign $entry buffer target candidates best best_size
+    set best_score 1e30
+    foreach candidate $candidates {
+      move_input $buffer $candidate
+      foreach size $tap_sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set late [expr {[rise_arrival [get_pins $name/clk] slow] - $target}]
+        set score [expr {($late > 0 ? 2 * $late : -$late) + 3.0 * [lsearch $tap_sizes $size]}]
+        if {$score < $best_score} {
+          set best $candidate
+          set best_size $size
+          set best_score $score
+        }
+      }
+    }
+    move_input $buffer $best
+    $buffer swapMaster [[ord::get_db] findMaster $best_size]
+    dict set trials $name [list $buffer $target $candidates $best $best_size]
+  }
+}
+set sharing [dict create]
+dict for {name entry} $trials {
+  lassign $entry buffer target candidates best
+  set shared [expr {[dict exists $sharing [$best getName]] ? [llength [dict get $sharing [$best getName]]] : 0}]
+  move_input $buffer $best [expr {1 + 4 * $shared}]
+  dict lappend sharing [$best getName] $name
+}
+estimate_parasitics -placement
+dict for {name entry} $trials {
+  lassign $entry buffer target candidates best best_size
   set_dont_touch [get_cells [$buffer getName]]
-  puts [format "cts: %s clock from %s, %.1f ps off its target of %.1f ps" $name [$best getName] \
-    [expr {abs([rise_arrival [get_pins $name/clk] slow] - $target)}] $target]
+  puts [format "cts: %s clock from %s over %s, %.1f ps from its target of %.1f ps" $name [$best getName] $best_size \
+    [expr {[rise_arrival [get_pins $name/clk] slow] - $target}] $target]
 }
 
 # Port budgets against the built tree

@@ -682,6 +682,43 @@ module glm_front_end_tb;
     sum_column_1 = sum_column;
   end
 
+  // SRAM clocks
+  // The macros run on the bank's gated clock, so each cycle in which an SRAM is enabled must also reach it as an
+  // edge of its own clock pin, and the gate must hold back edges where no SRAM is enabled.
+  logic [5:0] sram_enable;
+  logic [5:0] sram_clock;
+  int         enabled_cycles [6];
+  int         clocked_accesses [6];
+  int         clock_edges = 0;
+  int         gated_edges = 0;
+
+  assign sram_enable = {u_block_bank.u_bank1_sram2.enable, u_block_bank.u_bank1_sram1.enable,
+                        u_block_bank.u_bank1_sram0.enable, u_block_bank.u_bank0_sram2.enable,
+                        u_block_bank.u_bank0_sram1.enable, u_block_bank.u_bank0_sram0.enable};
+  assign sram_clock = {u_block_bank.u_bank1_sram2.clk, u_block_bank.u_bank1_sram1.clk,
+                       u_block_bank.u_bank1_sram0.clk, u_block_bank.u_bank0_sram2.clk,
+                       u_block_bank.u_bank0_sram1.clk, u_block_bank.u_bank0_sram0.clk};
+
+  always @(posedge clk) begin
+    if (rst === 1'b0) begin
+      clock_edges++;
+      for (int sram = 0; sram < 6; sram++) begin
+        enabled_cycles[sram] += int'(sram_enable[sram] === 1'b1);
+      end
+    end
+  end
+
+  for (genvar sram = 0; sram < 6; sram++) begin : g_sram_clock
+    always @(posedge sram_clock[sram]) begin
+      if (rst === 1'b0) begin
+        clocked_accesses[sram] += int'(sram_enable[sram] === 1'b1);
+        if (sram == 0) begin
+          gated_edges++;
+        end
+      end
+    end
+  end
+
   // Block-sum readback through the combiner port
   int rows_checked = 0;
 
@@ -870,9 +907,18 @@ module glm_front_end_tb;
     check(rows_checked == expected_rows && rows_checked == 9,
           $sformatf("block rows read back %0d, expected %0d of 9", rows_checked, expected_rows));
     check(grants_refused != 0, "reads refused for a read-modify-write");
+    for (int sram = 0; sram < 6; sram++) begin
+      check(enabled_cycles[sram] != 0 && clocked_accesses[sram] == enabled_cycles[sram],
+            $sformatf("SRAM %0d clocked in %0d of its %0d enabled cycles", sram, clocked_accesses[sram],
+                      enabled_cycles[sram]));
+    end
+    check(gated_edges < clock_edges, $sformatf("SRAM clock gated, %0d of %0d edges passed", gated_edges, clock_edges));
 
     $display("marker errors %0d, discarded lines %0d, swaths %0d, window rows %0d, row abandons %0d, writes %0d",
              seen_errors, seen_discards, seen_swaths, seen_windows, seen_abandons, seen_writes);
+    $display("SRAM clock edges %0d of %0d, enabled cycles and clocked accesses %0d %0d, %0d %0d, %0d %0d", gated_edges,
+             clock_edges, enabled_cycles[0], clocked_accesses[0], enabled_cycles[3], clocked_accesses[3],
+             enabled_cycles[5], clocked_accesses[5]);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "front-end testbench failed");
