@@ -109,7 +109,7 @@ $(ROUTE_DIR)/route.odb: $(GRT_DIR)/grt.odb $(call stamp,route,$(SDC_FILES) flow/
 ECO_DIR := $(BUILD_DIR)/eco
 eco: $(ECO_DIR)/eco.odb
 $(ECO_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(call stamp,eco,$(SDC_FILES) flow/config.mk flow/scripts/load.tcl \
-    flow/scripts/clock_eco.tcl flow/scripts/corner_slacks.tcl)
+    flow/scripts/clock_eco.tcl flow/scripts/corner_slacks.tcl flow/scripts/scan_util.tcl)
 	@mkdir -p $(ECO_DIR)
 	INPUT_DB=$< SPEF_FILE=$(ROUTE_DIR)/sardana_glm.spef STAGE_DIR=$(ECO_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/clock_eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log

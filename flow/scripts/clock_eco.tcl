@@ -128,8 +128,9 @@ proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation]
 }
 
-# Legal places for the new, resized and moved cells only, then their nets routed again, fill, and extraction
-proc place_and_route {round before} {
+# Legal places for the new, resized and moved cells only, then their nets and the rewired scan nets routed again,
+# fill, and extraction
+proc place_and_route {round before {rewired {}}} {
   set moved [dict create]
   foreach inst [$::block getInsts] {
     set name [$inst getName]
@@ -158,6 +159,12 @@ proc place_and_route {round before} {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  foreach name $rewired {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $name $net
     }
   }
   dict for {name net} $touched {
@@ -250,11 +257,248 @@ for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
   puts $figures [format "pass_%d_retuned_cells %d" $pass $retuned]
   set last_means $means
 }
+
+# Scan chains
+source flow/scripts/scan_util.tcl
+
+# First pin of the buffers and inverters that serve one scan input or scan output alone
+proc scan_feed {pin} {
+  while {1} {
+    set net [$pin getNet]
+    set driver [scan_driver $net]
+    if {$driver eq "" || [scan_load_count $net] > 1} {
+      return $pin
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+      return $pin
+    }
+    set pin [$cell findITerm A]
+  }
+}
+
+# Clock cells from the root down to a leaf, with the early and late arrival at each cell's output at the fast
+# corner, kept until scan_clock is cleared
+set scan_clock [dict create]
+proc scan_clock_node {driver} {
+  set cell [$driver getInst]
+  set name [$cell getName]
+  if {[dict exists $::scan_clock $name]} {
+    return $name
+  }
+  set pin [get_pins $name/[[$driver getMTerm] getName]]
+  with_output_to_variable text { report_arrival -scene fast -digits 3 $pin }
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock_eco: no rising clock arrival at $name in fast"
+  }
+  set path {}
+  set input [$cell findITerm A]
+  if {$input eq "NULL"} {
+    set input [$cell findITerm CLK]
+  }
+  if {$input ne "NULL" && [set upstream [scan_driver [$input getNet]]] ne ""} {
+    set parent [scan_clock_node $upstream]
+    set path [dict get $::scan_clock $parent path]
+  }
+  dict set ::scan_clock $name [dict create early $early late $late path [concat $path [list $name]]]
+  return $name
+}
+
+proc scan_leaf {flop} {
+  set leaf [scan_clock_node [scan_driver [[$flop findITerm CLK] getNet]]]
+  dict get $::scan_clock $leaf
+}
+
+proc scan_arrival {flop} {
+  dict get [scan_leaf $flop] late
+}
+
+# Hold skew of a link: the late capture leaf less the early launch leaf, less the pessimism of their common path
+proc scan_skew {from to} {
+  set launch [scan_leaf $from]
+  set capture [scan_leaf $to]
+  set pessimism 0.0
+  foreach upper [dict get $launch path] lower [dict get $capture path] {
+    if {$upper ne $lower} break
+    set common [dict get $::scan_clock $upper]
+    set pessimism [expr {[dict get $common late] - [dict get $common early]}]
+  }
+  expr {[dict get $capture late] - [dict get $launch early] - $pessimism}
+}
+
+# Links that capture more than the tolerance later than they launch, and the worst hold skew of any link
+proc scan_late_links {chains} {
+  set late 0
+  set latest 0.0
+  set worst -1e30
+  foreach flops $chains {
+    foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+      set lag [expr {[scan_arrival $to] - [scan_arrival $from]}]
+      if {$lag > $::env(SCAN_REORDER_TOLERANCE)} {
+        incr late
+        set latest [expr {max($latest, $lag)}]
+      }
+      set worst [expr {max($worst, [scan_skew $from $to])}]
+    }
+  }
+  format "%d (latest capture %.1f ps after launch, worst hold skew %.1f ps)" $late $latest $worst
+}
+
+# Scan chains reordered on the balanced leaves
+# The tree stage ordered each chain the latest leaf first, but the delay cells above have since made some leaves
+# later than the ones that launch into them. A chain keeps its runs of flops on one leaf, whose links the delay
+# cells do not change, and the runs are put in order again on the new arrivals. The next run is one within the
+# tolerance of the latest one left, and among those, one whose hold skew from the last flop is within the
+# tolerance of the least: the run that followed before if it is such a run, and otherwise the nearest. The hold
+# skew counts the derate on the clock paths below the common cell, which is the larger part of it between leaves
+# of different clock gates.
+# A changed link joins the buffers that served its scan input alone (its feed) to the net that the launching flop
+# fed its old successor from (its tap). Hold buffers thus stay with their scan input, the loads of a flop's output
+# keep their shape, and the buffers from scan_in stay with the port.
+set scan_tolerance $::env(SCAN_REORDER_TOLERANCE)
+set async_ports {pix_rst_n}
+set scan_before {}
+set scan_after {}
+set rewired_nets [dict create]
+set rewired_links 0
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set domain [expr {$chain < $::env(SCAN_CHAINS) - 1 ? "pix_clk" : "hclk"}]
+  set flops [scan_chain $chain]
+  lappend scan_before $flops
+  set first [lindex $flops 0]
+  set feeds [dict create [$first getName] [$first findITerm SI]]
+  foreach flop [lrange $flops 1 end] {
+    dict set feeds [$flop getName] [scan_feed [$flop findITerm SI]]
+  }
+  set tail [scan_feed [$block findBTerm "scan_out\[$chain\]"]]
+  set previous [dict create]
+  set taps [dict create]
+  set last ""
+  foreach flop $flops {
+    set name [$flop getName]
+    dict set previous $name $last
+    dict set taps $last [[dict get $feeds $name] getNet]
+    set last $name
+  }
+  dict set taps $last [$tail getNet]
+
+  set runs {}
+  set run {}
+  foreach flop $flops {
+    if {[llength $run] && [[$flop findITerm CLK] getNet] ne [[[lindex $run 0] findITerm CLK] getNet]} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $flop
+  }
+  lappend runs $run
+
+  set left [dict create]
+  for {set index 0} {$index < [llength $runs]} {incr index} {
+    dict set left $index [scan_arrival [lindex $runs $index 0]]
+  }
+  set order {}
+  set here [scan_point [lindex $flops 0]]
+  set next 0
+  while {[dict size $left]} {
+    set latest [tcl::mathfunc::max {*}[dict values $left]]
+    set skews [dict create]
+    dict for {index arrival} $left {
+      if {$arrival < $latest - $scan_tolerance} continue
+      set candidate [lindex $runs $index 0]
+      dict set skews $index [expr {[llength $order] ? [scan_skew [lindex $order end] $candidate] : 0.0}]
+    }
+    set least [tcl::mathfunc::min {*}[dict values $skews]]
+    if {![dict exists $skews $next] || [dict get $skews $next] > $least + $scan_tolerance} {
+      set best_distance 1e30
+      dict for {index skew} $skews {
+        if {$skew > $least + $scan_tolerance} continue
+        set distance [scan_distance $here [scan_point [lindex $runs $index 0]]]
+        if {$distance < $best_distance} {
+          set next $index
+          set best_distance $distance
+        }
+      }
+    }
+    dict unset left $next
+    lappend order {*}[lindex $runs $next]
+    set here [scan_point [lindex $order end]]
+    incr next
+  }
+
+  # Move a first stage off the end of the chain
+  set position [expr {[llength $order] - 1}]
+  while {$position > 0 && [scan_first_stage [lindex $order $position] $domain $async_ports]} {
+    incr position -1
+  }
+  if {$position != [llength $order] - 1} {
+    set order [concat [lrange $order 0 $position-1] [lrange $order $position+1 end] [list [lindex $order $position]]]
+  }
+  lappend scan_after $order
+
+  # Rewiring of the links whose launching flop changed
+  set last ""
+  foreach flop [concat $order [list ""]] {
+    if {$flop eq ""} {
+      if {$last eq [[lindex $flops end] getName]} break
+      set feed $tail
+    } else {
+      set name [$flop getName]
+      if {[dict get $previous $name] eq $last} {
+        set last $name
+        continue
+      }
+      set feed [dict get $feeds $name]
+    }
+    set net [dict get $taps $last]
+    dict set rewired_nets [[$feed getNet] getName] 1
+    dict set rewired_nets [$net getName] 1
+    $feed disconnect
+    $feed connect $net
+    incr rewired_links
+    if {$flop ne ""} {
+      set last $name
+    }
+  }
+
+  set traced [lmap flop [scan_chain $chain] { $flop getName }]
+  if {$traced ne [lmap flop $order { $flop getName }]} {
+    error "clock_eco: scan chain $chain does not trace in its new order"
+  }
+}
+puts $figures "scan_late_links_before [scan_late_links $scan_before]"
+puts $figures "scan_late_links [scan_late_links $scan_after]"
+puts $figures "scan_rewired_links $rewired_links"
+puts $figures "scan_rewired_nets [dict size $rewired_nets]"
 remove_fill
-place_and_route 1 $before
+place_and_route 1 $before [dict keys $rewired_nets]
 set means [leaf_means]
 puts $figures [format "routed_leaf_means_ps %.1f to %.1f" [tcl::mathfunc::min {*}[dict values $means]] \
   [tcl::mathfunc::max {*}[dict values $means]]]
+set scan_clock [dict create]
+set scan_routed {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  lappend scan_routed [scan_chain $chain]
+}
+puts $figures "routed_scan_late_links [scan_late_links $scan_routed]"
+
+# Scan inputs that sign-off reads worse than the flow, with the hold margin that each must have
+# Sign-off's extraction read such links up to 6.2 ps worse than the flow's at 25 ps of hold skew, and links on
+# one leaf under 1 ps worse (record scan-hold-1), so a link with more than 15 ps of hold skew must have a quarter
+# of its skew on top of the margin.
+# The port budgets count from the mean register arrival, which sign-off's extraction put 3.3 ps (sign-off 4) and
+# 3.5 ps (record scan-hold-1) from the flow's, so the first flop of each chain takes 4 ps on top of the margin.
+set skewed_inputs [dict create]
+foreach flops $scan_routed {
+  dict set skewed_inputs [[lindex $flops 0] getName]/SI [expr {$::env(HOLD_SLACK_MARGIN) + 4}]
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    set skew [scan_skew $from $to]
+    if {$skew > 15} {
+      dict set skewed_inputs [$to getName]/SI [expr {$::env(HOLD_SLACK_MARGIN) + $skew / 4}]
+    }
+  }
+}
+puts $figures "scan_skewed_links [dict size $skewed_inputs]"
 
 # Hold repair on the extracted parasitics of the balanced tree, with the clock cells and nets kept out of it
 set clock_nets [dict create]
@@ -286,12 +530,23 @@ global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# Endpoints that repair leaves inside the margin (RSZ-0064) get a delay cell ahead of their pin
-foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
-                    -slack_max $::env(HOLD_SLACK_MARGIN)] {
-  set pin [$path_end pin]
-  puts [format "clock_eco: hold %.1f ps at %s, delay cell added" [expr {[$path_end slack] * 1e12}] [get_full_name $pin]]
-  insert_buffer -buffer_cell $::env(CLOCK_ECO_HOLD_CELL) -load_pins $pin -buffer_name hold_eco -net_name hold_eco_net
+# Endpoints that repair leaves inside the margin (RSZ-0064), and skewed scan inputs inside their own, get a delay
+# cell ahead of their pin, and another in each of up to three rounds while they stay inside it. Repair finds no room in the filled rows (RSZ-9913), and
+# the cells are legalized with the other new cells once the fillers are out.
+for {set round 1} {$round <= 3} {incr round} {
+  set path_ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+                   -slack_max $::env(HOLD_SLACK_MARGIN)]
+  dict for {name margin} $skewed_inputs {
+    lappend path_ends {*}[find_timing_paths -path_delay min -scenes fast -to [get_pins $name] -slack_max $margin]
+  }
+  set done [dict create]
+  foreach path_end $path_ends {
+    set pin [$path_end pin]
+    if {[dict exists $done [get_full_name $pin]]} continue
+    dict set done [get_full_name $pin] 1
+    puts [format "clock_eco: hold %.1f ps at %s, delay cell added" [expr {[$path_end slack] * 1e12}] [get_full_name $pin]]
+    insert_buffer -buffer_cell $::env(CLOCK_ECO_HOLD_CELL) -load_pins $pin -buffer_name hold_eco -net_name hold_eco_net
+  }
 }
 puts $figures [format "hold_cells %d" [expr {[llength [$block getInsts]] - $cells_before}]]
 remove_fill

@@ -7,62 +7,10 @@ source flow/scripts/scan_util.tcl
 set block [ord::get_db_block]
 set async_ports {pix_rst_n}
 
-proc scan_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc scan_load_count {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc scan_point {inst} {
-  set box [$inst getBBox]
-  list [$box xCenter] [$box yCenter]
-}
-
-proc scan_distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
 # Chains as stitched
 set chains {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set flops {}
-  while {1} {
-    set found [scan_reach $net]
-    set scan_inputs {}
-    set outputs {}
-    foreach item $found {
-      if {[string match *dbBTerm* $item]} {
-        if {[string match scan_out* [$item getName]]} {
-          lappend outputs $item
-        }
-      } else {
-        lappend scan_inputs $item
-      }
-    }
-    if {[llength $scan_inputs] > 1 || [llength $scan_inputs] + [llength $outputs] != 1} {
-      error "scan_reorder: chain $chain branches or breaks after [llength $flops] flops"
-    }
-    if {[llength $outputs]} {
-      break
-    }
-    set flop [[lindex $scan_inputs 0] getInst]
-    lappend flops $flop
-    set net [[$flop findITerm QN] getNet]
-  }
+  set flops [scan_chain $chain]
 
   # The load nearest the last flop on the stretch of buffers that serves scan_out alone. Repair shares buffers
   # and inverters between the scan output and the flop's functional loads, and those must stay on the flop.

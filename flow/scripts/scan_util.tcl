@@ -83,3 +83,59 @@ proc scan_reach {net} {
   }
   return $found
 }
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc scan_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc scan_point {inst} {
+  set box [$inst getBBox]
+  list [$box xCenter] [$box yCenter]
+}
+
+proc scan_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Flops of a chain from its scan input to its scan output
+proc scan_chain {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set scan_inputs {}
+    set outputs {}
+    foreach item [scan_reach $net] {
+      if {[string match *dbBTerm* $item]} {
+        if {[string match scan_out* [$item getName]]} {
+          lappend outputs $item
+        }
+      } else {
+        lappend scan_inputs $item
+      }
+    }
+    if {[llength $scan_inputs] > 1 || [llength $scan_inputs] + [llength $outputs] != 1} {
+      error "scan chain $chain branches or breaks after [llength $flops] flops"
+    }
+    if {[llength $outputs]} {
+      return $flops
+    }
+    set flop [[lindex $scan_inputs 0] getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+}
