@@ -64,7 +64,8 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(SYNTH_DIR)/sardana_glm.v $(call stamp,floorpla
 # Global placement, scan stitching, repair and detailed placement
 place: $(PLACE_DIR)/place.odb
 $(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb $(call stamp,place,flow/config.mk flow/scripts/load.tcl \
-    flow/scripts/place.tcl flow/scripts/scan_util.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl)
+    flow/scripts/place.tcl flow/scripts/solver_regions.tcl flow/scripts/scan_util.tcl flow/scripts/scan_stitch.tcl \
+    flow/scripts/report_stage.tcl)
 	@mkdir -p $(PLACE_DIR)
 	INPUT_DB=$< STAGE_DIR=$(PLACE_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log

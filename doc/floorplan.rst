@@ -299,6 +299,71 @@ Placement
 Global placement aims at the same 60% density (``PLACE_DENSITY``) with seed 1 (``PLACE_SEED``) and 8 threads
 (``NUM_CORES``), so runs repeat.
 
+Solver regions
+~~~~~~~~~~~~~~
+
+Left to itself, the placer laid the three solver contexts over one another: in release 1.0 context 1 stood in two
+separate areas (centre and south) and context 2 across the north half, so that each context's wires and its gated
+clock branch covered most of the east half. The first global placement therefore holds each context, and the
+coefficient output, in a region of its own (``flow/scripts/solver_regions.tcl``), in the order of the data flow.
+The combiner in the channel sends every window over slice 2 to all three contexts, the contexts stand in bands
+from north to south, each band reaches from slice 2 to the solver's own logic (the window queue and the result
+register of ``u_solver``), and the coefficient FIFO stands against the east edge in front of its pins.
+
+Synthesis names only registers, clock gates and macros, so the script finds each unit's registers by name
+(``u_solver.g_context[c].u_context``, ``u_coef_out``) and adds every unnamed cell whose outputs reach, through
+other unnamed cells, only registers, macros and ports of that unit. A cell that reaches two units joins neither;
+these include the read multiplexers in front of the result register, which synthesis merged across the three
+contexts. The solver's own logic has no region either.
+
+The boxes are computed at run time from the cell areas after the scan swap and from the core's outline, so they
+follow a new netlist. For the present netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+     - Value
+   * - Cell area
+     - contexts 0, 1, 2; output; solver's own logic
+     - 3,851, 3,826, 3,853; 1,044; 452 um2
+   * - Free edge
+     - one grid step inside the core on the north, east and south edges, for the port buffers
+       (``SOLVER_REGION_GAP``)
+     - 2.16 um
+   * - Output column
+     - its area at 62% density (``SOLVER_REGION_DENSITY``) over the core height less both free edges, rounded
+       up to the grid
+     - 1,044 / (0.62 x 174.96) = 9.6, so 10.80 um, x = 259.20 to 270.00
+   * - Solver's own column, west of it, without a region
+     - the same rule for the solver's own logic
+     - 452 / (0.62 x 174.96) = 4.2, so 4.32 um, x = 254.88 to 259.20
+   * - Context area
+     - east of slice 2 from one free grid step past its keep-out (x = 159.84), and over the strips above and
+       below slice 2 from its west edge (x = 121.068), up to x = 254.88
+     - 95.04 x 98.64 + 133.81 x 76.32 = 19,587 um2 (y = 141.84 to 179.28 and 4.32 to 43.20 for the strips)
+   * - Context density
+     - all three contexts' area over the context area; the script stops if it exceeds 62%
+     - 11,530 / 19,587 = 58.9%
+   * - Bands, north to south
+     - each context takes the share of the context area that its cell area gives, with band edges on rows
+     - context 0 above y = 125.82 (with the strip over slice 2), context 1 from 57.24 to 125.82, context 2
+       below 57.24 (with the strip under slice 2), each about 6,530 um2
+
+At 58.9%, and about 5% more after repair, the contexts stay within the plan's 55 to 65% of local density. When
+the netlist grows, or the core shrinks, past the point where the contexts would need more than 62%, the script
+stops with both areas rather than overfill the bands.
+
+The regions hold for the first global placement only. Every cell outside a region is kept out of its boxes, by
+the detailed placer as well, and while the regions stood through the whole stage the merged read multiplexers
+were pushed into the channels beside the bands, so that placement missed setup by 174 ps. The regions are
+therefore removed once the first global placement has put the units in their bands. The incremental placement
+after scan stitching, the repair and the later stages then move the free cells beside their loads, and every
+context stays in one piece near its band. The boxes are written to ``solver_regions.txt`` in the placement's
+folder, and ``scripts/layout_picture.py --regions`` draws them over the placement picture. Record place-5 has
+the figures.
+
 Clock tree
 ----------
 

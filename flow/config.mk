@@ -65,6 +65,8 @@ export SCAN_REORDER_TOLERANCE = 4
 # Placement
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
+export SOLVER_REGION_DENSITY = 0.62
+export SOLVER_REGION_GAP = 2.16
 
 # Clock tree: fast corner beside the slow one, the SRAM's single view in both
 export FAST_LIB_FILES = $(foreach vt,$(ASAP7_USE_VT), \

@@ -48,6 +48,32 @@ def add_macro_labels(cell, macros, label_layer, backing_layer):
             text(cell, label_layer, line, centre.x / 1000, centre.y / 1000 + offset * height * 1.4, height)
 
 
+def read_regions(path):
+    """Placement regions, one box a line: name and corners in um."""
+    regions = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 5:
+                sys.exit(f"layout_picture: {path}: a region box needs a name and four corners: {line.strip()}")
+            regions.setdefault(words[0], []).append(db.Box(*(round(float(word) * 1000) for word in words[1:])))
+    return regions
+
+
+def add_regions(cell, regions, region_layer, label_layer, backing_layer):
+    """Outline of each region's boxes, and its name on a white panel in the largest box."""
+    for name, boxes in regions.items():
+        for box in boxes:
+            cell.shapes(region_layer).insert(box)
+        centre = max(boxes, key=lambda box: box.area()).center()
+        width = 2.9 * len(name) + 2
+        cell.shapes(backing_layer).insert(db.Box(centre.x - round(width * 500), centre.y - 2600,
+                                                 centre.x + round(width * 500), centre.y + 2600))
+        text(cell, label_layer, name, centre.x / 1000, centre.y / 1000, 3.6)
+
+
 def add_style(view, layout_index, layer, fill, frame, pattern, width):
     node = lay.LayerPropertiesNode()
     node.source = f"{layer.layer}/{layer.datatype}@{layout_index + 1}"
@@ -89,6 +115,7 @@ def placement_picture(args, design, unit_of, outlines):
     strap_layers = {"M8": layout.layer(8, 0), "M9": layout.layer(9, 0)}
     backing_layer = layout.layer(3, 0)
     label_layer = layout.layer(4, 0)
+    region_layer = layout.layer(5, 0)
 
     # Cells by unit, SRAMs on their own
     macros = []
@@ -118,6 +145,8 @@ def placement_picture(args, design, unit_of, outlines):
     die = db.Box(*design.die)
     top.shapes(die_layer).insert(die)
     add_macro_labels(top, macros, label_layer, backing_layer)
+    if args.regions:
+        add_regions(top, read_regions(args.regions), region_layer, label_layer, backing_layer)
 
     # Legend east of the die
     legend_x = die.right / 1000 + 6
@@ -136,6 +165,7 @@ def placement_picture(args, design, unit_of, outlines):
         (label_layer, "#000000", None, 0, 1),
         (backing_layer, "#ffffff", "#ffffff", 0, 1),
         (die_layer, "#000000", None, 1, 2),
+        (region_layer, "#000000", None, 1, 3),
         (strap_layers["M9"], "#202020", None, 9, 1),
         (strap_layers["M8"], "#6a2c91", None, 5, 1),
         (macro_layer, units.UNITS[units.UNIT_INDEX["sram"]].colour, "#000000", 0, 3),
@@ -192,6 +222,8 @@ def main():
     parser.add_argument("--netlist", help="its netlist (default: the DEF's name with .v)")
     parser.add_argument("--placement", help="PNG of the placement")
     parser.add_argument("--routed", help="PNG of the routing")
+    parser.add_argument("--regions", help="placement regions drawn on the placement, one box a line: name and "
+                        "corners in um")
     parser.add_argument("--width", type=int, default=1400, help="width of the placement picture in pixels")
     parser.add_argument("--routed-width", type=int, default=1200, help="width of the routed picture in pixels")
     args = parser.parse_args()

@@ -2,9 +2,21 @@
 
 source flow/scripts/load.tcl
 load_stage $::env(INPUT_DB)
+source flow/scripts/solver_regions.tcl
 
 # First global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# Regions off once the units stand in their places
+# Cells outside the groups are kept out of every box, by the detailed placer as well: the read multiplexers that
+# serve all three contexts, and later the port and clock buffers. The incremental placement and the later stages
+# move them beside their loads, and the units keep the places that the regions gave them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 source flow/scripts/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
