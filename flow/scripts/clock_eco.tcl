@@ -361,6 +361,9 @@ set scan_before {}
 set scan_after {}
 set rewired_nets [dict create]
 set rewired_links 0
+set scan_buffers 0
+set scan_buffer_master [[ord::get_db] findMaster $::env(SCAN_LINK_BUFFER)]
+set scan_buffer_reach [expr {$::env(SCAN_LINK_BUFFER_REACH) * $dbu}]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set domain [expr {$chain < $::env(SCAN_CHAINS) - 1 ? "pix_clk" : "hclk"}]
   set flops [scan_chain $chain]
@@ -454,6 +457,25 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     dict set rewired_nets [[$feed getNet] getName] 1
     dict set rewired_nets [$net getName] 1
     $feed disconnect
+
+    # A long new link gets a buffer beside its launching flop, so that its wire does not load the flop's
+    # functional output: on the area-recovered netlist, unbuffered links slowed fused-unit paths by up to 110 ps.
+    set launch [$block findInst $last]
+    set reach 0
+    if {$launch ne "NULL" && [string match *dbITerm* $feed]} {
+      set reach [scan_distance [scan_point $launch] [scan_point [$feed getInst]]]
+    }
+    if {$reach > $scan_buffer_reach} {
+      set buffer [odb::dbInst_create $block $scan_buffer_master scan_link_buffer_$scan_buffers]
+      set link [odb::dbNet_create $block scan_link_$scan_buffers]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $link
+      $buffer setLocation {*}[$launch getLocation]
+      $buffer setPlacementStatus PLACED
+      set net $link
+      dict set rewired_nets [$link getName] 1
+      incr scan_buffers
+    }
     $feed connect $net
     incr rewired_links
     if {$flop ne ""} {
@@ -470,6 +492,7 @@ puts $figures "scan_late_links_before [scan_late_links $scan_before]"
 puts $figures "scan_late_links [scan_late_links $scan_after]"
 puts $figures "scan_rewired_links $rewired_links"
 puts $figures "scan_rewired_nets [dict size $rewired_nets]"
+puts $figures "scan_link_buffers $scan_buffers"
 remove_fill
 place_and_route 1 $before [dict keys $rewired_nets]
 set means [leaf_means]
