@@ -323,3 +323,59 @@ later runs are held to it, and it is not edited by hand.
      - 0
      - 0 markers in 107 of 532 windows, LVS passed
      - 60.9% utilization, 130,075 cells, 20,016 um2 of cells
+   * - `context-1 <context-1.rst>`_
+     - one solver context synthesized alone and broken down by function (1.0: 25,258 cells, 47% in the register sets
+       and around them); three changes: word clock gates, one shared reciprocal, port order and line accumulator
+       gates; 113,699 to 92,913 synthesized cells, solver pace 11.11 cycles a window
+     - pix_clk +17.0, +15.3, +10.2 (SS, placement, attempts 1 to 3)
+     - 0
+     - not judged
+     - 
+     - not run
+     - 111,955, 106,868 and 101,652 placed cells
+   * - `bench-mutants-2 <bench-mutants-2.rst>`_
+     - control mutant 102 caught by a link-order check in the register bench; mutants 25 and 30: proofs not
+       equivalent at unit level, undecided at the level of their arguments (arguments stand, unproved); floor sign
+       and exponent cases fail on all 19 faulted copies
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `idle-power-2 <idle-power-2.rst>`_
+     - SRAM clocks behind their bank's gate, on release 1.0's RTL otherwise; idle 8.95% (from 10.76%); the gate line
+       counts clock gates and fails on a gate held open; clock slew 61.9 ps failed the clock report there
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR VDD 2.24%, VSS 2.62%
+   * - `scan-hold-1 <scan-hold-1.rst>`_
+     - scan chains reordered on the balanced leaves in the clock ECO, on route 5's routed database: sign-off hold at FF
+       +9.1 ps (from +6.8)
+     - +38.3 (func SS, sign-off slack check)
+     - 0
+     - +9.1 (FF)
+     - 
+     - 0 router violations
+     - 46 hold cells in the ECO
+   * - `place-5 <place-5.rst>`_
+     - each solver context and the output in a region for the first global placement, on release 1.0's netlist;
+       attempt 5b kept (regions released before scan stitching)
+     - pix_clk +16.8 (SS, placement), +22.1 (global route)
+     - 0
+     - 
+     - 0 (1.1% of the die over capacity)
+     - 
+     - 1,036,984 um of placed wire
+   * - `route-6 <route-6.rst>`_
+     - the area-recovered netlist to GDS: flow 1 with release 1.0's scripts (hold FF +6.4 ps in sign-off, clock slew
+       62.1 ps failed), flow 2 with release 1.1's (scan link buffers after an ECO at -78.3 ps; clock report passes)
+     - +60.4 (flow 1, sign-off SS); +23.6 (flow 2, flow's extraction)
+     - 0
+     - +6.4 (flow 1, sign-off FF); +10.1 (flow 2, flow's FF)
+     - 0
+     - 
+     - die 261.36 x 174.96 um, 54.17% at start
