@@ -184,12 +184,15 @@ views-check: $(VIEW_FILES) scripts/check_views.tcl scripts/port_slacks.tcl
 
 # The whole sign-off from a clean checkout: the flow to GDS, the sign-off command, and beside it the project's own
 # checks on the final layout and the views; then the timing tables from the sign-off's reports. Each step runs even
-# when one before it fails; the target fails if any did.
+# when one before it fails; the target fails if any did. A closing run after a change that moves the main figures
+# is made with SIGNOFF_ARGS=--record, which writes them to runs/signoff.csv for the next runs to be held to.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?=
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 signoff: $(FINAL_DIR)/sardana_glm.gds
 	status=0; \
-	{ signoff run signoff/sardana_glm.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) > $(BUILD_DIR)/signoff.log 2>&1; \
+	{ signoff run signoff/sardana_glm.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) \
+	  > $(BUILD_DIR)/signoff.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/signoff.status; } & \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) vt-share || status=1; \

@@ -193,7 +193,10 @@ unit bench measured these paces with windows arriving back to back:
      - 108,082
 
 Two contexts miss the 12-cycle pace, and 3 x 3 is the smallest point that meets it, so the block uses CONTEXTS = 3
-and WINDOWS = 3. Its margin is small (0.8 cycles), but the comparator's slowest allowed pace (12 cycles a
+and WINDOWS = 3. These paces and cell counts are those of the sizing run, with a reciprocal unit in every context.
+With the shared unit of release 1.1 the solver's unit bench measures 11.11 cycles a window at 3 x 3 (11.22 before),
+since the turns change which set waits, and a window alone still takes 89 cycles. Its margin is small (0.9 cycles),
+but the comparator's slowest allowed pace (12 cycles a
 window) and the read deadlines (16 cycles a window) are what bind in a burst.
 
 Windows leave the solver in the order they entered, three beats each, into the coefficient FIFO. When the FIFO has
@@ -202,15 +205,17 @@ no room the solver waits, which uses the margin of the burst schedule.
 Size by unit
 ------------
 
-The statement of work estimated about 50,000 placed cells, and the frozen netlist has 113,699. Most of the
-difference is the solver. Its pace needs three contexts (Solver, above), and a context takes about 25,000 cells,
-so the three contexts hold 74,704 cells, 66% of the block. The solver sizing run (run record "Solver size:
-CONTEXTS and WINDOWS from the first synthesis") synthesized each candidate point, and 3 x 3 is the smallest that
-keeps the 12-cycle pace. Without the solver the block has 35,874 cells, and the window combiner and the product
-generator are the largest of its units.
+The statement of work estimated about 50,000 placed cells. Release 1.0 synthesized to 113,699 cells, of which the
+three solver contexts held 74,704, because the pace needs three contexts (Solver, above) and each held its own
+reciprocal unit and hold multiplexers on every register bit. Release 1.1 gates each register word instead, shares
+one reciprocal unit among the contexts, orders the operand ports and gates the line accumulators (run record
+"Context 1"), and synthesizes to 92,913 cells. The contexts now hold 51,603 of them, and the solver's queue and
+result 6,600 with the shared reciprocal. The solver sizing run (run record "Solver size: CONTEXTS and WINDOWS from the
+first synthesis") still sets the point: 3 x 3 is the smallest that keeps the 12-cycle pace. Without the solver the
+block has 34,710 cells, and the window combiner and the product generator are the largest of its units.
 
-The first table is the frozen synthesized netlist, the synthesis of route 1, which route 3 used unchanged. Areas
-are the slow-corner Liberty areas that synthesis reports, so the total is the synthesis total.
+The first table is the synthesized netlist of release 1.1 (route 6). Areas are the slow-corner Liberty areas that
+synthesis reports, so the total is the synthesis total.
 
 .. list-table::
    :header-rows: 1
@@ -221,71 +226,70 @@ are the slow-corner Liberty areas that synthesis reports, so the total is the sy
      - Flip-flops
      - Area (um2)
    * - Pixel input
-     - 750
+     - 747
      - 379
-     - 139.3
+     - 139.5
    * - Product generator
-     - 7,859
+     - 7,894
      - 1,381
-     - 1,234.5
+     - 1,239.6
    * - Line accumulators
-     - 4,986
-     - 1,363
-     - 736.8
+     - 3,398
+     - 1,321
+     - 585.9
    * - Block-sum bank logic
-     - 3,963
+     - 4,173
      - 611
-     - 537.2
+     - 552.3
    * - Block-sum SRAMs
      - 6
      - 0
      - 9,104.5
    * - Window combiner
-     - 12,612
+     - 12,639
      - 2,974
      - 1,910.0
    * - Solver queue and result
-     - 3,121
-     - 260
-     - 447.3
+     - 6,600
+     - 646
+     - 944.1
    * - Solver context 0
-     - 25,089
-     - 4,165
-     - 3,552.8
+     - 17,183
+     - 3,793
+     - 2,635.3
    * - Solver context 1
-     - 24,614
-     - 4,165
-     - 3,522.1
+     - 17,115
+     - 3,793
+     - 2,631.9
    * - Solver context 2
-     - 25,001
-     - 4,165
-     - 3,550.2
+     - 17,305
+     - 3,793
+     - 2,643.3
    * - Coefficient output
-     - 3,889
+     - 4,055
      - 2,364
-     - 877.4
+     - 890.2
    * - Registers and crossings
-     - 1,804
+     - 1,793
      - 458
-     - 254.5
+     - 254.1
    * - Other logic
      - 5
      - 3
      - 1.0
    * - Total
-     - 113,699
-     - 22,288
-     - 25,867.6
+     - 92,913
+     - 21,516
+     - 23,531.7
 
-The second table is the final layout of route 3, counted from its DEF and netlist. The cells that the layout flow
-adds have rows of their own: the clock tree (the trees' buffers, the SRAM clock buffers and the test-enable buffer
-of the clock gates), the repair buffers for setup, slew and hold, and the port buffers. Fill, decap, tap and
-end-cap cells have no timing view, so their area is their LEF outline. The 128,744 cells without taps and fill are
-the 128,738 placed cells that sign-off counts plus the six SRAMs. The logic of the units grows by 10% from
-synthesis to layout, and most of that is the scan swap (0.073 um2 on each of 22,288 flip-flops, 1,627 um2).
-Repair also restructured 709 gates, and these count in the unit that their connections give them. Other logic is
-the pix_rst_n synchronizer with the few gates in front of it, and in the layout also 16 tie cells whose outputs
-drive nothing.
+
+The second table is the final layout of route 6, counted from its DEF and netlist. The cells that the layout flow
+adds have rows of their own: the clock tree (the trees' buffers, the SRAM clock buffers, the clock ECO's delay cells
+and the test-enable buffer of the clock gates), the repair buffers for setup, slew and hold, and the port buffers.
+The 574 buffers that the clock ECO puts on long scan links, and its hold cells, count in the unit of the flops they
+serve. Fill, decap, tap and end-cap cells have no timing view, so their area is their LEF outline. The logic of the
+units grows by 12% in area from synthesis to layout, most of it the scan swap (0.073 um2 on each of 21,516
+flip-flops, 1,571 um2) and the repair's sizing.
 
 .. list-table::
    :header-rows: 1
@@ -296,94 +300,98 @@ drive nothing.
      - Flip-flops
      - Area (um2)
    * - Pixel input
-     - 750
+     - 771
      - 379
-     - 169.8
+     - 172.5
    * - Product generator
-     - 7,809
+     - 7,879
      - 1,381
-     - 1,331.9
+     - 1,340.8
    * - Line accumulators
-     - 4,992
-     - 1,363
-     - 840.9
+     - 3,456
+     - 1,321
+     - 688.5
    * - Block-sum bank logic
-     - 4,312
+     - 4,532
      - 611
-     - 601.2
+     - 615.9
    * - Block-sum SRAMs
      - 6
      - 0
      - 9,104.5
    * - Window combiner
-     - 12,436
+     - 12,368
      - 2,974
-     - 2,136.4
+     - 2,127.9
    * - Solver queue and result
-     - 3,089
-     - 260
-     - 462.9
+     - 6,539
+     - 646
+     - 991.4
    * - Solver context 0
-     - 24,863
-     - 4,165
-     - 3,865.1
+     - 17,210
+     - 3,793
+     - 2,969.3
    * - Solver context 1
-     - 24,456
-     - 4,165
-     - 3,840.6
+     - 17,151
+     - 3,793
+     - 2,961.6
    * - Solver context 2
-     - 24,743
-     - 4,165
-     - 3,856.3
+     - 17,315
+     - 3,793
+     - 2,975.8
    * - Coefficient output
-     - 3,866
+     - 4,192
      - 2,364
-     - 1,049.0
+     - 1,072.9
    * - Registers and crossings
      - 1,819
      - 458
-     - 289.5
+     - 290.8
    * - Other logic
-     - 33
+     - 45
      - 3
-     - 3.0
+     - 3.7
    * - Clock tree
-     - 1,065
+     - 6,281
      - 0
-     - 199.7
+     - 630.1
    * - Repair buffers
-     - 14,122
+     - 12,145
      - 0
-     - 1,112.1
+     - 892.1
    * - Port buffers
      - 383
      - 0
-     - 29.1
+     - 33.0
    * - Total without taps and fill
-     - 128,744
-     - 22,288
-     - 28,891.9
+     - 112,092
+     - 21,516
+     - 26,870.5
    * - Taps and end caps
-     - 5,034
+     - 4,810
      - 0
-     - 146.8
+     - 140.3
    * - Fill and decap
-     - 156,564
+     - 136,178
      - 0
-     - 17,702.7
+     - 15,186.5
    * - Total placed
-     - 290,342
-     - 22,288
-     - 46,741.5
+     - 253,080
+     - 21,516
+     - 42,197.3
+
+named by no rule, counted by connections: hold_ecoN (100)
+named by no rule, counted by connections: remapN (836)
+named by no rule, counted by connections: scan_link_buffer_N (574)
 
 Synthesis flattens the hierarchy. Registers, clock gates and SRAMs keep their module path in their names (for
-example u_solver.g_context[2].u_context.u_fused.add_sum[101]), but the other 91,376 cells of the netlist are
+example u_solver.g_context[2].u_context.u_fused.add_sum[101]), but the other 71,126 cells of the netlist are
 unnamed. An unnamed cell is counted in the unit of the registers, SRAMs and output ports that its outputs reach
 through other unnamed cells and buffers, that is, the unit that captures its paths. Units register their outputs,
 so the cut falls at the unit ports, and the logic in front of the SRAMs counts as bank logic. Where the paths of a
-cell reach several units, the units of its sources decide, and the 181 cells that these leave open go to the unit
-of most of their direct loads. The unit areas found this way lie within 6% of those of the separate synthesis that keeps the unit
-boundaries (Sardana-GLM floorplan, Synthesized size). The map from names to units is ``scripts/units.py``, which
+cell reach several units, the units of its sources decide, and the 247 cells that these leave open go to the unit
+of most of their direct loads. For release 1.0 the unit areas found this way lay within 6% of those of a separate
+synthesis that kept the unit boundaries (Sardana-GLM floorplan, Synthesized size). The map from names to units is ``scripts/units.py``, which
 the placement picture uses too, and ``scripts/cell_table.py`` prints both tables. The Liberty files are the
 flow's ``SLOW_LIB_FILES`` and the LEF files its ``SC_LEF`` and ``ADDITIONAL_LEFS``::
 
