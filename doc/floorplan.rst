@@ -3,9 +3,10 @@ Floorplan
 
 Sardana-GLM is laid out flat, with its six SRAMs in three slice columns between the pixel input on the west edge
 and the coefficient output on the east edge. This document derives every number of the layout settings
-(``flow/config.mk``) and scripts (``flow/scripts/``) from the synthesized netlist. The figures are those of the
-synthesis of the present RTL, so they move with it. The scripts compute the outline at run time by the same
-rules, and the region widths are set again from a new synthesis when a unit grows past its grid step.
+(``flow/config.mk``) and scripts (``flow/scripts/``) from the synthesized netlist. The figures are those of route 6,
+the final layout of release 1.1, and of its synthesis, so they move with the RTL. The scripts compute the outline at
+run time by the same rules, and the region widths are set again from a new synthesis when a unit grows past its
+grid step.
 
 Synthesized size
 ----------------
@@ -16,18 +17,21 @@ Synthesized size
    * - Figure
      - Value
    * - Cells
-     - 113,699, of which 22,288 are flip-flops
+     - 92,913, of which 21,516 are flip-flops
    * - Cell and SRAM area (Liberty)
-     - 25,868 um2
+     - 23,532 um2
    * - Cell and SRAM area (LEF outlines, used below)
-     - 26,100 um2
+     - 23,764 um2
    * - SRAM outline
      - 33.25 x 46.8 um, 6 of them
 
-The floorplan counts LEF outlines, since the SRAM's outline (1,556 um2) is larger than its Liberty area.
+The floorplan counts LEF outlines, since the SRAM's outline (1,556 um2) is larger than its Liberty area (1,517 um2).
+The standard cells have the same area in both, 14,427 um2. Release 1.0 synthesized to 113,699 cells and 26,100 um2
+of outlines, and the solver changes of release 1.1 (run record "Context 1") took 2,336 um2 of logic out.
 
-The regions are sized from the area of each unit. These areas come from a separate synthesis that keeps the unit
-boundaries (the production netlist is flat):
+The regions are sized from the area of each unit. The production netlist is flat, so ``scripts/cell_table.py``
+splits route 6's synthesized netlist into units by the names of its registers and the connections of the unnamed
+cells (Sardana-GLM specification, Size by unit). Its Liberty areas are:
 
 .. list-table::
    :header-rows: 1
@@ -36,23 +40,26 @@ boundaries (the production netlist is flat):
      - Area (um2)
      - Region
    * - Pixel input, product generator, line accumulators
-     - 148 + 1,260 + 715 = 2,123
+     - 140 + 1,240 + 586 = 1,965
      - west
    * - Block-sum bank logic (without the SRAMs)
-     - 531
+     - 552
      - channel
    * - Window combiner
-     - 1,933
+     - 1,910
      - channel
-   * - Solver (three contexts)
-     - 11,134
+   * - Solver, three contexts and the queue and result
+     - 2,635 + 2,632 + 2,643 + 944 = 8,855
      - east
    * - Coefficient output
-     - 882
+     - 890
      - east
    * - Registers and AHB port
-     - 252
+     - 254
      - strips above and below slices 0 and 1
+
+Five cells (1 um2) fall in no unit. For release 1.0 these areas came from a separate synthesis that kept the unit
+boundaries, and the split of the flat netlist lay within 6% of it.
 
 Grid
 ----
@@ -73,23 +80,27 @@ The core is sized for the starting utilization of 54% (``CORE_UTILIZATION``) at 
 
    * - Step
      - Value
-   * - Core area, 26,100 / 0.54
-     - 48,333 um2
-   * - Width, sqrt(1.5 x 48,333), to the grid
-     - 269.3, so 270.00 um (125 steps)
-   * - Height, 270.00 / 1.5, to the grid
-     - 180.0, so 179.28 um (83 steps)
+   * - Core area, 23,764 / 0.54
+     - 44,007 um2
+   * - Width, sqrt(1.5 x 44,007), to the nearest grid step
+     - 256.9, so 257.04 um (119 steps)
+   * - Height, 257.04 / 1.5, to the nearest grid step
+     - 171.4, so 170.64 um (79 steps)
    * - Core
-     - 270.00 x 179.28 um = 48,406 um2, starting utilization 53.9%, 1.506:1
+     - 257.04 x 170.64 um = 43,861 um2, starting utilization 54.2%, 1.506:1
    * - Die, core plus two margins
-     - 274.32 x 183.60 um
+     - 261.36 x 174.96 um = 45,728 um2
 
-After the scan swap, taps, port buffers and repair the placed utilization is 59.4% (cells, taps and SRAMs over
-the core).
+The floorplan log of route 6 gives the same figures (synthesized area 23,763.8 um2). Release 1.0's netlist gave a
+core of 270.00 x 179.28 um and a die of 274.32 x 183.60 um.
+
+After the scan swap, taps, port buffers and repair the placed utilization of route 6 is 59.6% (cells, taps and
+SRAMs over the core).
 
 The floorplan check also reports the density of each region, the standard-cell area with its centre in the
 region over the region's free area, and fails one above 75% (``REGION_DENSITY_MAX_PCT``), which leaves room for
-the clock tree and hold buffers. The placement of route 1 gave these densities:
+the clock tree and hold buffers. The placement of route 6 gave these densities, and every item of the check
+passed on it:
 
 .. list-table::
    :header-rows: 1
@@ -99,27 +110,30 @@ the clock tree and hold buffers. The placement of route 1 gave these densities:
      - Density
    * - West of slice 0
      - 23.8
-     - 40.7%
+     - 33.2%
    * - Strips above and below slices 0 and 1
      - 67.1
-     - 46.6%
+     - 42.8%
    * - Channel before slice 2
      - 28.1
-     - 48.1%
+     - 49.3%
    * - Strips above and below slice 2
      - 33.2
-     - 47.7%
+     - 52.4%
    * - East of slice 2
-     - 117.8
-     - 53.1%
+     - 104.9
+     - 53.3%
 
 Macros
 ------
 
 Each region is given the width that holds its units at 60% local density, the middle of the plan's 55 to 65%,
-after 15% of growth: the scan swap adds 0.073 um2 to each flip-flop (SDFHx1 against DFFHQNx1), which is 1,627 um2
-or 9.6% of the logic, and repair and the clock tree about 5% more. So a region is
-area x 1.15 / (0.60 x 179.28 um) wide, rounded up to the grid.
+after 15% of growth: the scan swap adds 0.073 um2 to each flip-flop (SDFHx1 against DFFHQNx1), which is 1,569 um2
+or 10.9% of the logic of route 6, and repair and the clock tree about 5% more. So a region is
+area x 1.15 / (0.60 x 170.64 um) wide, rounded up to the grid. On route 6 the growth comes to about 16%, a point
+over the 15% kept, and the rounding covers it (the west region is 7% and the channel 2% wider than the rule asks).
+The widths in ``flow/config.mk`` were set on release 1.0's netlist and did not change for route 6, since the rule
+gives the same grid steps on its smaller units and lower core.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +144,7 @@ area x 1.15 / (0.60 x 179.28 um) wide, rounded up to the grid.
      - Content
    * - West region (``MACRO_WEST_REGION``)
      - 2.16
-     - 2,123 x 1.15 / 107.6 = 22.7, so 23.76
+     - 1,965 x 1.15 / 102.4 = 22.1, so 23.76
      - front end; slice 0's pins face it
    * - Slice 0, R0
      - 25.92
@@ -142,7 +156,7 @@ area x 1.15 / (0.60 x 179.28 um) wide, rounded up to the grid.
      - SRAM 1 of both banks, mirrored, pins east
    * - Channel (``MACRO_CHANNEL``)
      - 92.974
-     - 2,464 x 1.15 / 107.6 = 26.3, so 28.08
+     - 2,462 x 1.15 / 102.4 = 27.7, so 28.08
      - bank logic and combiner; slices 1 and 2 face it
    * - Slice 2, R0
      - 121.068
@@ -150,18 +164,19 @@ area x 1.15 / (0.60 x 179.28 um) wide, rounded up to the grid.
      - SRAM 2 of both banks, pins west
    * - East region
      - 154.318
-     - 117.84 (the rest)
+     - 104.88 (the rest)
      - solver and coefficient FIFO
 
-Slice 1 stands back to back with slice 0, 0.54 um (``MACRO_BACK_GAP``, ten sites) east of it. The SRAM's
-obstructions on M1 to M4 reach its edges, and two macros that abutted broke the spacing rules on each of those
-layers in the first detailed route. Both slice 1 and slice 2 start on the next whole site, since 33.25 um is no
-whole number of sites. The east region and the strips above and below slice 2 hold 23,661 um2 for the 13,818 um2 of
-the grown solver and output, 58%.
+Slice 1 stands back to back with slice 0, 0.54 um (``MACRO_BACK_GAP``, ten sites) east of it. The SRAM's obstructions
+on M1 to M4 reach its edges, and two macros that abutted broke the spacing rules on each of those layers in the first
+detailed route. Both slice 1 and slice 2 start on the next whole site, since 33.25 um is no whole number of sites. The
+east region and the strips above and below slice 2 (outside the keep-out and one grid step clear of the core's edge)
+hold 17,897 + 2,250 = 20,148 um2 for the 11,207 um2 of the grown solver and output, 56%. On release 1.0's netlist this
+was 58%, with the east region 117.84 um wide.
 
-Vertically the corners of the two SRAMs of a slice stand 47.52 um apart (46.8 rounded up to the grid), so both
-are on the grid, with 0.72 um between them. The pair, 94.32 um tall, is centred to the grid: bank 1 at y = 45.36 um and bank 0
-at y = 92.88 um, which leaves strips of 43.2 um below and 41.76 um above for the registers near the north pins.
+Vertically the corners of the two SRAMs of a slice stand 47.52 um apart (46.8 rounded up to the grid), so both are on
+the grid, with 0.72 um between them. The pair, 94.32 um tall, is centred to the grid: bank 1 at y = 41.04 um and
+bank 0 at y = 88.56 um, which leaves strips of 38.88 um below and 37.44 um above for the registers near the north pins.
 
 The rows are cut 2.16 um (one grid step, ``MACRO_ROWS_HALO_X`` and ``_Y``) around each SRAM. That keep-out lets
 the M4 pin stubs leave the macro edge before they meet a cell. The hold buffers that the SRAM inputs need go
@@ -189,13 +204,13 @@ Pins on the west and east edges are on M4, those on the north edge on M5 (``IO_P
      - over slices 0 and 1, x = 25.92 to 92.97 um
    * - pix_clk, hclk
      - north
-     - 1 um either side of the middle, x = 137.16 um
+     - 1 um either side of the middle, x = 130.68 um
    * - pix_rst_n, hresetn, scan_en
      - north
      - within 6 um of the middle
    * - scan_in[i], scan_out[i], i = 0 to 14
      - north
-     - above chain i, at x = 2.16 + 270.00 (i + 0.5) / 15 um, 1 um apart
+     - above chain i, at x = 2.16 + 257.04 (i + 0.5) / 15 um, 1 um apart
 
 Taps
 ----
@@ -220,7 +235,7 @@ Power grid
    * - M9
      - vertical straps over the core, block pins
      - 1.6
-     - 21.6, and a VDD strap 1.6 um inside each of the west and east edges
+     - 21.6, and a VDD strap 1.6 um inside the west edge (and the east edge, where the pattern leaves room)
    * - M8
      - horizontal straps over each SRAM
      - 1.6
@@ -237,10 +252,15 @@ is known). A VDD rail then carries 0.57 uA per um and is fed every 21.6 um, so i
 cuts at about 17 ohm each adds 12 uA x 120 ohm = 1.5 mV. An SRAM at 3 mW draws 4.3 mA through 60 to 120 stacks of
 several cuts, about 3 mV. Both stay far under the 3% (21 mV at 0.7 V) of the limit; sign-off measures the drop.
 
-The pattern starts and ends with VSS straps 5.4 um inside the core's edges, so its nearest VDD straps stand
-16.2 um in. The front end at the west edge switches on every beat, and its rails, fed from one side over that
-length, dropped 22.6 mV (3.2%) at the first sign-off, against 5 mV at the strap itself. A VDD strap 1.6 um inside
-each edge (``PDN_EDGE_STRAP_INSET``) feeds those rails from both sides.
+The pattern starts with a VSS strap 5.4 um inside the core's west edge, so its nearest VDD strap stands 16.2 um in.
+The front end at the west edge switches on every beat, and its rails, fed from one side over that length, dropped
+22.6 mV (3.2%) at the first sign-off, against 5 mV at the strap itself. A VDD strap 1.6 um inside each edge
+(``PDN_EDGE_STRAP_INSET``) feeds those rails from both sides. On release 1.0's core (12.5 pitches) the pattern also
+ended with a VSS strap 5.4 um inside the east edge, and both edge straps stood. Route 6's core of 257.04 um is 11.9
+pitches, so the pattern ends with a VDD strap 3.24 um inside the east edge. The edge strap would stand 0.04 um from it,
+and the final DEF of route 6 has none there: it holds 25 straps, 13 of VDD and 12 of VSS. The east edge is then fed
+by that VDD strap and by a VSS strap 14.04 um inside it. The sign-off run of the first flow on the same outline and
+grid passed the drop check (record route-6). The figures of route 6 itself come from signoff-5.
 
 The M8 straps stand only over the SRAMs (``PDN_SRAM_STRAP_PITCH``, two pairs per macro). Over the rows,
 pdngen drops no stack from M9 to a rail that passes through an M8 strap, so every rail near one stays open and
@@ -275,7 +295,7 @@ the flip-flops are stitched by place into 16 chains, with no lockup latches:
      - Order
    * - 0 to 14
      - pix_clk
-     - 22,087 in all, 1,472 or 1,473 each
+     - 21,315 in all, 1,421 each (route 6)
      - 15 strips of equal count from west to east; each runs down its west half and up its east half
    * - 15
      - hclk
@@ -290,8 +310,9 @@ It runs through them one clock leaf at a time: among the leaves whose arrival at
 (``SCAN_REORDER_TOLERANCE``) of the latest one left, the nearest comes next, and its flip-flops follow by nearest
 neighbour. A shift link at the fast corner has about 27 ps of clock-to-output against 3 ps of hold time, 8 ps of
 uncertainty and the 10 ps margin, so it meets hold while its capture clock comes no more than about 6 ps after its
-launch clock. Ordered by place alone, the chains took 10,347 hold buffers, and ordered by leaf 2,159 on the same
-placement. The rule for the chain's last flip-flop is applied again after the new order.
+launch clock. On release 1.0's placement the chains took 10,347 hold buffers ordered by place alone, and 2,159
+ordered by leaf (record cts-5). The rule for the chain's last flip-flop is applied again after the new order. The
+clock ECO orders the chains once more on the balanced leaves (see Clock ECO after routing).
 
 Placement
 ---------
@@ -308,7 +329,8 @@ clock branch covered most of the east half. The first global placement therefore
 coefficient output, in a region of its own (``flow/scripts/solver_regions.tcl``), in the order of the data flow.
 The combiner in the channel sends every window over slice 2 to all three contexts, the contexts stand in bands
 from north to south, each band reaches from slice 2 to the solver's own logic (the window queue and the result
-register of ``u_solver``), and the coefficient FIFO stands against the east edge in front of its pins.
+register of ``u_solver``, and since release 1.1 the shared reciprocal unit), and the coefficient FIFO stands
+against the east edge in front of its pins.
 
 Synthesis names only registers, clock gates and macros, so the script finds each unit's registers by name
 (``u_solver.g_context[c].u_context``, ``u_coef_out``) and adds every unnamed cell whose outputs reach, through
@@ -317,7 +339,7 @@ these include the read multiplexers in front of the result register, which synth
 contexts. The solver's own logic has no region either.
 
 The boxes are computed at run time from the cell areas after the scan swap and from the core's outline, so they
-follow a new netlist. For the present netlist:
+follow a new netlist. For route 6 (its ``place.log`` and ``solver_regions.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +349,7 @@ follow a new netlist. For the present netlist:
      - Value
    * - Cell area
      - contexts 0, 1, 2; output; solver's own logic
-     - 3,851, 3,826, 3,853; 1,044; 452 um2
+     - 2,904, 2,905, 2,918; 1,056; 981 um2
    * - Free edge
      - one grid step inside the core on the north, east and south edges, for the port buffers
        (``SOLVER_REGION_GAP``)
@@ -335,23 +357,25 @@ follow a new netlist. For the present netlist:
    * - Output column
      - its area at 62% density (``SOLVER_REGION_DENSITY``) over the core height less both free edges, rounded
        up to the grid
-     - 1,044 / (0.62 x 174.96) = 9.6, so 10.80 um, x = 259.20 to 270.00
+     - 1,056 / (0.62 x 166.32) = 10.2, so 10.80 um, x = 246.24 to 257.04
    * - Solver's own column, west of it, without a region
      - the same rule for the solver's own logic
-     - 452 / (0.62 x 174.96) = 4.2, so 4.32 um, x = 254.88 to 259.20
+     - 981 / (0.62 x 166.32) = 9.5, so 10.80 um, x = 235.44 to 246.24
    * - Context area
      - east of slice 2 from one free grid step past its keep-out (x = 159.84), and over the strips above and
-       below slice 2 from its west edge (x = 121.068), up to x = 254.88
-     - 95.04 x 98.64 + 133.81 x 76.32 = 19,587 um2 (y = 141.84 to 179.28 and 4.32 to 43.20 for the strips)
+       below slice 2 from its west edge (x = 121.068), up to x = 235.44
+     - 75.60 x 98.64 + 114.37 x 67.68 = 15,198 um2 (y = 137.52 to 170.64 and 4.32 to 38.88 for the strips)
    * - Context density
      - all three contexts' area over the context area; the script stops if it exceeds 62%
-     - 11,530 / 19,587 = 58.9%
+     - 8,727 / 15,198 = 57.4%
    * - Bands, north to south
      - each context takes the share of the context area that its cell area gives, with band edges on rows
-     - context 0 above y = 125.82 (with the strip over slice 2), context 1 from 57.24 to 125.82, context 2
-       below 57.24 (with the strip under slice 2), each about 6,530 um2
+     - context 0 above y = 120.69 (with the strip over slice 2), context 1 from 53.73 to 120.69, context 2
+       below 53.73 (with the strip under slice 2), each about 5,066 um2
 
-At 58.9%, and about 5% more after repair, the contexts stay within the plan's 55 to 65% of local density. When
+At 57.4%, and about 5% more after repair, the contexts stay within the plan's 55 to 65% of local density. On
+release 1.0's netlist the contexts held 11,530 um2 in 19,587 um2 (58.9%), and the solver's own logic, 452 um2
+before the shared reciprocal joined it, took a column of 4.32 um. When
 the netlist grows, or the core shrinks, past the point where the contexts would need more than 62%, the script
 stops with both areas rather than overfill the bands.
 
@@ -362,23 +386,27 @@ therefore removed once the first global placement has put the units in their ban
 after scan stitching, the repair and the later stages then move the free cells beside their loads, and every
 context stays in one piece near its band. The boxes are written to ``solver_regions.txt`` in the placement's
 folder, and ``scripts/layout_picture.py --regions`` draws them over the placement picture. Record place-5 has
-the figures.
+the figures on release 1.0's netlist, where each context stayed in one piece near its band. Route 6's placement met
+pix_clk with 15.5 ps to spare on placement wires. Its picture was not drawn, so the contexts' final places on the
+new netlist are not checked here.
 
 Clock tree
 ----------
 
 The trees are built on the placed design with the slow and fast corners loaded together: the ASAP7 SS and FF
 libraries of the three Vt (``FAST_LIB_FILES`` beside ``SLOW_LIB_FILES``), with the SRAM's single view in both. Its
-own arcs keep the 10% derate of the constraints. pix_clk has 22,087 register sinks and hclk 201.
+own arcs keep the 10% derate of the constraints. In route 6 pix_clk has 21,315 register sinks and hclk 201.
 
 Before the tree, the clock gates of the big groups are moved under the pix_clk pin, so that the tree above them is
 short and a group that stops takes its whole branch with it. A gate counts as a group's when it stands on pix_clk
-itself and drives at least 96 pins (``CTS_ROOT_GATE_MIN_SINKS``). That takes all 29 gates: the front end, the
-banks, the combiner, the solver, the coefficient output (the FIFO entries' gates have 138 registers each) and the
-counters (96). The counters' gate stood where placement put it in route 3, one level above its registers, and the
-builder balanced its clock pin like a register's, so that its group came a gate delay and a leaf later than the
-rest (30 ps). The gates stand in 8 columns (``CTS_ROOT_GATE_COLUMNS``) one grid step apart, in rows 0.54 um apart
-from 1.08 um below the core's top edge, and are fixed once they are legal.
+itself and drives at least 96 pins (``CTS_ROOT_GATE_MIN_SINKS``). In route 6 that takes all 31 gates on pix_clk: the
+front end, the three gates of the line accumulators, the banks (588 registers and the six SRAMs), the combiner, the
+solver, the coefficient output (the FIFO entries' gates have 138 registers each) and the counters (96). The 234 word
+gates of the solver's register sets stand below their context's gate with 32 registers each, so they are not moved and
+stay where placement put them, in their context's branch. The counters' gate stood where placement put it in route 3,
+one level above its registers, and the builder balanced its clock pin like a register's, so that its group came a gate
+delay and a leaf later than the rest (30 ps). The gates stand in 8 columns (``CTS_ROOT_GATE_COLUMNS``) one grid step
+apart, in rows 0.54 um apart from 1.08 um below the core's top edge, and are fixed once they are legal.
 
 Their test enables are moved to a BUFx8 of their own behind the scan_en port buffer (``CTS_GATE_ENABLE_BUFFER``).
 The flow constraints count the scan_en budget of 400 ps from the mean register arrival, about 410 ps, while the
@@ -401,8 +429,9 @@ gates see the edge at 110 to 200 ps. The shared scan_en tree, about 300 ps deep,
      - 30 ps
      - sign-off holds the registers on port paths to 30 ps of the mean at ASAP7, and they stand in every region
    * - Slew at the registers (``CTS_MAX_SLEW``)
-     - 60 ps
-     - sign-off's limit at the typical corner, held here at the slower SS corner
+     - 60 ps, also a hard limit at the sinks
+     - sign-off's limit at the typical corner, held here at the slower SS corner. Taken only as the builder's aim,
+       it let a routed leaf of the combiner reach 62.1 ps (record route-6)
    * - Hold margin (``HOLD_SLACK_MARGIN``)
      - 10 ps, beyond the 8 ps of uncertainty
      - a top's flat timing has read hold inside an ASAP7 block up to 6 ps worse than the block alone, and 4 ps
@@ -411,20 +440,35 @@ gates see the edge at 110 to 200 ps. The shared scan_en tree, about 300 ps deep,
      - 1% of the period for 10% of area
      - at the tool's default the repair stopped 57 ps short with 17,000 um2 of the core still free
 
-The SRAM clock pins are taken off pix_clk before the tree and hung on it afterwards, 60 ps
+The SRAMs are clocked by their bank's gate (``u_block_bank.u_gate``), which stops them with the bank's registers
+while the block is idle (record idle-power-2). Their clock pins are taken off that gate's output before the tree,
+since the builder would give the macros a tree of their own, and hung below it afterwards, 60 ps
 (``CTS_SRAM_CLOCK_LEAD``) ahead of the mean arrival at the 324 to 384 registers that launch into each SRAM's
-inputs. At the fast corner the data reached an SRAM input about 53 ps after a common edge at placement, against
+inputs. At the fast corner the data reached an SRAM input about 53 ps after a common edge at placement (release
+1.0), against
 50 ps of hold, 8 ps of uncertainty and the 10 ps margin, so any lead above 15 ps there meets hold. The lead takes
 that much setup from the address and write-data paths and gives it to the read path, which placement showed to be
-the longer one. Each SRAM gets two buffers of its own: a BUFx4 beside the driver of its tap, which drives the long
-wire (``CTS_SRAM_TAP_BUFFER``), and a BUFx8 beside the clock pin, which drives the pin (``CTS_SRAM_CLOCK_BUFFER``).
-In route 3 only the buffer beside the pin stood there, and four wires of about 100 um on one tap made the ungated
-registers below it the latest of the tree (400 ps against 356). In route 4 only a buffer beside the tap stood
-there, and two of them on one short row beside an SRAM dropped VSS by 3.28% in that spot. The tap
-buffer's input is tried on the six taps (``CTS_SRAM_TAP_TRIALS``) nearest the pin among those up to 120 ps before
-the target, and stays on the one whose arrival comes nearest the target. The clock report accepts a lead within
-20 ps of the target at the slow corner (``CTS_SRAM_LEAD_TOLERANCE``, a third of the lead) and any positive lead at
-the fast one.
+the longer one. Each SRAM gets two buffers of its own: a tap buffer beside the driver of its tap, which drives the
+long wire, and a BUFx8 beside the clock pin, which drives the pin (``CTS_SRAM_CLOCK_BUFFER``). In route 3 only the
+buffer beside the pin stood there, and four wires of about 100 um on one tap made the ungated registers below it the
+latest of the tree (400 ps against 356). In route 4 only a buffer beside the tap stood there, and two of them on
+one short row beside an SRAM dropped VSS by 3.28% in that spot, so tap buffers that share a driver are set four
+rows apart. Beside a driver in the top rows legalization still puts two of them in one row.
+
+The bank gate stands with the other group gates at the north edge, up to 200 um from an SRAM, and only the first
+few taps of its branch arrive ahead of the target. A BUFx4 there left the farthest SRAM about 45 ps late, and
+repeaters along the wire only added their own delay, so the tap and the tap buffer are picked per SRAM. Each SRAM
+is first hung on the tap nearest its pin, which gives the delay from tap to pin. Its candidates are the six taps
+(``CTS_SRAM_TAP_TRIALS``) ahead of the target whose arrival plus that delay comes nearest the target, and each
+candidate is tried with every buffer size from ``CTS_SRAM_TAP_BUFFER`` (BUFx4) up ``CTS_BUFFERS``. The pair with
+the best score is kept: the distance from the target, doubled when late because the clock ECO can delay an SRAM
+clock but not advance it, plus 3 ps for each size step. Two rounds go over the six SRAMs, each trying its
+candidates while the others keep their choices. In route 6 the bank gate's branch had 26 taps, three of them
+ahead of the target for every SRAM, and the SRAMs took two BUFx12, two BUFx8 and two BUFx4, from 13.1 ps early to
+20.2 ps late on placement estimates (``cts.log``).
+
+The clock report accepts a lead within 20 ps of the target at the slow corner (``CTS_SRAM_LEAD_TOLERANCE``, a third
+of the lead) and any positive lead at the fast one.
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from
 the registers' mean arrival. The tree's nets are then kept out of repair (set_dont_touch), and setup, then hold,
@@ -459,12 +503,29 @@ parasitics. It groups the register clock pins by the leaf cell that drives them,
 arrival at SS as the target, and puts BUFx2 delay cells (RVT, LVT and SLVT, about 25, 18 and 14 ps at SS,
 ``CLOCK_ECO_DELAY_CELLS``) ahead of every leaf that is more than 3 ps early (``CLOCK_ECO_TOLERANCE``). Each SRAM
 clock gets delay cells until it leads its registers by 60 ps. Three passes (``CLOCK_ECO_PASSES``) measure the
-cells' delays anew; a leaf whose lack is smaller than a cell gets a chain cell swapped to a slower Vt. The new
-cells are legalized with every other cell locked, their nets and the nets they split are routed again, and the
-design is extracted. Hold is then repaired with the clock cells and nets kept out of it, any endpoint that repair
-leaves inside its margin gets a BUFx2 of RVT ahead of its pin (``CLOCK_ECO_HOLD_CELL``), and those are routed and
-extracted again. ``make clock-report`` measures the result (``scripts/clock_report.tcl``), here on route 5, the
-closing layout (record clock-1):
+cells' delays anew; a leaf whose lack is smaller than a cell gets a chain cell swapped to a slower Vt.
+
+The delay cells make some leaves later than leaves that launch into them through a scan link, so the chains are then
+ordered again on the balanced arrivals (record scan-hold-1). A chain keeps its flip-flops and is cut into runs on one
+leaf, whose links stay as they are. The runs are put in order at the fast corner: the next run is taken from those
+within 4 ps (``SCAN_REORDER_TOLERANCE``) of the latest run left, and among these from the runs whose hold skew from
+the last flip-flop lies within 4 ps of the least. A changed link keeps the buffers that served the capturing
+flip-flop's scan input, and a synchronizer's first stage is still kept off the end of a chain. A rewired link longer
+than 20 um (``SCAN_LINK_BUFFER_REACH``) gets a BUFx2 of RVT beside its launching flip-flop (``SCAN_LINK_BUFFER``), so
+that the new wire does not load the flip-flop's functional output. Without these buffers the first clock ECO of route
+6 joined 3,151 scan inputs straight to the launching outputs and ended at -78.3 ps of setup, on fused-unit registers
+whose clock to output grew to 202 ps (record route-6).
+
+The new cells are legalized with every other cell locked, their nets, the nets they split and the rewired scan nets
+are routed again, and the design is extracted. Hold is then repaired with the clock cells and nets kept out of it.
+Any endpoint that repair leaves inside its margin gets a BUFx2 of RVT ahead of its pin (``CLOCK_ECO_HOLD_CELL``),
+in up to three rounds, and those are routed and extracted again. Two kinds of scan input must keep more than the
+10 ps margin in that step, because sign-off's extraction read them worse than the flow's in release 1.0
+(record scan-hold-1). A link with more than 15 ps of hold skew must keep a quarter of its skew on top of the margin,
+and the first flip-flop of each chain 4 ps more, since the port budgets count from the mean register arrival, which
+sign-off's extraction put 3.3 to 3.5 ps away from the flow's. ``make clock-report`` measures the result
+(``scripts/clock_report.tcl``), here on route 6, the final layout of release 1.1 (its ``clock_report.txt``, and the
+ECO's own figures):
 
 .. list-table::
    :header-rows: 1
@@ -473,22 +534,37 @@ closing layout (record clock-1):
      - Slow (SS)
      - Fast (FF)
    * - pix_clk insertion delay, least, mean and most
-     - 325, 337, 347 ps
-     - 191, 201, 214 ps
+     - 353.5, 366.7, 378.2 ps
+     - 201.4, 216.7, 229.4 ps
    * - pix_clk skew over all registers
-     - 22.7 ps (bound 30)
-     - 22.5 ps (bound 30)
+     - 24.7 ps (bound 30)
+     - 28.0 ps (bound 30)
+   * - pix_clk clock slew at the registers
+     - 49.9 ps (bound 60)
+     -
    * - hclk insertion delay, mean, and skew
-     - 111 ps, 1.1 ps
-     - 68 ps, 1.2 ps
+     - 111.5 ps, 1.7 ps
+     - 67.1 ps, 1.8 ps
    * - SRAM clock leads over their registers
-     - 57.8 to 63.5 ps (bound 60 +- 20)
-     - 40.8 to 43.2 ps
+     - 51.4 to 61.4 ps (bound 60 +- 20)
+     - 32.4 to 42.1 ps
    * - Worst hold into each SRAM
      -
-     - 23.0 to 46.1 ps
+     - 24.1 to 46.4 ps
    * - Delay cells in the tree, hold cells added
-     - 1,313 and 12
+     - 3,447 and 100
      -
+   * - Scan links rewired, link buffers, scan inputs with a larger margin
+     - 3,151, 574 and 690
+     -
+   * - Links capturing more than 4 ps late, before the reorder / after it / routed
+     -
+     - 611 / 0 / 40 (latest 5.5 ps)
+   * - Setup and hold after the ECO (flow's extraction)
+     - setup +23.6 ps
+     - hold +10.1 ps
 
-The closing layout's figures are in the README and its sign-off record.
+The mean insertion is 29 ps longer at SS and 16 ps at FF than in route 5, the closing layout of release 1.0 (337 and
+201 ps, skew 22.7 and 22.5 ps, 1,313 delay cells and 12 hold cells, record clock-1). Record route-6 puts the longer
+insertion down to the word gates that release 1.1 nests below each context's gate. The sign-off figures of route 6
+come from its sign-off run, signoff-5, which was not read for this page.

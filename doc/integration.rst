@@ -7,29 +7,32 @@ edge and is configured over AHB-Lite on the north edge. The chip places, times a
 views below alone. The ports and registers are specified in the interface document (Sardana-GLM interface), and
 the layout in the floorplan document (Sardana-GLM floorplan).
 
-The figures on this page come from the final layout of run route-5 and from its views and views check, run
-views-3. The static drop and the sign-off extraction are those of its sign-off run, signoff-4, which passed.
+This page describes release 1.1. The outline, the pins, the scan chains and the clock report come from its final
+layout, run route-6. The views of route 6 are written by its sign-off run (signoff-5), which had not finished when
+this page was written, so the view sizes, the models' clock and port figures and the views check below are those of
+release 1.0: the final layout of run route-5, its views and views check (run views-3), and its sign-off run
+(signoff-4, which passed). Each such figure is marked with its run.
 
 Views
 -----
 
 ``make views`` writes every view from the final database into ``build/flow/views`` and then runs the views check
 (below). From a built final layout it took a little over two minutes at eight threads, beside a sign-off run
-(run views-3).
+(run views-3). The sizes in the table are those of release 1.0's views (views-3).
 
 .. list-table::
    :header-rows: 1
    :widths: 24 12 64
 
    * - File
-     - Size
+     - Size (views-3)
      - Content
    * - sardana_glm.lef
      - 0.4 MB
-     - The abstract, a CLASS BLOCK macro of 274.32 x 183.60 um with the 395 signal pins and the VDD and VSS
-       pins on the M9 straps. M1 to M7 are obstructed over the whole outline. On M8 and M9 only the block's own
-       metal is obstructed (the straps, and on M8 the landings of the supply stacks), so the chip's grid can
-       cross the block between the straps.
+     - The abstract, a CLASS BLOCK macro of the die's outline (261.36 x 174.96 um in route-6) with the 395
+       signal pins and the VDD and VSS pins on the M9 straps. M1 to M7 are obstructed over the whole outline.
+       On M8 and M9 only the block's own metal is obstructed (the straps, and on M8 the landings of the supply
+       stacks), so the chip's grid can cross the block between the straps.
    * - sardana_glm_slow.lib, sardana_glm_typical.lib, sardana_glm_fast.lib
      - 1.0 MB each
      - The functional mode at SS, TT and FF, each written in a session of its own from the final database,
@@ -48,7 +51,7 @@ Views
      - 207 MB
      - The router's extraction. The kit's extraction rules hold a single RC corner, so this one file serves SS,
        TT and FF alike. Sign-off extracts again with the same rules and reads about 6 ps more setup slack at
-       SS (39.5 against 33.5 ps, signoff-4).
+       SS (39.5 against 33.5 ps in release 1.0, signoff-4).
    * - sardana_glm_func.sdc, sardana_glm_shift.sdc
      - 0.2 MB each
      - The two modes, standalone: every port budget is a number, and no file is sourced (see Port budgets).
@@ -63,8 +66,9 @@ the memory fits the 33.25 x 46.8 um outline and the M1 to M4 pins of the abstrac
 Outline and pins
 ----------------
 
-The block is 274.32 um wide (east-west) and 183.60 um tall, with the core 2.16 um inside every edge. Every
-signal pin is a 0.084 um stub on the die edge. No pin is on the south edge.
+The block is 261.36 um wide (east-west) and 174.96 um tall, with the core of 257.04 x 170.64 um 2.16 um inside
+every edge (route-6). Every signal pin is a 0.084 um stub on the die edge. No pin is on the south edge. The spans
+below are the pin centres in the final DEF of route 6.
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +83,12 @@ signal pin is a 0.084 um stub on the die edge. No pin is on the south edge.
      - 124
      - west
      - M4
-     - y = 21.04 to 150.25
+     - y = 17.10 to 142.28
    * - coef_valid, coef_ready, coef_data[127:0], coef_channel[1:0], coef_window[5:0], coef_last, coef_flat
      - 140
      - east
      - M4
-     - y = 41.20 to 156.40
+     - y = 35.15 to 143.34
    * - AHB-Lite inputs and outputs, irq, scan_in[15], scan_out[15]
      - 96
      - north
@@ -94,22 +98,22 @@ signal pin is a 0.084 um stub on the die edge. No pin is on the south edge.
      - 3
      - north
      - M5
-     - x = 131.24 to 131.44
+     - x = 124.72 to 132.01, within 6 um of the middle of the edge
    * - pix_clk, hclk
      - 2
      - north
      - M5
-     - x = 136.14 and 138.16, the middle of the edge
+     - x = 129.66 and 131.68, 1 um either side of the middle (130.68)
    * - scan_in[i], scan_out[i], i = 0 to 14
      - 30
      - north
      - M5
-     - x = 10.67 to 263.68, each pair above its chain
+     - x = 10.24 to 251.15, each pair above its chain
    * - VDD, VSS
      - 2
      - top
      - M9
-     - 27 vertical straps of 1.6 um, y = 2.15 to 181.45
+     - 25 vertical straps of 1.6 um, 13 of VDD and 12 of VSS, y = 2.12 to 172.84
 
 Abutment and spacing
 ~~~~~~~~~~~~~~~~~~~~
@@ -122,9 +126,11 @@ routes out of 264 M4 pins. Turned north or south on M5 at its 0.048 um pitch, th
 we ask for at least 15 um between facing edges. The north edge needs room for 131 routes on M5 and for the
 clock and reset feeds, so no block may abut it either.
 
-The M9 straps repeat every 21.6 um (a VDD and VSS pair) with an extra VDD strap 1.6 um inside the west and
-east edges. An instance pitch that is a whole number of 21.6 um steps keeps the straps of all four instances on
-one grid of the chip's M9 tracks.
+The M9 straps repeat every 21.6 um (a VDD and VSS pair), with an extra VDD strap 1.6 um inside the west edge
+(centre at x = 3.76 um). The VSS straps stand at x = 7.56 + 21.6k um and the other VDD straps at
+18.36 + 21.6k um, the last of them 5.40 um from the east edge of the die, at x = 255.96 um (route-6). An instance
+pitch that is a whole number of 21.6 um steps keeps the straps of all four instances on one grid of the chip's M9
+tracks.
 
 Clocks and resets
 -----------------
@@ -134,29 +140,33 @@ asynchronous, and the block makes no clock of its own. Every path between them g
 carries data that a synchronizer qualifies. In scan shift both clocks run at 100 MHz.
 
 The block's own clock trees stand behind the pins. The chip must time the block with propagated clocks, and
-balance its own registers against the latency below, which the models give as clock tree paths (rise, at a
-sharp clock edge on the pin, underated).
+balance its own registers against the latency below. The clock report of route-6 gives the late arrivals at the
+registers alone (no SRAMs or clock gates), with the BUFx8 driver on each clock pin and the 5% derates of the
+block's own constraints:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS, least to most (ps)
-     - TT (ps)
-     - FF (ps)
-   * - pix_clk
-     - 243 to 326
-     - 180 to 246
-     - 143 to 201
-   * - hclk
-     - 88 to 93
-     - 68 to 72
-     - 57 to 60
+     - SS, least / mean / most (ps)
+     - FF, least / mean / most (ps)
+     - Skew SS / FF (ps, bound 30)
+   * - pix_clk (21,315 registers)
+     - 353.5 / 366.7 / 378.2
+     - 201.4 / 216.7 / 229.4
+     - 24.7 / 28.0
+   * - hclk (201 registers)
+     - 110.6 / 111.5 / 112.2
+     - 66.2 / 67.1 / 68.0
+     - 1.7 / 1.8
 
-The clock report of route-5 gives the late arrivals at the registers alone (no SRAMs or clock gates), with the
-BUFx8 driver on each clock pin and the 5% derates of the block's own constraints. For pix_clk it reads 324.7 to
-347.3 ps at SS (191.2 to 213.7 ps at FF), a skew of 22.7 ps within the bound of 30 ps, and for hclk 110.9 to
-112.0 ps (67.1 to 68.3 ps at FF).
+The models give the latency as clock tree paths (rise, at a sharp clock edge on the pin, underated), which also
+reach the clock gates and the SRAM clock pins, so their least figures lie below the registers'. Release 1.0's
+models (views-3) read 243 to 326 ps at SS, 180 to 246 ps at TT and 143 to 201 ps at FF for pix_clk, and 88 to 93,
+68 to 72 and 57 to 60 ps for hclk, where route-5's clock report read 324.7 to 347.3 ps at SS (191.2 to 213.7 ps at
+FF) for the pix_clk registers and 110.9 to 112.0 ps (67.1 to 68.3 ps) for hclk. Route 6's models come from
+signoff-5. We expect their pix_clk paths to read about 29 ps (SS) and 16 ps (FF) later, as the mean register arrival
+did, but that is an estimate until those models are read.
 
 pix_rst_n is asynchronous and may come from any reset source. It is synchronized inside, must be held low for at
 least four pix_clk rising edges, and needs no timing at the chip beyond a clean edge. hresetn is used directly as
@@ -176,7 +186,9 @@ model without inner pins, so the budgets must be met at the pins. The table give
 check sets on the wrapper's ports, relative to the clock edge at the input of the BUFx8 that drives the clock pin.
 They add to each budget the late arrival at the reference register where that makes the check harder (an input's
 -max, an output's -min) and the early arrival otherwise, with the drivers of the mode files (a BUFx4 on data pins
-and a BUFx8 on the clocks).
+and a BUFx8 on the clocks). The figures in the table are release 1.0's (views-3). Route 6's later pix_clk arrival
+moves every pix_clk figure by about the change in the reference register's arrival, and its views check gives the
+new ones.
 
 .. list-table::
    :header-rows: 1
@@ -208,22 +220,23 @@ and a BUFx8 on the clocks).
      - 1127, -83
      - 1141, -67
 
-Each cell gives the -max and then the -min delay in ps. For example, at SS a pixel input must settle at the west
-edge no later than 737 ps after the pix_clk edge reaches that BUFx8, and must not change before 291 ps after it.
+Each cell gives the -max and then the -min delay in ps. For example, at SS a pixel input of release 1.0 must settle
+at the west edge no later than 737 ps after the pix_clk edge reaches that BUFx8, and must not change before 291 ps
+after it.
 Scan ports take 40% of their clock's period both ways, and scan_en 40% of the pix_clk period.
 
 The models lack the block's common-path credit between the reference register and the register of a port, so timed
-through a model a functional output reads up to 14.7 ps less slack at SS than in the block's own timing (8.0 ps at
-FF, both on coef_data), and an AHB output up to 10.4 ps (6.5 ps at FF). A scan output in the functional mode reads
-up to 27.6 ps less at SS (15.4 ps at FF, both on scan_out[6]).
+through a model a functional output read up to 14.7 ps less slack at SS than in the block's own timing in release
+1.0 (8.0 ps at FF, both on coef_data, views-3), and an AHB output up to 10.4 ps (6.5 ps at FF). A scan output in the
+functional mode read up to 27.6 ps less at SS (15.4 ps at FF, both on scan_out[6]).
 pix_rst_n's bound of one pix_clk period ignores clock latency inside the block, which a model can't express, so its
 model arc is no timing requirement.
 
 Scan
 ----
 
-There are 16 chains. Chains 0 to 14 hold the 22,087 pix_clk flip-flops, 1,472 or 1,473 each, and chain 15 holds
-the 201 hclk flip-flops. scan_en high selects shift, and it must be low in operation. Each chain is shifted by its
+There are 16 chains. Chains 0 to 14 hold the 21,315 pix_clk flip-flops, 1,421 each, and chain 15 holds the 201
+hclk flip-flops (route-6). scan_en high selects shift, and it must be low in operation. Each chain is shifted by its
 own clock at up to 100 MHz, since there is no lockup latch between the clocks. The scan flip-flop (SDFH) has only
 an inverted output, so a chain's data is inverted at every stage. The scan pins of chain i stand above that
 chain on the north edge.
@@ -232,10 +245,12 @@ Power
 -----
 
 VDD and VSS are the M9 straps, fed from above by the chip's grid. The block's limit for static drop is 3% per
-rail, with 3 mW taken for each SRAM. Sign-off measured 1.71% on VDD and 2.62% on VSS with ideal supplies at the
-block's M9 pins (signoff-4), so that figure is the block's own share. The drop in the chip's grid down to those
-pins adds to it and is the integrator's. Where the chip's limit is also 3%, the chip has at most 0.38% left above
-VSS.
+rail, with 3 mW taken for each SRAM. For release 1.0 sign-off measured 1.71% on VDD and 2.62% on VSS with ideal
+supplies at the block's M9 pins (signoff-4), so that figure is the block's own share. The drop in the chip's grid
+down to those pins adds to it and is the integrator's. Where the chip's limit is also 3%, the chip had at most 0.38%
+left above VSS. Route 6's drop comes from signoff-5 and was not measured for this page. A build with the gated SRAM
+clocks on release 1.0's netlist read 2.24% on VDD and 2.62% on VSS (record idle-power-2), and the first flow of
+the area-recovered netlist, on route 6's outline and grid, passed the drop check (record route-6).
 
 SRAM
 ----
@@ -270,7 +285,72 @@ Views check
   The block is timed here without its common-path credit, which the model can't carry (see Port budgets).
 
 The bound of 5 ps is half the hold margin that the flow keeps beyond the uncertainty. The models come within
-0.9 ps on the pix_clk ports and 4.0 ps on the hclk ports (views-3). The check does not compare pix_rst_n's
-setup, the shift mode through a model (the models are functional), paths between the clocks, pulse width and
-minimum period, the models' slew and capacitance limits, the GDS against the abstract, or the abstract's pin
-spans within an edge.
+0.9 ps on the pix_clk ports and 4.0 ps on the hclk ports in release 1.0 (views-3). The check has not been run on
+route 6. It does not compare pix_rst_n's setup, the shift mode through a model (the models are functional), paths
+between the clocks, pulse width and minimum period, the models' slew and capacitance limits, the GDS against the
+abstract, or the abstract's pin spans within an edge.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 has the same ports, function, register map, modes and port budgets as release 1.0, and the same
+abstract and derates for the SRAM. Its solver is smaller (92,913 synthesized cells against 113,699), and the layout
+follows it. The figures of release 1.0 are route-5's, those of release 1.1 route-6's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.0 (route-5)
+     - Release 1.1 (route-6)
+   * - Die
+     - 274.32 x 183.60 um, 50,365 um2
+     - 261.36 x 174.96 um, 45,728 um2
+   * - Pixel input pins, west edge
+     - y = 21.04 to 150.25
+     - y = 17.10 to 142.28
+   * - Coefficient pins, east edge
+     - y = 41.20 to 156.40
+     - y = 35.15 to 143.34
+   * - AHB-Lite pins, north edge
+     - x = 25.93 to 92.94
+     - unchanged
+   * - pix_clk and hclk
+     - x = 136.14 and 138.16
+     - x = 129.66 and 131.68
+   * - pix_rst_n, hresetn, scan_en
+     - x = 131.24 to 131.44
+     - x = 124.72 to 132.01
+   * - Scan pins of chains 0 to 14
+     - x = 10.67 to 263.68
+     - x = 10.24 to 251.15
+   * - M9 supply straps
+     - 27, with a VDD strap 1.6 um inside each of the west and east edges
+     - 25, with that strap at the west edge only
+   * - pix_clk mean register arrival, SS / FF
+     - 337.3 / 201 ps
+     - 366.7 / 216.7 ps
+   * - pix_clk skew, SS / FF
+     - 22.7 / 22.5 ps
+     - 24.7 / 28.0 ps
+   * - hclk mean register arrival, SS / FF
+     - 111 / 68 ps
+     - 111.5 / 67.1 ps
+   * - pix_clk flip-flops per chain (chains 0 to 14)
+     - 1,472 or 1,473
+     - 1,421
+
+The pins stay on the same edges and layers, and each group keeps its rule (the pixel and coefficient pins spread
+over their edge, the clocks and resets at the middle of the north edge, each scan pair above its chain), so every
+span moved with the outline except the AHB-Lite pins over the unchanged SRAM columns. The order of the pins within
+an edge was not compared between the two releases. The chip's routes to the block must be redone for the new pin
+positions, and the chip must balance its own registers against the later pix_clk arrival. The mode files keep the
+specification's budgets against the mean register arrival, so the figures at the pins in Port budgets move with
+that arrival.
+
+The six SRAMs now take their clock from their bank's clock gate, so they see no clock edge while the block is
+idle. On a build of release 1.0's netlist with only that change (record idle-power-2) the standard-cell idle power
+fell from 10.76% to 8.95% of full load at TT, and the SRAMs' idle figure from 16.9 to 0.8 mW in the abstract's
+Liberty view. The power and the static drop of route 6 itself were not measured for this page. They come from
+signoff-5, and so do its views.
