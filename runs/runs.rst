@@ -4,8 +4,9 @@ Runs
 Up to placement, timing is at the slow corner with ideal clocks and estimated wires, hold is not judged, and
 overflow is the global placer's density overflow. The clock tree runs give both corners on placement estimates, and
 the global routes both corners on their own parasitics and the router's overflow in tracks. ``signoff.csv`` holds
-the main figures of the whole sign-off run signoff-2, written by ``signoff run signoff/sardana_glm.toml --record``;
-later runs are held to it, and it is not edited by hand.
+the main figures of the whole sign-off run signoff-5 (release 1.1), written by ``make signoff SIGNOFF_ARGS=--record``,
+which passes --record to ``signoff run``; it held signoff-2's figures until then. Later runs are held to it, and it is
+not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -379,3 +380,20 @@ later runs are held to it, and it is not edited by hand.
      - 0
      - 
      - die 261.36 x 174.96 um, 54.17% at start
+   * - `signoff-5 <signoff-5.rst>`_
+     - make signoff SIGNOFF_ARGS=--record on a clean clone of d08ff1e, route 6 (release 1.1): SIGNOFF PASS, 28
+       passed (record written, not compared); every own check passed; runs/signoff.csv now holds this run's figures
+     - +32.4 (func SS), +5,578 (shift SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 markers in 98 of 486 windows, LVS passed
+     - 62.1% utilization, 112,086 cells, 17,766 um2 of cells
+   * - views-4
+     - views and views check on route 6, from make signoff (signoff-5): 20 passed, 0 failed
+     - models within 2.9 ps of the block's port slacks
+     - 
+     - 
+     - 
+     - 
+     - LEF 261.36 x 174.96 um

@@ -6,130 +6,196 @@ detector channels to each of three test channels and sends three gains and an of
 defect comparator. Pixels come two per cycle per channel at 1.0 GHz and are never stalled. The block is written in
 SystemVerilog and implemented flat in ASAP7 with six 64x256 SRAMs.
 
-![Placement of route 5: the six SRAMs by bank and slice, the standard cells coloured by unit, and the M8 and M9 power straps](runs/placement.png)
+![Placement of route 6: the six SRAMs by bank and slice, the standard cells coloured by unit, the three solver contexts in bands east of slice 2, and the M8 and M9 power straps](runs/placement.png)
 
-The picture is the placement of the final layout of run route-5 (`make picture`), without signal routing. The
-cells per unit are tabled in the specification (Sardana-GLM specification, Size by unit), and the routed layout
-with every routing layer is [runs/layout.png](runs/layout.png).
+The picture is the placement of the final layout of run route-6, release 1.1 (`make picture`), without signal
+routing. The three solver contexts stand in bands from north to south east of slice 2, and the coefficient output in
+a column against the east edge. The cells per unit are tabled in the specification (Sardana-GLM specification, Size
+by unit), and the routed layout with every routing layer is [runs/layout.png](runs/layout.png).
 
 ## Status
 
-Release 1.0 is signed off. `make signoff` from a clean checkout of commit a60fd09 (run signoff-4) built the block
-to GDS and ended **SIGNOFF PASS** (29 checks passed, none failed, five not applicable: frozen, antenna, rebuilt,
-levels, faults), and every one of the project's own checks passed on the same layout: the clock report, scan shift,
-the four-state reset run, idle power, the SLVT share, the floorplan check, the views check, the four-state bench
-and the acceptance run. No item is pending, so signoff/ holds no pending list. All figures below come from that run
-unless the row says otherwise; each run is described under [runs/](runs/runs.rst), and runs/signoff.csv holds the
-main figures of signoff-2, to which sign-off's record check held this run (all within 2%).
+Release 1.1 is signed off. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit d08ff1e with an empty
+build folder (run signoff-5, 1 h 8 min on 8 threads) built the block to GDS and ended **SIGNOFF PASS** (28 checks
+passed, none failed; not applicable: frozen, antenna, rebuilt, levels, faults, and record, since the run wrote its
+figures into runs/signoff.csv). Every one of the project's own checks passed on the same layout: the clock report,
+scan shift, the four-state reset run, idle power, the SLVT share, the floorplan check, the views check, the
+four-state bench and the acceptance run. The goal of this release, at most 95,000 synthesized cells, is met with
+92,907 (sign-off's count). No item is pending, so signoff/ and tb/ hold no pending list. All figures below come from
+signoff-5 unless the row says otherwise; each run is described under [runs/](runs/runs.rst). Later commits than
+d08ff1e change only documents, run records, the pictures and runs/signoff.csv.
+
+Release 1.0 (commit a60fd09, tag v1.0, run signoff-4) stays buildable: a checkout of it rebuilds 1.0 with
+`make signoff`.
+
+### Release 1.0 against release 1.1
+
+| Figure | Release 1.0 (signoff-4) | Release 1.1 (signoff-5) |
+|---|---|---|
+| Synthesized cells (sign-off's count) | 113,693 | 92,907 |
+| Placed cells, cell area | 130,075, 20,016 um2 | 112,086, 17,766 um2 |
+| Die, utilization at start and at sign-off | 274.32 x 183.60 um (50,365 um2), 53.92%, 60.9% | 261.36 x 174.96 um (45,728 um2), 54.18%, 62.1% |
+| Power at TT on the workload | 54.6 mW: SRAMs 35.0, clock 3.6, sequential 8.3, combinational 7.6 | 42.8 mW: SRAMs 24.5, clock 3.5, sequential 7.6, combinational 7.1 |
+| Idle power against full load (own check, cells only) | 10.76% (2.148 of 19.972 mW) | 9.91% (1.853 of 18.709 mW) |
+| func pix_clk setup WNS, SS / TT / FF | +39.5 / +240.0 / +297.5 ps | +32.4 / +213.3 / +282.3 ps |
+| func pix_clk hold WNS, SS / TT / FF | +23.9 / +13.9 / +6.8 ps | +22.9 / +14.7 / +8.7 ps |
+| func hclk setup WNS, SS / TT / FF | +660.1 / +851.5 / +952.6 ps | +681.8 / +856.3 / +953.3 ps |
+| func hclk hold WNS, SS / TT / FF | +35.0 / +21.1 / +11.7 ps | +27.0 / +15.3 / +10.7 ps |
+| func max delays (crossings, pix_rst_n), SS / TT / FF | +204.4 / +308.5 / +368.3 ps | +181.9 / +290.1 / +352.6 ps |
+| shift pix_clk setup WNS, SS / TT / FF | +5,579.9 / +5,721.9 / +5,799.5 ps | +5,577.5 / +5,708.3 / +5,783.8 ps |
+| shift hclk setup WNS, SS / TT / FF | +5,665.2 / +5,755.2 / +5,806.2 ps | +5,754.0 / +5,807.6 / +5,838.7 ps |
+| shift hold | as in func | as in func |
+| TNS | 0 everywhere | 0 everywhere |
+| pix_clk skew, SS / FF (own clock report, bound 30 ps) | 22.7 / 22.5 ps | 24.7 / 28.0 ps |
+| SRAM leads at SS (60 +- 20 ps); SRAM hold at FF | 57.8 to 63.5 ps; 23.0 to 46.1 ps | 51.4 to 61.4 ps; 24.1 to 46.4 ps |
+| Static IR drop, VDD / VSS (3% per rail) | 1.71% / 2.62% | 1.55% / 2.24% |
+| SLVT share (at most 35%) | 14.7% | 12.5% |
+| Mutants, all / control; coverage, lines / branches | 90% / 95%; 99.09% / 98.12% | 96.7% / 95%; 98.94% / 97.90% |
+| Bench window_cycles, smallest read margin | 128, 239 cycles | 128, 221 cycles |
+
+What changed, with the report that gave each reason:
+
+- Solver (run record Context 1, which breaks one context down by function: 47% of its cells were its register sets
+  and the logic around them, and 5,443 of 25,258 its register writes): each register word has its own clock gate in
+  place of the hold multiplexers; the three contexts share one reciprocal unit, granted in the cycle of the request so
+  that the scoreboard stays exact; the program orders factors and products so that the operand ports read fewer
+  registers; and the line accumulators load on two clock gates. A context fell from 25,258 to 17,975 cells, the block
+  from 113,699 to 92,913 (synthesis's count), and the solver's pace from 11.22 to 11.11 cycles a window.
+- SRAM clocks behind their bank's gate, and the idle check's gate line counting clock gates (run record Idle power 2).
+- Placement: each context and the output in a region for the first global placement (run record Place 5).
+- Clock ECO: the scan chains reordered on the balanced leaves, with a buffer on each rewired link longer than 20 um
+  (run records Scan hold 1 and Route 6); the tree builder takes the slew bound as a hard sink limit.
+- The outline follows the new netlist at 54% and 1.5:1 (Sardana-GLM floorplan, Outline); the pin plan by edge and
+  layer is unchanged, and the integration notes give the new pin spans (Sardana-GLM integration notes, Changes since
+  release 1.0).
+
+### Targets
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| pix_clk 1.0 GHz, setup uncertainty 30 ps, SS 0.63 V 100 C, 5% OCV | func setup WNS +39.5 ps (SS), +240.0 ps (TT), +297.5 ps (FF), TNS 0; hold WNS +23.9 / +13.9 / +6.8 ps, TNS 0 | signoff-4 |
-| hclk 400 MHz, setup uncertainty 75 ps | func setup WNS +660.1 / +851.5 / +952.6 ps, TNS 0; hold WNS +35.0 / +21.1 / +11.7 ps, TNS 0 | signoff-4 |
-| Crossings and pix_rst_n, bounded by max delays | +204.4 / +308.5 / +368.3 ps, TNS 0 (no hold check on them) | signoff-4 |
-| Modes func and scan shift (shift at 100 MHz) | shift setup WNS pix_clk +5,579.9 / +5,721.9 / +5,799.5 ps, hclk +5,665.2 / +5,755.2 / +5,806.2 ps, TNS 0; shift hold as in func | signoff-4 |
-| One window per 128 cycles (bench_window_cycles <= 128) | 128, every window of a 64-line full-rate swath bit-exact, no drop | signoff-4, bench |
-| Acceptance: the 64-line full-rate swath bit-exact against the model, RTL and routed netlist | both pass (189 windows, none dropped, window_cycles 128; `make acceptance`) | signoff-4, bench-acceptance-1 |
-| Smallest read margin of a burst | 239 cycles | signoff-4, bench |
-| About 50,000 placed cells (100,000 in the limits, of which sign-off allows 1.5 times) | 113,341 logic cells of 113,693 synthesized (size check passes), 130,075 placed; more than twice the plan | signoff-4 |
-| Six 64x256 SRAMs | six fakeram7_64x256 in three slice columns | route-5 |
-| Outline 1.5:1, long side east-west, 54% starting utilization; die at most 50,400 um2 | core 270.00 x 179.28 um, die 274.32 x 183.60 um (50,365 um2), 53.92% at start, 60.9% at sign-off | route-5, signoff-4 |
-| Pins: pixels west, coefficients east, AHB and clocks north | floorplan check and views check pass | route-5, views-3 |
-| Signals on M1 to M7, power on M8 and M9 | signals routed on M2 to M7 with no marker; supply on M1, M2, M8 and M9 | signoff-4 |
-| Static IR drop 3% per rail, 3 mW per SRAM | VDD 1.71%, VSS 2.62% (18.3 mV), fed at the block's M9 pins | signoff-4 |
-| DRC and LVS | DRC clean in the 107 of 532 windows that the deck checks (42,481 markers in 14 rules that stock blocks break too); LVS passes (metal traced to every pin, no device extraction in ASAP7) | signoff-4 |
-| Equivalence and gate-level runs | routed netlist proved equal to the synthesized one; RTL check 7 of 7 (1,884 of 68,622 points by 20,000 random cycles); bench on both netlists from three random starts and all ones | signoff-4 |
-| Clock-domain crossings | 203 crossings, all with a listed scheme | signoff-4 |
-| SLVT at most 35% of cells | 14.7% of the routed design (LVT 13.2%, RVT 72.1%) | signoff-4 (own check) |
-| Idle standard-cell power at most 15% of full load at TT | 10.76% (2.148 of 19.972 mW), gate-level activity of the bench on the routed netlist with its parasitics | signoff-4 (own check) |
-| Clock skew and insertion delay (own report, 30 ps bound); SRAM clocks 60 +- 20 ps ahead of their registers | pix_clk skew 22.7 ps (SS) and 22.5 ps (FF), insertion 325 to 347 ps (SS) and 191 to 214 ps (FF); SRAM leads 57.8 to 63.5 ps (SS) and 40.8 to 43.2 ps (FF); SRAM hold at FF 23.0 to 46.1 ps; hclk skew 1.1 ps | signoff-4 (own check), clock-1 |
-| Full scan, 16 chains, chains 0 to 14 within 5% | 15 chains of 1,472 or 1,473 flops and one hclk chain of 201; every chain of the routed netlist shifts in simulation (33 items) | route-5, signoff-4 (own check) |
-| No control output unknown after reset (four-state) | none unknown after any order of the resets, RTL and routed netlist (128 items) | signoff-4 (own check) |
-| Mutants: 85% of 30, 70% of 20 in control logic | 90% (27 of 30) and 95% (19 of 20) | signoff-4, bench-mutants-1 |
-| Coverage: 90% of lines and branches | 99.09% of lines, 98.12% of branches, in CI | signoff-4 |
+| pix_clk 1.0 GHz, setup uncertainty 30 ps, SS 0.63 V 100 C, 5% OCV | func setup WNS +32.4 ps (SS), +213.3 ps (TT), +282.3 ps (FF), TNS 0; hold WNS +22.9 / +14.7 / +8.7 ps, TNS 0 | signoff-5 |
+| hclk 400 MHz, setup uncertainty 75 ps | func setup WNS +681.8 / +856.3 / +953.3 ps, TNS 0; hold WNS +27.0 / +15.3 / +10.7 ps, TNS 0 | signoff-5 |
+| Crossings and pix_rst_n, bounded by max delays | +181.9 / +290.1 / +352.6 ps, TNS 0 (no hold check on them) | signoff-5 |
+| Modes func and scan shift (shift at 100 MHz) | shift setup WNS pix_clk +5,577.5 / +5,708.3 / +5,783.8 ps, hclk +5,754.0 / +5,807.6 / +5,838.7 ps, TNS 0; shift hold as in func | signoff-5 |
+| One window per 128 cycles (bench_window_cycles <= 128) | 128, every window of a 64-line full-rate swath bit-exact, no drop | signoff-5, bench |
+| Acceptance: the 64-line full-rate swath bit-exact against the model, RTL and routed netlist | both pass (`make acceptance`) | signoff-5 |
+| Smallest read margin of a burst | 221 cycles | signoff-5, bench |
+| About 50,000 placed cells (100,000 in the limits, of which sign-off allows 1.5 times); at most 95,000 synthesized for release 1.1 | 92,693 logic cells of 92,907 synthesized (size check and goal pass), 112,086 placed; 2.2 times the plan | signoff-5 |
+| Six 64x256 SRAMs | six fakeram7_64x256 in three slice columns | route-6 |
+| Outline 1.5:1, long side east-west, 54% starting utilization; die at most 50,400 um2 | core 257.04 x 170.64 um, die 261.36 x 174.96 um (45,728 um2), 54.18% at start, 62.1% at sign-off | route-6, signoff-5 |
+| Pins: pixels west, coefficients east, AHB and clocks north | floorplan check and views check pass | signoff-5 |
+| Signals on M1 to M7, power on M8 and M9 | signals routed on M2 to M7 with no marker; supply on M1, M2, M8 and M9 | signoff-5 |
+| Static IR drop 3% per rail, 3 mW per SRAM | VDD 1.55%, VSS 2.24% (15.7 mV), fed at the block's M9 pins | signoff-5 |
+| DRC and LVS | DRC clean in the 98 of 486 windows that the deck checks (44,592 markers in 16 rules that stock blocks break too); LVS passes (metal traced to every pin, no device extraction in ASAP7) | signoff-5 |
+| Equivalence and gate-level runs | routed netlist proved equal to the synthesized one; RTL check 7 of 7 (1,578 of 66,307 points by 20,000 random cycles); bench on both netlists from three random starts and all ones | signoff-5 |
+| Clock-domain crossings | 203 crossings, all with a listed scheme | signoff-5 |
+| SLVT at most 35% of cells | 12.5% of the routed design (LVT 16.7%, RVT 70.7%) | signoff-5 (own check) |
+| Idle standard-cell power at most 15% of full load at TT | 9.91% (1.853 of 18.709 mW), gate-level activity of the bench on the routed netlist with its parasitics; 0 of 265 clock gates pass edges while idle | signoff-5 (own check) |
+| Clock skew and insertion delay (own report, 30 ps bound); SRAM clocks 60 +- 20 ps ahead of their registers | pix_clk skew 24.7 ps (SS) and 28.0 ps (FF), insertion 354 to 378 ps (SS) and 201 to 229 ps (FF), slew 49.9 ps; SRAM leads 51.4 to 61.4 ps (SS) and 32.4 to 42.1 ps (FF); SRAM hold at FF 24.1 to 46.4 ps; hclk skew 1.7 ps | signoff-5 (own check), route-6 |
+| Full scan, 16 chains, chains 0 to 14 within 5% | 15 chains of 1,421 flops and one hclk chain of 201; every chain of the routed netlist shifts in simulation (33 items) | signoff-5 (own check) |
+| No control output unknown after reset (four-state) | none unknown after any order of the resets, RTL and routed netlist (128 items) | signoff-5 (own check) |
+| Mutants: 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30) and 95% (19 of 20) | signoff-5 |
+| Coverage: 90% of lines and branches | 98.94% of lines, 97.90% of branches, in CI | signoff-5 |
 
 Timing is given by capture clock, mode and corner (SS / TT / FF) from the sign-off run's endpoint slacks; no
-endpoint fails anywhere, so every TNS is 0. The record [runs/signoff-4.rst](runs/signoff-4.rst) lists the ten worst
-setup paths at SS (nine limited by logic depth in the fused units and a combiner lane, one by clock) and the ten
-worst hold paths at FF (scan links), with the next change for each class. Hold at FF, +6.8 ps, is 1.7 ps below
-signoff-2's: the clock ECO repairs hold to 10 ps on the flow's extraction, which reads it 3.2 ps better than
-sign-off's does.
+endpoint fails anywhere, so every TNS is 0. The record [runs/signoff-5.rst](runs/signoff-5.rst) gives the ten worst
+setup paths at SS (the combiner's lane magnitude, the fused units' multiplier inputs and normalization, one in the
+shared reciprocal) and the ten worst hold paths at FF. Hold at FF rose from +6.8 to +8.7 ps: scan links across
+delayed leaves, 1.0's worst hold class, are gone from the ten worst, and the worst is now inside a fused unit.
 
 What sign-off left out or estimated, from its notes: DRC checks a fifth of the die's windows; ASAP7 has no LVS
-deck, so no device is extracted; the SRAM has only a typical timing view and an assumed power, so paths through it
-and the drop are estimates; the drop is static with ideal supplies at the M9 pins, so the chip's own grid above
-them is not counted; power leaves out glitches.
+deck, so no device is extracted; the SRAM has only a typical timing view and an assumed power, so paths through it,
+the SRAM share of power and the drop are estimates; the drop is static with ideal supplies at the M9 pins, so the
+chip's own grid above them is not counted; power leaves out glitches.
 
-The clock tree is closed by an ECO stage on the routed design (record clock-1). Balance set on placement
-estimates did not survive routing: the gated groups came 16 to 47 ps earlier once extracted, each by a different
-amount, and the global route's estimate did not predict it. The ECO delays each early leaf and each SRAM clock on
-the extracted parasitics, routes the changes and repairs hold. The skew meets its bound with 7.3 ps to spare at
-SS. The clock report reads the flow's extraction; sign-off's own figure on its extraction is 24.0 ps.
+The clock tree is closed by an ECO stage on the routed design (record clock-1): balance set on placement estimates
+does not survive routing, so the ECO delays each early leaf and each SRAM clock on the extracted parasitics, then
+orders the scan chains again on the balanced leaves, routes the changes and repairs hold.
 
-Known weaknesses: the block is more than twice the plan's 50,000 cells, most of it in the solver's three contexts
-(74,704 of 113,699 cells; Sardana-GLM specification, Size by unit). Three mutants survive in sign-off's draw: a
-context's clock-gate enable stuck on, which only the four-state RTL runs of the bench see (`make bench-x` counts
-gated clock edges of idle contexts, which sign-off's bench does not reach), an underflow bit of the fused unit and
-a reciprocal operand path of the solver, for each of which bench-mutants-1 gives an argument, without a formal
-proof, that no output can change; survivor 102 of the control draw was not examined. The directed floor case
-covers the floor's mantissa bits, not its sign and exponent. The idle power check's line that counts gates passing
-edges while idle counts the tree's leaf drivers instead (it prints 91 of 29); its verdict does not use that line.
-The block's hold at FF is +6.8 ps in sign-off, below the flow's 10 ps margin, on scan links whose capture leaf the
-ECO made later (runs/signoff-4.rst). The first closing run (route 4, sign-off run signoff-3) failed on the drop at
-two SRAM clock buffers that stood together on one short row; route 5 gives each SRAM one buffer beside its tap
-and one beside its pin (record signoff-3). The SLVT share rose from 10.1% to 14.7% with the ECO's delay cells. A
-chain
-reordering fault in route 1 broke 95 registers without failing the scan shift or four-state runs; the gate-level
-workload run and sign-off's equivalence check found it.
+### Known weaknesses and open points
 
-## Release 1.0
+- The block is 2.2 times the plan's 50,000 placed cells (112,086). The fused unit, not changed in this release, is now
+  half of a context (8,550 of 17,975 cells; run record Context 1).
+- Two mutants survive in sign-off's draw. Survivor 27 (an underflow bit of the fused unit's product word, 1.0's
+  mutant 25) rests on a written argument: the equivalence proof of the mutated fused unit ended not equivalent at
+  unit level, and the proof in the context ended undecided, so the argument stands unproved (run record Bench
+  mutants 2). Control survivor 102 (the pix side's link reset taken from hold alone) changes the order in which the
+  two sides leave the link reset; the register unit bench now fails on it, but sign-off's check runs the top-level
+  bench, which does not reach it.
+- The bench's smallest read margin fell from 239 to 221 cycles with the shared reciprocal, since the turn order
+  moves some windows' finish by a few cycles.
+- The clock ECO's extra hold margin on skewed scan links (a quarter of the skew over 15 ps) and the 20 um reach of a
+  link buffer were set from the layouts of route 5 and route 6, not derived.
+- Placement order: the contexts stand between the combiner and the output as asked, but the solver's queue and
+  result logic, with the shared reciprocal, sits east of the contexts beside the output, not between the combiner
+  and the contexts; most of its cells are the result path and the shared unit.
+- Sign-off's own skew figure is 34.2 ps (24.0 in 1.0) with the nested word gates; the project's clock report reads
+  24.7 ps on the registers, and sign-off's clocks check passes.
+- The views' Liberty lacks common-path credit on outputs, and pix_rst_n's model arc is not a requirement (integration
+  notes). SRAM figures rest on its typical-only view and assumed power.
+- The scan reorder fault of route 1 (95 registers broken without failing the scan shift or four-state runs, found by
+  the gate-level workload run and sign-off's equivalence check) is why the gate-level runs stay in sign-off.
 
-Release 1.0 is commit a60fd09. Its figures are those of `make signoff` run from a clean checkout of that commit
-with an empty build folder (run signoff-4, 1 h 37 min on 8 threads, SIGNOFF PASS); later commits change only
-documents (this README, doc/ and runs/) and remove signoff/pending, whose one row, the clock report, this run
-closed. `make views` writes the hand-off views into `build/flow/views` from the final database, then checks them
-(`make views-check`, run views-3: 20 passed, 0 failed):
+## Release 1.1
+
+Release 1.1 is commit d08ff1e. Its figures are those of `make signoff SIGNOFF_ARGS=--record` run from a clean
+checkout of that commit with an empty build folder (run signoff-5, SIGNOFF PASS); later commits change only
+documents (this README, doc/ and runs/), the pictures and runs/signoff.csv, which that run wrote. `make views`
+writes the hand-off views into `build/flow/views` from the final database, one timing model a session at each
+corner, then checks them (`make views-check`, run views-4: 20 passed, 0 failed; the models within 2.9 ps of the
+block's own port slacks at every corner):
 
 | View | File | Size |
 |---|---|---|
-| LEF abstract, CLASS BLOCK 274.32 x 183.60 um, signal pins on M4 and M5, VDD and VSS on M9 | sardana_glm.lef | 0.4 MB |
+| LEF abstract, CLASS BLOCK 261.36 x 174.96 um, signal pins on M4 and M5, VDD and VSS on M9 | sardana_glm.lef | 0.35 MB |
 | Liberty timing models of the functional mode at SS, TT and FF, one session a corner | sardana_glm_slow.lib, sardana_glm_typical.lib, sardana_glm_fast.lib | 1.0 MB each |
-| Netlist for simulation, without taps, decaps and fillers | sardana_glm.v | 18 MB |
-| Routed netlist with every physical cell | sardana_glm_routed.v | 25 MB |
-| Parasitics (one RC corner, the kit's only extraction rules) | sardana_glm.spef | 207 MB |
-| GDS with the standard cells merged; the six fakeram7_64x256 cells are empty and must be replaced by the integrator | sardana_glm.gds | 192 MB |
+| Netlist for simulation, without taps, decaps and fillers | sardana_glm.v | 15 MB |
+| Routed netlist with every physical cell | sardana_glm_routed.v | 21 MB |
+| Parasitics (one RC corner, the kit's only extraction rules) | sardana_glm.spef | 177 MB |
+| GDS with the standard cells merged; the six fakeram7_64x256 cells are empty and must be replaced by the integrator | sardana_glm.gds | 166 MB |
 | Standalone mode SDCs, port budgets written as numbers | sardana_glm_func.sdc, sardana_glm_shift.sdc | 0.2 MB each |
 
-The integration notes (Sardana-GLM integration notes) give the pin map, abutment, clocks and resets, port
-budgets, scan, power and the SRAM's assumptions. The RTL, the reference model (tb/glm_model_pkg.sv), the testbench
-and the flow scripts are in this repository.
+For the integrator the block is smaller (261.36 x 174.96 um against 274.32 x 183.60 um), its pins keep their edges
+and layers at new positions, its pix_clk latency is about 30 ps longer, and ports, function, registers, modes and
+port budgets are those of release 1.0. The integration notes (Sardana-GLM integration notes) give the pin map,
+abutment, clocks and resets, port budgets, scan, power, the SRAM's assumptions and the changes since release 1.0.
+The RTL, the reference model (tb/glm_model_pkg.sv), the testbench and the flow scripts are in this repository.
+
+## Release 1.0
+
+Release 1.0 is commit a60fd09 (tag v1.0), signed off by run signoff-4 (`make signoff` from a clean checkout, SIGNOFF
+PASS, 29 passed), with its views checked in run views-3. Its figures stand in the table above and in the run records
+signoff-4 and views-3.
 
 ## RTL freeze
 
-The RTL is frozen at commit 231fdd6. Since then rtl/ changed once, for a failing test: two assertions that fired
-on unknown state before the first reset in the four-state simulator are now disabled until the reset is a known 0
-(f3098e2, an assertion change only; bench-x-1). The frozen netlist (synthesis of route 1, rebuilt identically in
-route 4) has 113,699 cells by the synthesis count (113,693 by sign-off's), 22,288 of them registers. Its LEF
-outlines cover 26,100 um2: 16,763 um2 of standard cells and 9,337 um2 of macros (six SRAMs of 33.25 x 46.8 um).
-At 54% starting utilization and 1.5:1 that gives a core of 270.00 x 179.28 um (48,406 um2, 53.92%, on the 2.16 um
-grid) and a die of 274.32 x 183.60 um with one grid step of margin on each side; the die area is now one of the
-specification's limits.
+The RTL was frozen at commit 231fdd6 for release 1.0 and changed then only once, for a failing test (two assertions
+qualified by a known reset, f3098e2; bench-x-1). For release 1.1 it changed again, for the area recovery, with the
+breakdown of run record Context 1 as the report behind every change: rtl/glm_solver_ctx.sv, rtl/glm_solver.sv and
+rtl/glm_line_acc.sv (041a919), and rtl/glm_block_bank.sv for the SRAM clock gating (f3f9b1d, run record Idle power 2).
+The netlist of release 1.1 has 92,913 cells by the synthesis count (92,907 by sign-off's), 21,516 of them registers.
+Its LEF outlines cover 23,764 um2 with the six SRAMs, which at 54% starting utilization and 1.5:1 give a core of
+257.04 x 170.64 um on the 2.16 um grid and a die of 261.36 x 174.96 um with one grid step of margin on each side
+(Sardana-GLM floorplan, Outline).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks beside the flow through placement, the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of the constraints and taps, the unit benches and every
-bench run in the four-state simulator. It took 24.5 minutes on 15 cores for commit b9e7245, beside a `make signoff` run.
+bench run in the four-state simulator. It took 16.5 minutes on 15 cores for commit a869dc5, beside a `make signoff`
+run.
 
-`make signoff` builds the block from a clean checkout to GDS (about 12 minutes on 8 threads, the clock ECO
-included), runs the whole sign-off command, and beside it the project's own checks on the final layout: the
+`make signoff` builds the block from a clean checkout to GDS (about 13 minutes on 8 threads, the clock ECO
+included), runs the whole sign-off command (with `SIGNOFF_ARGS=--record` it also writes the run's main figures to
+runs/signoff.csv, for a closing run after a change that moves them), and beside it the project's own checks on the final layout: the
 floorplan check, the SLVT share, the clock report, scan shift, the four-state reset run, idle power, the views and
 their check, the four-state bench and the acceptance run; then the timing tables and worst paths from sign-off's
 reports (`make timing-tables`). Stage targets restart from the saved database of the previous stage: `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, and the checks `check-floorplan`, `equivalence`,
 `early`, `unit`, `vt-share`, `clock-report`, `scan-shift`, `reset-x`, `idle-power`, `bench-x`, `acceptance`,
-`views`, `views-check`, `timing-tables` and `picture`. A stage is redone when the contents of its committed inputs
+`views`, `views-check`, `timing-tables` and `picture`, and `context-size`, which synthesizes one solver context
+alone and breaks its cells down by function. A stage is redone when the contents of its committed inputs
 change (content stamps under the build folder), not their dates. The build folder is `build/`, which is best made
 a link to a cache folder outside the checkout.
 
@@ -145,9 +211,9 @@ and equivalence tools that [tools/](tools/README.rst) names with their versions.
 | rtl/ | the RTL, one module per file |
 | tb/ | reference model, top-level testbench, unit benches and the library-cell models |
 | tests/ | test inputs written here (tests/cases) and the FP vector generator |
-| constraints/ | SDC by mode, and the flow's and the views' variants |
+| constraints/ | SDC by mode, the flow's and the views' variants, and the one of a solver context synthesized alone |
 | flow/ | layout settings and scripts |
-| scripts/ | the floorplan check, clock report, views check, timing tables, chain tracing, cell models, idle power, GDS merge, the layout pictures and the cell table by unit |
+| scripts/ | the floorplan check, clock report, views check, timing tables, chain tracing, cell models, idle power, GDS merge, the layout pictures, the cell table by unit and the context breakdown by function |
 | signoff/ | the specification's limits and the sign-off configuration |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
