@@ -250,7 +250,8 @@ SRAM. For the drop we take 2 uA per um2 of core (about 100 mW in all, an assumpt
 is known). A VDD rail then carries 0.57 uA per um and is fed every 21.6 um, so it drops
 0.57 uA x 28 ohm/um x 21.6^2 / 8 = 0.9 mV (M1 and M2 in parallel, 70 and 46 ohm/um), and its stack of seven
 cuts at about 17 ohm each adds 12 uA x 120 ohm = 1.5 mV. An SRAM at 3 mW draws 4.3 mA through 60 to 120 stacks of
-several cuts, about 3 mV. Both stay far under the 3% (21 mV at 0.7 V) of the limit; sign-off measures the drop.
+several cuts, about 3 mV. Both stay far under the 3% (21 mV at 0.7 V) of the limit. Sign-off measures the drop,
+and on route 6 it read more than this estimate (see below), with 42.8 mW for the whole block at TT (signoff-5).
 
 The pattern starts with a VSS strap 5.4 um inside the core's west edge, so its nearest VDD strap stands 16.2 um in.
 The front end at the west edge switches on every beat, and its rails, fed from one side over that length, dropped
@@ -259,8 +260,10 @@ The front end at the west edge switches on every beat, and its rails, fed from o
 ended with a VSS strap 5.4 um inside the east edge, and both edge straps stood. Route 6's core of 257.04 um is 11.9
 pitches, so the pattern ends with a VDD strap 3.24 um inside the east edge. The edge strap would stand 0.04 um from it,
 and the final DEF of route 6 has none there: it holds 25 straps, 13 of VDD and 12 of VSS. The east edge is then fed
-by that VDD strap and by a VSS strap 14.04 um inside it. The sign-off run of the first flow on the same outline and
-grid passed the drop check (record route-6). The figures of route 6 itself come from signoff-5.
+by that VDD strap and by a VSS strap 14.04 um inside it. Sign-off of route 6 (signoff-5) read a worst static drop
+of 1.55% (10.9 mV) on VDD, at a clock leaf buffer near (51.3, 23.5) um, and 2.24% (15.7 mV) on VSS, at a clock
+buffer near (23.2, 97.7) um in the west region, both within the 3% limit. Release 1.0 read 1.71% and 2.62%
+(signoff-4).
 
 The M8 straps stand only over the SRAMs (``PDN_SRAM_STRAP_PITCH``, two pairs per macro). Over the rows,
 pdngen drops no stack from M9 to a rail that passes through an M8 strap, so every rail near one stays open and
@@ -427,7 +430,8 @@ gates see the edge at 110 to 200 ps. The shared scan_en tree, about 300 ps deep,
      - LVT for clock buffers, as the plan asks; the builder sizes each by its load
    * - Skew (``CTS_MAX_SKEW``)
      - 30 ps
-     - sign-off holds the registers on port paths to 30 ps of the mean at ASAP7, and they stand in every region
+     - sign-off holds the registers on port paths within 5% of the period of their mean at ASAP7 (50 ps on pix_clk,
+       signoff-5), and they stand in every region, so the whole tree is kept inside 30 ps
    * - Slew at the registers (``CTS_MAX_SLEW``)
      - 60 ps, also a hard limit at the sinks
      - sign-off's limit at the typical corner, held here at the slower SS corner. Taken only as the builder's aim,
@@ -566,5 +570,8 @@ ECO's own figures):
 
 The mean insertion is 29 ps longer at SS and 16 ps at FF than in route 5, the closing layout of release 1.0 (337 and
 201 ps, skew 22.7 and 22.5 ps, 1,313 delay cells and 12 hold cells, record clock-1). Record route-6 puts the longer
-insertion down to the word gates that release 1.1 nests below each context's gate. The sign-off figures of route 6
-come from its sign-off run, signoff-5, which was not read for this page.
+insertion down to the word gates that release 1.1 nests below each context's gate. Sign-off measures the
+clocks its own way. On route 6 (signoff-5) it records a pix_clk skew of 34.2 ps, which it does not bound (24.0 ps
+in release 1.0, signoff-4, and record signoff-5 puts the rise down to the nested word gates). Its clocks check
+bounds the port registers' spread from the mean (13.4 ps at SS and 14.6 ps at FF, against 50 ps) and the clock
+slew (33.4 ps at TT, against 60 ps), and it passed.

@@ -8,24 +8,23 @@ views below alone. The ports and registers are specified in the interface docume
 the layout in the floorplan document (Sardana-GLM floorplan).
 
 This page describes release 1.1. The outline, the pins, the scan chains and the clock report come from its final
-layout, run route-6. The views of route 6 are written by its sign-off run (signoff-5), which had not finished when
-this page was written, so the view sizes, the models' clock and port figures and the views check below are those of
-release 1.0: the final layout of run route-5, its views and views check (run views-3), and its sign-off run
-(signoff-4, which passed). Each such figure is marked with its run.
+layout, run route-6. The views, the views check and the sign-off figures come from its sign-off run (signoff-5),
+which built route 6 again from a clean checkout, to the same final DEF, and passed. Its views and views check are
+called views-4 below.
 
 Views
 -----
 
 ``make views`` writes every view from the final database into ``build/flow/views`` and then runs the views check
-(below). From a built final layout it took a little over two minutes at eight threads, beside a sign-off run
-(run views-3). The sizes in the table are those of release 1.0's views (views-3).
+(below). From a built final layout it took about a minute and a half at eight threads, beside the sign-off
+command (views-4). The sizes in the table are those of views-4.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 12 64
 
    * - File
-     - Size (views-3)
+     - Size (views-4)
      - Content
    * - sardana_glm.lef
      - 0.4 MB
@@ -41,22 +40,22 @@ Views
        Setup and hold arcs carry the block's 5% derates. The clock-to-output arcs are underated, so the chip's
        own derates apply to them. The cell's area is the sum of its cells, not the outline.
    * - sardana_glm.v
-     - 18 MB
+     - 16 MB
      - The routed netlist without taps, decaps and fillers, for simulation. The six fakeram7_64x256 SRAMs are
        instances.
    * - sardana_glm_routed.v
-     - 25 MB
+     - 21 MB
      - The same netlist with every tap, decap and filler cell, for the chip's LVS and physical checks.
    * - sardana_glm.spef
-     - 207 MB
+     - 181 MB
      - The router's extraction. The kit's extraction rules hold a single RC corner, so this one file serves SS,
-       TT and FF alike. Sign-off extracts again with the same rules and reads about 6 ps more setup slack at
-       SS (39.5 against 33.5 ps in release 1.0, signoff-4).
+       TT and FF alike. Sign-off extracts again with the same rules and reads about 9 ps more setup slack at
+       SS (32.4 ps in signoff-5 against 23.6 ps on this file in views-4).
    * - sardana_glm_func.sdc, sardana_glm_shift.sdc
      - 0.2 MB each
      - The two modes, standalone: every port budget is a number, and no file is sourced (see Port budgets).
    * - sardana_glm.gds
-     - 192 MB
+     - 170 MB
      - The block with the standard cells' layouts merged.
 
 The GDS holds the six SRAMs as empty cells named fakeram7_64x256, because the platform has no layout for that
@@ -161,12 +160,27 @@ block's own constraints:
      - 1.7 / 1.8
 
 The models give the latency as clock tree paths (rise, at a sharp clock edge on the pin, underated), which also
-reach the clock gates and the SRAM clock pins, so their least figures lie below the registers'. Release 1.0's
-models (views-3) read 243 to 326 ps at SS, 180 to 246 ps at TT and 143 to 201 ps at FF for pix_clk, and 88 to 93,
-68 to 72 and 57 to 60 ps for hclk, where route-5's clock report read 324.7 to 347.3 ps at SS (191.2 to 213.7 ps at
-FF) for the pix_clk registers and 110.9 to 112.0 ps (67.1 to 68.3 ps) for hclk. Route 6's models come from
-signoff-5. We expect their pix_clk paths to read about 29 ps (SS) and 16 ps (FF) later, as the mean register arrival
-did, but that is an estimate until those models are read.
+reach the clock gates and the SRAM clock pins, so their least figures lie below the registers'. The models of
+views-4 read these paths on the clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - pix_clk
+     - 273 to 355
+     - 200 to 267
+     - 156 to 216
+   * - hclk
+     - 88 to 94
+     - 68 to 72
+     - 56 to 60
+
+The pix_clk paths are 29 to 31 ps later at SS and 13 to 15 ps at FF than in release 1.0's models (views-3), close
+to the 29 and 16 ps by which the mean register arrival moved.
 
 pix_rst_n is asynchronous and may come from any reset source. It is synchronized inside, must be held low for at
 least four pix_clk rising edges, and needs no timing at the chip beyond a clean edge. hresetn is used directly as
@@ -186,9 +200,9 @@ model without inner pins, so the budgets must be met at the pins. The table give
 check sets on the wrapper's ports, relative to the clock edge at the input of the BUFx8 that drives the clock pin.
 They add to each budget the late arrival at the reference register where that makes the check harder (an input's
 -max, an output's -min) and the early arrival otherwise, with the drivers of the mode files (a BUFx4 on data pins
-and a BUFx8 on the clocks). The figures in the table are release 1.0's (views-3). Route 6's later pix_clk arrival
-moves every pix_clk figure by about the change in the reference register's arrival, and its views check gives the
-new ones.
+and a BUFx8 on the clocks). The figures in the table are those of views-4. Against release 1.0 (views-3) every
+pix_clk figure moved by 15 to 30 ps with the reference register's later arrival, and no hclk figure by more than
+0.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -201,34 +215,33 @@ new ones.
      - FF (ps)
    * - pix_* inputs, coef_ready
      - input delay 400 ps (coef_ready 450 ps), at least 0
-     - 737 (787), 291
-     - 651 (701), 217
-     - 601 (651), 174
+     - 767 (817), 316
+     - 673 (723), 236
+     - 619 (669), 190
    * - coef_* outputs, 5 fF
      - output delay 450 ps, at least 0
-     - 159, -337
-     - 233, -251
-     - 276, -201
+     - 134, -367
+     - 214, -273
+     - 260, -219
    * - AHB inputs
      - input delay 1.2 ns, at least 0
-     - 1311, 97
-     - 1283, 73
+     - 1312, 97
+     - 1283, 72
      - 1267, 59
    * - hrdata, hreadyout, hresp, irq, 10 fF
      - output delay 1.2 ns, at least 0
-     - 1103, -111
-     - 1127, -83
+     - 1103, -112
+     - 1128, -83
      - 1141, -67
 
-Each cell gives the -max and then the -min delay in ps. For example, at SS a pixel input of release 1.0 must settle
-at the west edge no later than 737 ps after the pix_clk edge reaches that BUFx8, and must not change before 291 ps
-after it.
+Each cell gives the -max and then the -min delay in ps. For example, at SS a pixel input must settle at the west
+edge no later than 767 ps after the pix_clk edge reaches that BUFx8, and must not change before 316 ps after it.
 Scan ports take 40% of their clock's period both ways, and scan_en 40% of the pix_clk period.
 
 The models lack the block's common-path credit between the reference register and the register of a port, so timed
-through a model a functional output read up to 14.7 ps less slack at SS than in the block's own timing in release
-1.0 (8.0 ps at FF, both on coef_data, views-3), and an AHB output up to 10.4 ps (6.5 ps at FF). A scan output in the
-functional mode read up to 27.6 ps less at SS (15.4 ps at FF, both on scan_out[6]).
+through a model a functional output reads up to 5.5 ps less slack at SS than in the block's own timing (3.0 ps at
+FF, both on coef_data, views-4), and an AHB output up to 13.1 ps (8.4 ps at FF, both on hrdata). A scan output in
+the functional mode reads up to 21.8 ps less at SS (scan_out[10]) and 12.8 ps at FF (scan_out[8]).
 pix_rst_n's bound of one pix_clk period ignores clock latency inside the block, which a model can't express, so its
 model arc is no timing requirement.
 
@@ -245,12 +258,10 @@ Power
 -----
 
 VDD and VSS are the M9 straps, fed from above by the chip's grid. The block's limit for static drop is 3% per
-rail, with 3 mW taken for each SRAM. For release 1.0 sign-off measured 1.71% on VDD and 2.62% on VSS with ideal
-supplies at the block's M9 pins (signoff-4), so that figure is the block's own share. The drop in the chip's grid
-down to those pins adds to it and is the integrator's. Where the chip's limit is also 3%, the chip had at most 0.38%
-left above VSS. Route 6's drop comes from signoff-5 and was not measured for this page. A build with the gated SRAM
-clocks on release 1.0's netlist read 2.24% on VDD and 2.62% on VSS (record idle-power-2), and the first flow of
-the area-recovered netlist, on route 6's outline and grid, passed the drop check (record route-6).
+rail, with 3 mW taken for each SRAM. Sign-off measured 1.55% (10.9 mV) on VDD and 2.24% (15.7 mV) on VSS with
+ideal supplies at the block's M9 pins (signoff-5), so that figure is the block's own share. The drop in the chip's
+grid down to those pins adds to it and is the integrator's. Where the chip's limit is also 3%, the chip has at most
+0.76% left above VSS. Release 1.0 read 1.71% and 2.62% (signoff-4).
 
 SRAM
 ----
@@ -284,11 +295,33 @@ Views check
   the same budgets at the pins, is within 5 ps of the block's own timing with the final database and its SPEF.
   The block is timed here without its common-path credit, which the model can't carry (see Port budgets).
 
-The bound of 5 ps is half the hold margin that the flow keeps beyond the uncertainty. The models come within
-0.9 ps on the pix_clk ports and 4.0 ps on the hclk ports in release 1.0 (views-3). The check has not been run on
-route 6. It does not compare pix_rst_n's setup, the shift mode through a model (the models are functional), paths
-between the clocks, pulse width and minimum period, the models' slew and capacitance limits, the GDS against the
-abstract, or the abstract's pin spans within an edge.
+The bound of 5 ps is half the hold margin that the flow keeps beyond the uncertainty. On views-4 the check ended
+with 20 passed and 0 failed. The netlists, the three models and the abstract have 395 ports each with none
+differing, every model has the 13 buses, VDD is on 13 M9 straps and VSS on 12, no pin shape is off its edge or
+layer, and both mode files read back at SS with no port slack changed. The models' largest gaps from the block
+(model minus block, without the common-path credit, pix_rst_n's setup left out) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - pix_clk
+     - -0.72 (scan_out[3])
+     - -0.81 (scan_out[0])
+     - -0.36 (scan_out[1])
+   * - hclk
+     - -2.90 (hrdata[27])
+     - -2.74 (hrdata[1])
+     - -2.17 (hrdata[6])
+
+Every one of them is a setup slack, and the model reads less. Release 1.0's models came within 0.9 and 4.0 ps
+(views-3). The check does not compare pix_rst_n's setup, the shift mode through a model (the models are
+functional), paths between the clocks, pulse width and minimum period, the models' slew and capacitance limits,
+the GDS against the abstract, or the abstract's pin spans within an edge. The block side of the check is timed on
+the router's extraction, not on sign-off's.
 
 Changes since release 1.0
 -------------------------
@@ -340,6 +373,12 @@ follows it. The figures of release 1.0 are route-5's, those of release 1.1 route
    * - pix_clk flip-flops per chain (chains 0 to 14)
      - 1,472 or 1,473
      - 1,421
+   * - Models' pix_clk clock tree paths, SS / FF (views-3, views-4)
+     - 243 to 326 / 143 to 201 ps
+     - 273 to 355 / 156 to 216 ps
+   * - Static drop, VDD / VSS (signoff-4, signoff-5)
+     - 1.71% / 2.62%
+     - 1.55% / 2.24%
 
 The pins stay on the same edges and layers, and each group keeps its rule (the pixel and coefficient pins spread
 over their edge, the clocks and resets at the middle of the north edge, each scan pair above its chain), so every
@@ -352,5 +391,5 @@ that arrival.
 The six SRAMs now take their clock from their bank's clock gate, so they see no clock edge while the block is
 idle. On a build of release 1.0's netlist with only that change (record idle-power-2) the standard-cell idle power
 fell from 10.76% to 8.95% of full load at TT, and the SRAMs' idle figure from 16.9 to 0.8 mW in the abstract's
-Liberty view. The power and the static drop of route 6 itself were not measured for this page. They come from
-signoff-5, and so do its views.
+Liberty view. On route 6 itself sign-off put the power at TT on the workload at 42.8 mW (signoff-5), of which 24.5 mW
+is the SRAMs' share from that view, against 54.6 mW with 35.0 mW of SRAM in release 1.0 (signoff-4).

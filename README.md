@@ -147,12 +147,12 @@ block's own port slacks at every corner):
 
 | View | File | Size |
 |---|---|---|
-| LEF abstract, CLASS BLOCK 261.36 x 174.96 um, signal pins on M4 and M5, VDD and VSS on M9 | sardana_glm.lef | 0.35 MB |
+| LEF abstract, CLASS BLOCK 261.36 x 174.96 um, signal pins on M4 and M5, VDD and VSS on M9 | sardana_glm.lef | 0.4 MB |
 | Liberty timing models of the functional mode at SS, TT and FF, one session a corner | sardana_glm_slow.lib, sardana_glm_typical.lib, sardana_glm_fast.lib | 1.0 MB each |
-| Netlist for simulation, without taps, decaps and fillers | sardana_glm.v | 15 MB |
+| Netlist for simulation, without taps, decaps and fillers | sardana_glm.v | 16 MB |
 | Routed netlist with every physical cell | sardana_glm_routed.v | 21 MB |
-| Parasitics (one RC corner, the kit's only extraction rules) | sardana_glm.spef | 177 MB |
-| GDS with the standard cells merged; the six fakeram7_64x256 cells are empty and must be replaced by the integrator | sardana_glm.gds | 166 MB |
+| Parasitics (one RC corner, the kit's only extraction rules) | sardana_glm.spef | 181 MB |
+| GDS with the standard cells merged; the six fakeram7_64x256 cells are empty and must be replaced by the integrator | sardana_glm.gds | 170 MB |
 | Standalone mode SDCs, port budgets written as numbers | sardana_glm_func.sdc, sardana_glm_shift.sdc | 0.2 MB each |
 
 For the integrator the block is smaller (261.36 x 174.96 um against 274.32 x 183.60 um), its pins keep their edges
