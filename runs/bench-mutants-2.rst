@@ -7,7 +7,7 @@ and 30 of the full draw, in the fused unit and in the solver's reciprocal operan
 directed case in the register unit bench, runs the equivalence checker on 25 and 30, and extends the floor cases
 of the solver unit bench to the floor's sign and exponent.
 
-Every run below used a copy of the RTL of the release commit in ``build/helper_verif/rtl_1.0``. The mutated and
+Every run below used a copy of the RTL of the release commit in ``build/mutants/rtl_1.0``. The mutated and
 faulty copies were made there too, never in ``rtl/``.
 
 Results
@@ -92,8 +92,8 @@ When the RTL changes, the patch text must be updated to match the new RTL, and t
 
 .. code-block:: text
 
-   make -f tools/mutant_proof.mk BUILD_DIR=build/helper_verif NUM_CORES=4 \
-     MUTANT_RTL_DIR=build/helper_verif/rtl_1.0 mutant-proofs
+   make -f tools/mutant_proof.mk BUILD_DIR=build/mutants NUM_CORES=4 \
+     MUTANT_RTL_DIR=build/mutants/rtl_1.0 mutant-proofs
 
 Each proof has a wall budget of 1,200 s, and only a pass counts as a proof. The target mutant-context-30 holds
 test_enable low. The run with free inputs was the same target with ``CONTEXT_CONSTANTS=`` on the command line, and
