@@ -389,6 +389,15 @@ not edited by hand.
      - 0
      - 0 markers in 98 of 486 windows, LVS passed
      - 62.1% utilization, 112,086 cells, 17,766 um2 of cells
+   * - `rebuild-1 <rebuild-1.rst>`_
+     - make signoff on a clean clone of a60fd09 (release 1.0) on a new machine: SIGNOFF PASS, 28 passed (lock not
+       applicable, no locked copy beside the clone), record 21 of 21 against that commit's runs/signoff.csv
+     - +39.5 (func SS)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - as signoff-4
+     - 130,075 cells, as signoff-4
    * - views-4
      - views and views check on route 6, from make signoff (signoff-5): 20 passed, 0 failed
      - models within 2.9 ps of the block's port slacks

@@ -23,10 +23,10 @@ scan shift, the four-state reset run, idle power, the SLVT share, the floorplan 
 four-state bench and the acceptance run. The goal of this release, at most 95,000 synthesized cells, is met with
 92,907 (sign-off's count). No item is pending, so signoff/ and tb/ hold no pending list. All figures below come from
 signoff-5 unless the row says otherwise; each run is described under [runs/](runs/runs.rst). Later commits than
-d08ff1e change only documents, run records, the pictures and runs/signoff.csv.
+d08ff1e change only documents, run records, a log excerpt in tools/, the pictures and runs/signoff.csv.
 
-Release 1.0 (commit a60fd09, tag v1.0, run signoff-4) stays buildable: a checkout of it rebuilds 1.0 with
-`make signoff`.
+Release 1.0 (commit a60fd09, tag v1.0, run signoff-4) stays buildable: `make signoff` on a clean clone of it, on a
+new machine, ended SIGNOFF PASS with every figure of signoff-4 (run rebuild-1, record 21 of 21 passed).
 
 ### Release 1.0 against release 1.1
 
@@ -140,7 +140,8 @@ orders the scan chains again on the balanced leaves, routes the changes and repa
 
 Release 1.1 is commit d08ff1e. Its figures are those of `make signoff SIGNOFF_ARGS=--record` run from a clean
 checkout of that commit with an empty build folder (run signoff-5, SIGNOFF PASS); later commits change only
-documents (this README, doc/ and runs/), the pictures and runs/signoff.csv, which that run wrote. `make views`
+documents (this README, doc/ and runs/), the verdict lines in tools/mutant_proof.txt, the pictures and
+runs/signoff.csv, which that run wrote. `make views`
 writes the hand-off views into `build/flow/views` from the final database, one timing model a session at each
 corner, then checks them (`make views-check`, run views-4: 20 passed, 0 failed; the models within 2.9 ps of the
 block's own port slacks at every corner):
@@ -183,7 +184,7 @@ Its LEF outlines cover 23,764 um2 with the six SRAMs, which at 54% starting util
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks beside the flow through placement, the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of the constraints and taps, the unit benches and every
-bench run in the four-state simulator. It took 16.5 minutes on 15 cores for commit a869dc5, beside a `make signoff`
+bench run in the four-state simulator. It took 15.8 minutes on 15 cores for commit e52b09c, beside a `make signoff`
 run.
 
 `make signoff` builds the block from a clean checkout to GDS (about 13 minutes on 8 threads, the clock ECO
