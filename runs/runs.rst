@@ -398,6 +398,15 @@ not edited by hand.
      - 0
      - as signoff-4
      - 130,075 cells, as signoff-4
+   * - `signoff-6 <signoff-6.rst>`_
+     - make signoff on a clean clone of e52b09c (release 1.1's design) on a new machine: SIGNOFF PASS, 29 passed,
+       record 21 of 21 against signoff-5's figures; every own check passed
+     - +32.4 (func SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - as signoff-5
+     - 112,086 cells, as signoff-5
    * - views-4
      - views and views check on route 6, from make signoff (signoff-5): 20 passed, 0 failed
      - models within 2.9 ps of the block's port slacks

@@ -22,7 +22,9 @@ figures into runs/signoff.csv). Every one of the project's own checks passed on 
 scan shift, the four-state reset run, idle power, the SLVT share, the floorplan check, the views check, the
 four-state bench and the acceptance run. The goal of this release, at most 95,000 synthesized cells, is met with
 92,907 (sign-off's count). No item is pending, so signoff/ and tb/ hold no pending list. All figures below come from
-signoff-5 unless the row says otherwise; each run is described under [runs/](runs/runs.rst). Later commits than
+signoff-5 unless the row says otherwise; each run is described under [runs/](runs/runs.rst). The same target on a
+clean clone of e52b09c, whose design files are those of d08ff1e, on a new machine (run signoff-6, 33 minutes)
+ended SIGNOFF PASS with 29 passed and every figure held to signoff-5's record. Later commits than
 d08ff1e change only documents, run records, a log excerpt in tools/, the pictures and runs/signoff.csv.
 
 Release 1.0 (commit a60fd09, tag v1.0, run signoff-4) stays buildable: `make signoff` on a clean clone of it, on a
@@ -184,8 +186,8 @@ Its LEF outlines cover 23,764 um2 with the six SRAMs, which at 54% starting util
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks beside the flow through placement, the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of the constraints and taps, the unit benches and every
-bench run in the four-state simulator. It took 15.8 minutes on 15 cores for commit e52b09c, beside a `make signoff`
-run.
+bench run in the four-state simulator. It took 8.7 minutes on 15 cores for commit 006e77e (15.8 minutes for e52b09c on an earlier
+machine, beside a `make signoff` run).
 
 `make signoff` builds the block from a clean checkout to GDS (about 13 minutes on 8 threads, the clock ECO
 included), runs the whole sign-off command (with `SIGNOFF_ARGS=--record` it also writes the run's main figures to
