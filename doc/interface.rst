@@ -267,14 +267,15 @@ IDLE transfer gets a zero-wait OKAY.
      - IRQ_ENABLE
      - RW
      - 0x00000000
-     - Bits 3:0 enable the bits of IRQ_STATUS onto irq.
+     - Bits 4:0 enable the bits of IRQ_STATUS with the same numbers onto irq. Other bits read 0.
    * - 0x010
      - IRQ_STATUS
      - RW1C
      - 0x00000000
-     - Bit 0 SWATH_DONE, bit 1 DROP, bit 2 MARKER_ERROR, bit 3 LINE_DISCARD. A bit is set when the counter of
-       the same name (SWATHS, WINDOWS_DROPPED, MARKER_ERRORS, LINES_DISCARDED) is seen to change. Writing 1 clears
-       a bit. A set and a clear in the same hclk cycle leave the bit set.
+     - Bit 0 SWATH_DONE, bit 1 DROP, bit 2 MARKER_ERROR, bit 3 LINE_DISCARD, bit 4 FLAT. A bit is set when the
+       counter of the same name (SWATHS, WINDOWS_DROPPED, MARKER_ERRORS, LINES_DISCARDED, FLAT_WINDOWS) is seen
+       to change. Writing 1 clears a bit and writing 0 leaves it. A set and a clear in the same hclk cycle leave
+       the bit set. Other bits read 0.
    * - 0x014
      - STATUS
      - RO
@@ -312,8 +313,7 @@ IDLE transfer gets a zero-wait OKAY.
      - 0
      - Flat windows whose channel 2 beat has been taken, bits 15:0, wrapping.
 
-irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, and follows a change of either within two hclk
-cycles. A read that follows a write to the same register, in the next transfer, returns the written value.
+A read that follows a write to the same register, in the next transfer, returns the written value.
 
 The counters live on the pix_clk side and are copied to the hclk side continuously. An event shows in its counter,
 and in IRQ_STATUS, within 200 ns. The copies are always a coherent set taken at one pix_clk cycle. The first copy
@@ -321,6 +321,36 @@ that arrives after hresetn rises loads the counters without setting any IRQ_STAT
 and pix_rst_n high, it is loaded at the ninth hclk rising edge at which hresetn is high, so a read whose data
 phase follows that edge returns it and every earlier read returns 0. The reset link releases the counter crossing
 at the sixth of these edges, and the request then takes three more through its synchronizer and the capture.
+
+Interrupts
+~~~~~~~~~~
+
+Each bit of IRQ_STATUS follows one counter, as the register table lists. WINDOWS_DONE has no bit. A bit is set at
+the hclk rising edge that loads a counter copy in which its counter differs from the copy before, so a read of
+IRQ_STATUS shows the bit from the same edge at which a read of the counter shows the new count. The bit then stays
+set, whatever the counter does meanwhile, until software writes 1 to it or hresetn clears it. When a counter
+changes in the same hclk cycle as a write of 1 to its bit, the set wins and the bit stays set. For example, while
+software writes 0x10 to IRQ_STATUS in every hclk cycle during a burst of flat windows, each copy in which
+FLAT_WINDOWS changed still sets FLAT for one cycle.
+
+irq is the OR of IRQ_STATUS AND IRQ_ENABLE, registered at every hclk rising edge. It follows a change of either
+register one edge later, which is within two hclk cycles of the data phase of the write that made the change. A
+bit that is set for a single cycle, as in the example above, gives a single cycle of irq when it is enabled.
+
+A pix_clk reset takes the counters to zero (see Resets), and the first copy after it arrives within 200 ns after
+pix_rst_n rises. That copy sets the bit of every counter whose count it changes. FLAT_WINDOWS is always zero in it,
+because no window can be completed so soon after the reset, so a pix_clk reset after flat windows sets FLAT. It sets
+SWATH_DONE as well if a swath had ended, and a counter that was already zero sets nothing. Until that copy arrives,
+the counters read their last copied values and the reset has set no bit, and this holds for every transfer in the
+first hclk cycle after pix_rst_n rises.
+
+hresetn clears IRQ_ENABLE and IRQ_STATUS and holds irq low. A transfer in the first hclk cycle after hresetn rises
+reads these reset values, and a write there takes effect. The first counter copy after hresetn sets no bit, even
+where its counts differ from the zeros that the reset left in the copies, and later copies set bits as usual.
+
+Bit 4 of IRQ_ENABLE and IRQ_STATUS stands from release 1.2. In releases 1.0 and 1.1 it reads 0, writes to it are
+ignored and flat windows raise no interrupt. ID reads the same in all three releases, so software that must know
+writes 1 to IRQ_ENABLE bit 4 and reads it back.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -345,7 +375,7 @@ are discarded and counted. The beat at the fourth edge is taken normally. The SR
 are never read before they are written again. Until the configuration copy arrives (within 100 ns), the pix_clk
 side holds the reset values of CTRL and PIVOT_FLOOR, so a swath that starts sooner is ignored. The AHB port keeps
 working during a pix_clk reset. The counters read their last copied values while the pix_clk side is in reset, and
-zero once it leaves reset (within 200 ns).
+zero once it leaves reset (within 200 ns). What this does to IRQ_STATUS is given under Interrupts.
 
 hresetn low resets the hclk side: the registers take their reset values, hreadyout is high and hresp is OKAY, and
 irq is low. The pix_clk side is not disturbed. A swath in progress keeps its configuration, and later swaths take
