@@ -131,37 +131,39 @@ $(FINAL_DIR)/sardana_glm.gds: $(ECO_DIR)/eco.odb $(call stamp,final,scripts/gds_
 # Hand-off views: the abstract, a timing model at each corner, both netlists, parasitics, GDS and the modes' own SDC
 # files, then the views check
 VIEWS_DIR := $(BUILD_DIR)/views
+# The final layout that the views are written from
+VIEWS_FROM := $(FINAL_DIR)
 VIEWS_CHECK_DIR := $(BUILD_DIR)/views_check
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,sardana_glm.lef sardana_glm.v sardana_glm_routed.v sardana_glm.spef \
   sardana_glm.gds $(foreach corner,$(VIEW_CORNERS),sardana_glm_$(corner).lib) $(foreach mode,$(VIEW_MODES),sardana_glm_$(mode).sdc))
-VIEW_ENV = INPUT_DB=$(FINAL_DIR)/sardana_glm.odb SPEF_FILE=$(FINAL_DIR)/sardana_glm.spef STAGE_DIR=$(VIEWS_DIR)
+VIEW_ENV = INPUT_DB=$(VIEWS_FROM)/sardana_glm.odb SPEF_FILE=$(VIEWS_FROM)/sardana_glm.spef STAGE_DIR=$(VIEWS_DIR)
 views: views-check
 $(FINAL_DIR)/sardana_glm.odb $(FINAL_DIR)/sardana_glm.v $(FINAL_DIR)/sardana_glm.spef: $(FINAL_DIR)/sardana_glm.gds
-$(VIEWS_DIR)/sardana_glm.lef: $(FINAL_DIR)/sardana_glm.odb flow/scripts/write_views.tcl
+$(VIEWS_DIR)/sardana_glm.lef: $(VIEWS_FROM)/sardana_glm.odb flow/scripts/write_views.tcl
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=abstract $(VIEW_ENV) $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
-$(VIEWS_DIR)/sardana_glm_routed.v: $(FINAL_DIR)/sardana_glm.odb flow/scripts/write_views.tcl
+$(VIEWS_DIR)/sardana_glm_routed.v: $(VIEWS_FROM)/sardana_glm.odb flow/scripts/write_views.tcl
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=netlist $(VIEW_ENV) $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/netlist.log
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sardana_glm_$(corner).lib): $(VIEWS_DIR)/sardana_glm_%.lib: \
-    $(FINAL_DIR)/sardana_glm.odb $(FINAL_DIR)/sardana_glm.spef $(SDC_FILES) flow/scripts/write_views.tcl scripts/port_slacks.tcl
+    $(VIEWS_FROM)/sardana_glm.odb $(VIEWS_FROM)/sardana_glm.spef $(SDC_FILES) flow/scripts/write_views.tcl scripts/port_slacks.tcl
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=$* VIEW_SDC=constraints/sardana_glm_views.sdc TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" $(VIEW_ENV) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/$*.log
 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sardana_glm_$(mode).sdc): $(VIEWS_DIR)/sardana_glm_%.sdc: \
-    $(FINAL_DIR)/sardana_glm.odb $(FINAL_DIR)/sardana_glm.spef $(SDC_FILES) flow/scripts/write_views.tcl scripts/port_slacks.tcl
+    $(VIEWS_FROM)/sardana_glm.odb $(VIEWS_FROM)/sardana_glm.spef $(SDC_FILES) flow/scripts/write_views.tcl scripts/port_slacks.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
 	VIEW=$* SLACKS_FILE=$(VIEWS_CHECK_DIR)/writer_$*_slow.slacks $(VIEW_ENV) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/$*_sdc.log
-$(addprefix $(VIEWS_DIR)/,sardana_glm.v sardana_glm.spef sardana_glm.gds): $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+$(addprefix $(VIEWS_DIR)/,sardana_glm.v sardana_glm.spef sardana_glm.gds): $(VIEWS_DIR)/%: $(VIEWS_FROM)/%
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # Views check: ports, pin plan and abstract, then the models against the final layout at each corner, and the
 # shift mode's SDC read back. Every step runs even when one before it fails; the target fails if any did.
-CHECK_VIEWS = CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) FINAL_DEF=$(FINAL_DIR)/sardana_glm.def $(VIEW_ENV) \
+CHECK_VIEWS = CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) FINAL_DEF=$(VIEWS_FROM)/sardana_glm.def $(VIEW_ENV) \
   TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
   $(RUN_LAYOUT) scripts/check_views.tcl
 .PHONY: views-check
@@ -183,7 +185,8 @@ views-check: $(VIEW_FILES) scripts/check_views.tcl scripts/port_slacks.tcl
 	exit $$status
 
 # The whole sign-off from a clean checkout: the flow to GDS, the sign-off command, and beside it the project's own
-# checks on the final layout and the views; then the timing tables from the sign-off's reports. Each step runs even
+# checks on the final layout and the views; then the timing tables from the sign-off's reports. Release 1.2's ECO
+# and its sign-off follow, once release 1.1's sign-off has ended, since two sign-off runs do not fit in memory. Each step runs even
 # when one before it fails; the target fails if any did. A closing run after a change that moves the main figures
 # is made with SIGNOFF_ARGS=--record, which writes them to runs/signoff.csv for the next runs to be held to.
 SIGNOFF_THREADS ?= 8
@@ -209,17 +212,21 @@ signoff: $(FINAL_DIR)/sardana_glm.gds
 	tail -3 $(BUILD_DIR)/signoff.log; \
 	[ "$$(cat $(BUILD_DIR)/signoff.status)" = 0 ] || status=1; \
 	$(MAKE) timing-tables || status=1; \
+	$(MAKE) flat-irq-signoff || status=1; \
 	exit $$status
+
+include eco/flat_irq/eco.mk
 
 # Timing by clock, mode and corner and the worst paths, from the sign-off run's reports and a timing session of
 # its own on the final DEF at each corner
 TABLES_DIR := $(BUILD_DIR)/timing_tables
+TABLES_FROM := $(FINAL_DIR)
 .PHONY: timing-tables
 timing-tables:
 	rm -rf $(TABLES_DIR) && mkdir -p $(TABLES_DIR)
 	for run in "SS max $(SLOW_LIB_FILES)" "FF min $(FAST_LIB_FILES)"; do \
 	  set -- $$run; corner=$$1; side=$$2; shift 2; \
-	  LIB_FILES="$$*" CORNER=$$corner PATH_DELAY=$$side PATH_COUNT=10 INPUT_DEF=$(FINAL_DIR)/sardana_glm.def \
+	  LIB_FILES="$$*" CORNER=$$corner PATH_DELAY=$$side PATH_COUNT=10 INPUT_DEF=$(TABLES_FROM)/sardana_glm.def \
 	    SPEF_FILE=$(SIGNOFF_DIR)/parasitics/$$corner.spef MODE_SDC=constraints/sardana_glm_func.sdc \
 	    REPORT_DIR=$(TABLES_DIR) openroad -no_splash -no_init -threads 2 -exit scripts/worst_paths.tcl \
 	    > $(TABLES_DIR)/$$corner.log 2>&1 & \
@@ -233,8 +240,9 @@ vt-share: $(VT_SHARE_DB)
 	INPUT_DB=$< $(RUN_LAYOUT) scripts/vt_share.tcl 2>&1 | tee $(dir $(VT_SHARE_DB))vt_share.log
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(PLACE_DIR)/place.odb
-	INPUT_DB=$< STAGE_DIR=$(PLACE_DIR) $(RUN_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
+CHECK_FLOORPLAN_DB ?= $(PLACE_DIR)/place.odb
+check-floorplan: $(CHECK_FLOORPLAN_DB)
+	INPUT_DB=$< STAGE_DIR=$(dir $<) $(RUN_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(dir $<)check_floorplan.log
 
 # Equivalence of the placed netlist with the RTL, scan outputs removed and scan_en held at 0
 # The checker refuses paths through links, so it runs in the real folder.
@@ -311,9 +319,11 @@ reset-x: $(PLACE_DIR)/place.odb
 # Top-level bench runs of design.json, each leaving RUN.log, RUN.status and RUN.time. A run passes as sign-off
 # judges the bench (exit 0 and BENCH PASS as the last line), and its log must hold a line matching the second
 # argument where one is given.
-BENCH_RUNS := $(shell python3 -c 'import json; print(*(arg.removeprefix("+test=") for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_DESIGN := design.json
+BENCH_RUNS := $(shell python3 -c 'import json; print(*(arg.removeprefix("+test=") for arg in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 BENCH_FILES := tb/glm_model_pkg.sv tb/sardana_glm_tb.sv
-BENCH_RTL_FILES = $(call SIMULATE_DEFINE,GLM_WATCH_GATED_CLOCKS) $(RTL_FILES) $(NETLIST_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv $(BENCH_FILES)
+BENCH_RTL := $(RTL_FILES)
+BENCH_RTL_FILES = $(call SIMULATE_DEFINE,GLM_WATCH_GATED_CLOCKS) $(BENCH_RTL) $(NETLIST_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv $(BENCH_FILES)
 RUN_BENCH = /usr/bin/time -f %e -o $(2).time $(1) +test=$(3) +period_ns=1.0 > $(2).log 2>&1; echo $$? > $(2).status
 REPORT_BENCH = for run in $(1); do \
     verdict=fail; \
@@ -365,9 +375,9 @@ IDLE_POWER_SPEF ?=
 $(IDLE_POWER_DIR)/cells.v: $(IDLE_POWER_DB)
 	@mkdir -p $(IDLE_POWER_DIR)
 	$(call CELL_MODELS,$(IDLE_POWER_NETLIST),$@)
-$(IDLE_POWER_DIR)/%.vcd: $(IDLE_POWER_DIR)/cells.v tb/glm_model_pkg.sv tb/sardana_glm_tb.sv
+$(IDLE_POWER_DIR)/%.vcd: $(IDLE_POWER_DIR)/cells.v $(BENCH_FILES)
 	$(TIMED) $(call SIMULATE_NETLIST_VCD,$@) $(BENCH_TOP) $< $(NETLIST_MODELS) $(IDLE_POWER_NETLIST) \
-	  tb/glm_model_pkg.sv tb/sardana_glm_tb.sv +test=$* > $(IDLE_POWER_DIR)/$*.log 2>&1 \
+	  $(BENCH_FILES) +test=$* > $(IDLE_POWER_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(IDLE_POWER_DIR)/$*.log; echo "gate-level $* run failed"; rm -f $@; }
 
 idle-power: $(IDLE_POWER_DB) $(foreach run,$(IDLE_POWER_RUNS),$(IDLE_POWER_DIR)/$(run).vcd) scripts/idle_power.tcl
@@ -376,9 +386,10 @@ idle-power: $(IDLE_POWER_DB) $(foreach run,$(IDLE_POWER_RUNS),$(IDLE_POWER_DIR)/
 	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) \
 	  $(TIMED) $(RUN_LAYOUT) scripts/idle_power.tcl 2>&1 | tee $(IDLE_POWER_DIR)/idle_power.log
 
-# Landing checks: the bench and its mutants beside the flow through placement
+# Landing checks: the bench and its mutants beside the flow through placement, and the same function checks of
+# release 1.2's patched RTL and bench
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j 3 --output-sync=target ci-function ci-flow flat-irq-ci
 
 ci-function:
 	signoff run signoff/sardana_glm.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/function

@@ -493,7 +493,28 @@ Coefficient output: the coef_* ports, and the counter pulses window_done and fla
 taken.
 
 Registers: glm_ahb_regs has both clocks. On the pix_clk side it gives cfg_enable and cfg_floor[31:0] (the
-configuration in force, held between copies) and takes the counter pulses and busy.
+configuration in force, held between copies) and takes the counter pulses and busy. On the hclk side each
+IRQ_STATUS bit is set when a counter copy holds a new value of its counter: the copy being loaded is compared with
+the one it replaces, in the cycle that it is loaded, except for the first copy after hresetn.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds IRQ_STATUS and IRQ_ENABLE bit 4, FLAT, which follows the FLAT_WINDOWS counter as bits 0 to 3
+follow theirs (Sardana-GLM interface, Registers). The bit comes from the same copy compare on counter bits 95:80,
+so it needs two registers (the status and the enable bit), a 16-bit compare, and one more term in irq and in the
+read data of both registers. Nothing on pix_clk changes.
+
+The change was made after hand-off as a functional ECO on release 1.1's routed design, so release 1.1's RTL,
+scripts and database stay as they are and rebuild release 1.1 exactly. The RTL and test changes are patches in
+eco/flat_irq/ that make applies to a copy under the build folder. The patched copy is synthesized with release
+1.1's synthesis script, which gives the reference netlist of release 1.2. The ECO then compares that netlist with
+release 1.1's final netlist by simulating both from the same random register, SRAM and port values, and takes the
+new netlist's cones of the endpoints that differ (hrdata[4] and irq) or are new (the two flops) into the routed
+database, down to registers, ports and nets that the routed design already has. New cells go on free sites with
+every start cell locked, the new flops join the hclk scan chain (chain 15, now 203 flops) and an existing hclk
+leaf, the gates left without loads are removed, and only the new and rewired nets are routed again. The run record
+"ECO flat interrupt 1" gives the cones, the cells and nets changed and the paths through the new logic.
 
 Verification
 ------------

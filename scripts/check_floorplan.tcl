@@ -100,7 +100,8 @@ verdict [expr {$intruders == 0}] keepouts "$intruders cells within $::env(MACRO_
 # Density by region
 # The regions follow the slice columns: west of slice 0, the strips above and below slices 0 and 1, the channel
 # before slice 2, the strips above and below slice 2, and east of slice 2. Density is the standard-cell area with
-# its centre in a region over the region's free area.
+# its centre in a region over the region's free area. Fillers and decaps are left out, so that a routed layout reads
+# as its placement did.
 if {[dict size $columns] == 3} {
   set slice01_x0 [[dict get $columns 0 0] xMin]
   set slice01_x1 [[dict get $columns 1 0] xMax]
@@ -119,7 +120,7 @@ if {[dict size $columns] == 3} {
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getName] in $::env(FILL_CELLS)} continue
     set box [$inst getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
     foreach {region span} $regions {
