@@ -103,3 +103,20 @@ flat-irq-signoff: $(FLAT_IRQ_FINAL_DIR)/sardana_glm.gds
 flat-irq-ci: $(FLAT_IRQ_SRC)/applied
 	signoff run signoff/sardana_glm_flat_irq.toml --only lock,design,bench,coverage,mutants -j 4 \
 	  --out $(FLAT_IRQ_DIR)/function
+
+# Worst paths through the ECO's cells at SS (setup) and FF (hold), on the sign-off run's parasitics
+FLAT_IRQ_PATHS_DIR := $(FLAT_IRQ_DIR)/paths
+FLAT_IRQ_CELLS := eco_flat_irq_* u_ahb_regs.irq_enable*4* u_ahb_regs.irq_status*4*
+.PHONY: flat-irq-paths
+flat-irq-paths:
+	rm -rf $(FLAT_IRQ_PATHS_DIR) && mkdir -p $(FLAT_IRQ_PATHS_DIR)
+	for run in "SS max $(SLOW_LIB_FILES)" "FF min $(FAST_LIB_FILES)"; do \
+	  set -- $$run; corner=$$1; side=$$2; shift 2; \
+	  LIB_FILES="$$*" CORNER=$$corner PATH_DELAY=$$side INPUT_DEF=$(FLAT_IRQ_FINAL_DIR)/sardana_glm.def \
+	    SPEF_FILE=$(FLAT_IRQ_SIGNOFF_DIR)/parasitics/$$corner.spef MODE_SDC=constraints/sardana_glm_func.sdc \
+	    ECO_CELLS='$(FLAT_IRQ_CELLS)' REPORT_DIR=$(FLAT_IRQ_PATHS_DIR) \
+	    openroad -no_splash -no_init -threads 2 -exit scripts/eco_paths.tcl > $(FLAT_IRQ_PATHS_DIR)/$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	grep -h '^eco_paths' $(FLAT_IRQ_PATHS_DIR)/*.log; \
+	! grep -l -E '^Error' $(FLAT_IRQ_PATHS_DIR)/*.log
