@@ -6,7 +6,8 @@ overflow is the global placer's density overflow. The clock tree runs give both 
 the global routes both corners on their own parasitics and the router's overflow in tracks. ``signoff.csv`` holds
 the main figures of the whole sign-off run signoff-5 (release 1.1), written by ``make signoff SIGNOFF_ARGS=--record``,
 which passes --record to ``signoff run``; it held signoff-2's figures until then. Later runs are held to it, and it is
-not edited by hand.
+not edited by hand. Since signoff-7 it also holds release 1.2's figures under the name sardana_glm_flat_irq, written
+by ``make signoff FLAT_IRQ_SIGNOFF_ARGS=--record``.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +416,40 @@ not edited by hand.
      - 
      - 
      - LEF 261.36 x 174.96 um
+   * - `bench-flat-irq-1 <bench-flat-irq-1.rst>`_
+     - release 1.2's bench patch: the FLAT cases in the regs run, each failing on its broken RTL copy (17 copies);
+       function checks of the patched copy pass (a first patch with a thirteenth run failed the design check)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `eco-flat-irq-1 <eco-flat-irq-1.rst>`_
+     - ECO on release 1.1's final database: 34 cells and 2 flops added, 7 gates removed, none moved, 111 nets
+       routed again (124 by the frozen check), chain 15 203 flops
+     - +23.6 (flow, SS)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 0 (router)
+     - 112,115 cells
+   * - `drc-classes-1 <drc-classes-1.rst>`_
+     - the stock DRC rule classes of releases 1.0, 1.1 and 1.2 by rule; the two rules that only 1.1 showed come from
+       two kit cells' layouts, in windows that 1.0's sample did not draw
+     - not run
+     - not run
+     - not run
+     - not run
+     - 42,481 / 44,592 / 44,612 stock markers
+     - 
+   * - `signoff-7 <signoff-7.rst>`_
+     - make signoff on a clean clone of 03d0b9d: release 1.1 SIGNOFF PASS, 29 passed, record 21 of 21; release 1.2
+       (ECO) SIGNOFF PASS, 29 passed, frozen and ECO goals included, figures recorded; every own check passed on
+       both layouts; views-5 (the ECO's views) 20 passed
+     - +32.4 (func SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (44,612 stock markers)
+     - 112,115 cells

@@ -18,3 +18,22 @@ sardana_glm,setup_slack_ns,0.032418
 sardana_glm,synth_cells,92907
 sardana_glm,timed_endpoints,89388
 sardana_glm,wire_length_um,1.08213e+06
+sardana_glm_flat_irq,bench_idle_end_ns,4528
+sardana_glm_flat_irq,bench_idle_start_ns,528
+sardana_glm_flat_irq,bench_read_slack_cycles,221
+sardana_glm_flat_irq,bench_window_cycles,128
+sardana_glm_flat_irq,bench_workload_end_ns,34073
+sardana_glm_flat_irq,bench_workload_start_ns,528
+sardana_glm_flat_irq,cell_area_um2,17770.3
+sardana_glm_flat_irq,core_area_um2,43861.3
+sardana_glm_flat_irq,die_area_um2,45727.5
+sardana_glm_flat_irq,excepted_endpoints,576
+sardana_glm_flat_irq,exceptions,8
+sardana_glm_flat_irq,hold_slack_ns,0.008661
+sardana_glm_flat_irq,max_delays_ns,11
+sardana_glm_flat_irq,period_ns,1
+sardana_glm_flat_irq,power_mw,42.7726
+sardana_glm_flat_irq,setup_slack_ns,0.032418
+sardana_glm_flat_irq,synth_cells,92748
+sardana_glm_flat_irq,timed_endpoints,89396
+sardana_glm_flat_irq,wire_length_um,1.08387e+06
