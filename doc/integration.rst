@@ -249,7 +249,7 @@ Scan
 ----
 
 There are 16 chains. Chains 0 to 14 hold the 21,315 pix_clk flip-flops, 1,421 each, and chain 15 holds the 201
-hclk flip-flops (route-6). scan_en high selects shift, and it must be low in operation. Each chain is shifted by its
+hclk flip-flops (route-6), 203 from release 1.2. scan_en high selects shift, and it must be low in operation. Each chain is shifted by its
 own clock at up to 100 MHz, since there is no lockup latch between the clocks. The scan flip-flop (SDFH) has only
 an inverted output, so a chain's data is inverted at every stage. The scan pins of chain i stand above that
 chain on the north edge.
@@ -393,3 +393,24 @@ idle. On a build of release 1.0's netlist with only that change (record idle-pow
 fell from 10.76% to 8.95% of full load at TT, and the SRAMs' idle figure from 16.9 to 0.8 mW in the abstract's
 Liberty view. On route 6 itself sign-off put the power at TT on the workload at 42.8 mW (signoff-5), of which 24.5 mW
 is the SRAMs' share from that view, against 54.6 mW with 35.0 mW of SRAM in release 1.0 (signoff-4).
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 adds IRQ_STATUS and IRQ_ENABLE bit 4, FLAT, which is set when FLAT_WINDOWS changes, as bits 0 to 3
+follow their counters (Sardana-GLM interface, Interrupts). Software that enables it gets irq for flat windows;
+software written for release 1.1 never writes the bit and sees no change. The ID register reads the same in both
+releases. The change is an ECO on release 1.1's routed layout (run record ECO flat interrupt 1), so the outline,
+the pins with their shapes and order, the SRAMs, the power grid, the placement of every other cell and the clock
+tree stay as they were. The integrator's changes are these:
+
+- The register map: bit 4 of IRQ_ENABLE (0x00C) and IRQ_STATUS (0x010).
+- Scan chain 15 holds 203 hclk flip-flops instead of 201. The two new flip-flops stand in the middle of the
+  chain, after pivot_floor[16] and pivot_floor[24], so scan_in[15] and scan_out[15] keep their places and a test
+  program must shift chain 15 two cycles longer. Chains 0 to 14 are unchanged.
+- The hclk tree has 203 sinks. Its skew at the registers is 2.9 ps at SS and 2.5 ps at FF (1.7 and 1.8 in release
+  1.1), and insertion 111.1 to 114.0 ps at SS.
+- The views are written again from the ECO's database (views-5). Their ports, abstract and pin plan equal release
+  1.1's, and the models stay within 3.5 ps of the block's own port slacks at every corner (hrdata[4], whose read
+  path the ECO changed, has the largest difference at SS and TT). The GDS, netlists and SPEF replace release 1.1's.
+
