@@ -185,8 +185,7 @@ views-check: $(VIEW_FILES) scripts/check_views.tcl scripts/port_slacks.tcl
 	exit $$status
 
 # The whole sign-off from a clean checkout: the flow to GDS, the sign-off command, and beside it the project's own
-# checks on the final layout and the views; then the timing tables from the sign-off's reports. Release 1.2's ECO
-# and its sign-off follow, once release 1.1's sign-off has ended, since two sign-off runs do not fit in memory. Each step runs even
+# checks on the final layout and the views; then the timing tables from the sign-off's reports. Each step runs even
 # when one before it fails; the target fails if any did. A closing run after a change that moves the main figures
 # is made with SIGNOFF_ARGS=--record, which writes them to runs/signoff.csv for the next runs to be held to.
 SIGNOFF_THREADS ?= 8
@@ -212,10 +211,7 @@ signoff: $(FINAL_DIR)/sardana_glm.gds
 	tail -3 $(BUILD_DIR)/signoff.log; \
 	[ "$$(cat $(BUILD_DIR)/signoff.status)" = 0 ] || status=1; \
 	$(MAKE) timing-tables || status=1; \
-	$(MAKE) flat-irq-signoff || status=1; \
 	exit $$status
-
-include eco/flat_irq/eco.mk
 
 # Timing by clock, mode and corner and the worst paths, from the sign-off run's reports and a timing session of
 # its own on the final DEF at each corner
@@ -386,10 +382,9 @@ idle-power: $(IDLE_POWER_DB) $(foreach run,$(IDLE_POWER_RUNS),$(IDLE_POWER_DIR)/
 	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) \
 	  $(TIMED) $(RUN_LAYOUT) scripts/idle_power.tcl 2>&1 | tee $(IDLE_POWER_DIR)/idle_power.log
 
-# Landing checks: the bench and its mutants beside the flow through placement, and the same function checks of
-# release 1.2's patched RTL and bench
+# Landing checks: the bench and its mutants beside the flow through placement
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-function ci-flow flat-irq-ci
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 ci-function:
 	signoff run signoff/sardana_glm.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/function

@@ -132,8 +132,8 @@ module glm_ahb_regs_tb;
   // Register model of the hclk side
   logic        model_enable = 1'b0;
   logic [31:0] model_floor = 32'h3F80_0000;
-  logic [3:0]  model_irq_enable = '0;
-  logic [3:0]  w1c_mask = '0;
+  logic [4:0]  model_irq_enable = '0;
+  logic [4:0]  w1c_mask = '0;
   bit          allowed_pair [logic [32:0]];
 
   function automatic void note_pair();
@@ -307,8 +307,8 @@ module glm_ahb_regs_tb;
   // Interrupt model
   // A bit is set at the edge where its counter's copy changes, unless that edge takes the first copy after hresetn.
   logic [96:0] previous_copy = '0;
-  logic [3:0]  model_status = '0;
-  logic [3:0]  pending_clear = '0;
+  logic [4:0]  model_status = '0;
+  logic [4:0]  pending_clear = '0;
   logic        first_copy_pending = 1'b1;
   logic        capture_seen = 1'b0;
   logic        previous_irq_model = 1'b0;
@@ -325,7 +325,7 @@ module glm_ahb_regs_tb;
 
   always @(negedge hclk) begin
     logic [96:0] copy_now;
-    logic [3:0]  set_bits;
+    logic [4:0]  set_bits;
     copy_now = dut.counter_copy;
     if (reset_edge) begin
       model_status = '0;
@@ -337,6 +337,7 @@ module glm_ahb_regs_tb;
         set_bits[1] = copy_now[79:64] != previous_copy[79:64];
         set_bits[2] = copy_now[47:32] != previous_copy[47:32];
         set_bits[3] = copy_now[31:16] != previous_copy[31:16];
+        set_bits[4] = copy_now[95:80] != previous_copy[95:80];
       end
       if (capture_seen) begin
         first_copy_pending = 1'b0;
@@ -387,7 +388,7 @@ module glm_ahb_regs_tb;
     case (address[11:2])
       10'h001: model_enable = data[0];
       10'h002: model_floor = data;
-      10'h003: model_irq_enable = data[3:0];
+      10'h003: model_irq_enable = data[4:0];
       default: ;
     endcase
     note_pair();
@@ -418,7 +419,7 @@ module glm_ahb_regs_tb;
       if (i > 0 && ops[i-1].write) begin
         hwdata = ops[i-1].data;
         if (ops[i-1].address[11:2] == 10'h004) begin
-          w1c_mask = ops[i-1].data[3:0];
+          w1c_mask = ops[i-1].data[4:0];
         end
       end else begin
         hwdata = $urandom;
@@ -627,7 +628,7 @@ module glm_ahb_regs_tb;
     bus_write(ADDRESS_CTRL, 32'hFFFF_FFFF);
     expect_read(ADDRESS_CTRL, 32'h1, "CTRL keeps bit 0");
     bus_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFF5);
-    expect_read(ADDRESS_IRQ_ENABLE, 32'h5, "IRQ_ENABLE keeps bits 3:0");
+    expect_read(ADDRESS_IRQ_ENABLE, 32'h15, "IRQ_ENABLE keeps bits 4:0");
     bus_write(ADDRESS_IRQ_ENABLE, 32'h0);
 
     // Writes and reads back to back, each read in the transfer after its write
@@ -644,7 +645,7 @@ module glm_ahb_regs_tb;
       bus_sequence(ops);
       check(read_results[0] === value, "PIVOT_FLOOR read right after its write");
       check(read_results[1] === {31'h0, ~value[0]}, "CTRL read right after its write");
-      check(read_results[2] === {28'h0, value[3:0]}, "IRQ_ENABLE read right after its write");
+      check(read_results[2] === {27'h0, value[4:0]}, "IRQ_ENABLE read right after its write");
     end
 
     // Read-only and unlisted registers ignore writes
@@ -741,16 +742,16 @@ module glm_ahb_regs_tb;
       expect_read(ADDRESS_STATUS, {30'h0, 1'b0, model_busy}, "STATUS.BUSY follows busy");
       bus_write(ADDRESS_IRQ_STATUS, $urandom);
     end
-    bus_write(ADDRESS_IRQ_STATUS, 32'hF);
+    bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
     expect_read(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS cleared");
   endtask
 
   // Each interrupt source alone, and irq within two cycles of a change of IRQ_STATUS or IRQ_ENABLE
   task automatic test_interrupts();
-    int index [4] = '{0, 4, 2, 1};
-    bus_write(ADDRESS_IRQ_STATUS, 32'hF);
+    int index [5] = '{0, 4, 2, 1, 5};
+    bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
     bus_write(ADDRESS_IRQ_ENABLE, 32'h0);
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
       pix_pulse_one(index[bit_index], 3);
       delay(counter_limit);
       expect_read(ADDRESS_IRQ_STATUS, 32'(1 << bit_index), "single IRQ_STATUS bit");
@@ -767,11 +768,10 @@ module glm_ahb_regs_tb;
       bus_write(ADDRESS_IRQ_ENABLE, 32'h0);
     end
 
-    // WINDOWS_DONE and FLAT_WINDOWS have no interrupt
+    // WINDOWS_DONE has no interrupt
     pix_pulse_one(3, 1);
-    pix_pulse_one(5, 1);
     delay(counter_limit);
-    expect_read(ADDRESS_IRQ_STATUS, 32'h0, "no interrupt from WINDOWS_DONE or FLAT_WINDOWS");
+    expect_read(ADDRESS_IRQ_STATUS, 32'h0, "no interrupt from WINDOWS_DONE");
     check_counters("single pulses");
   endtask
 
@@ -780,14 +780,14 @@ module glm_ahb_regs_tb;
     bus_op_t ops[$];
     int start;
     start = set_clear_meetings;
-    bus_write(ADDRESS_IRQ_ENABLE, 32'hF);
+    bus_write(ADDRESS_IRQ_ENABLE, 32'h1F);
     fork
       pix_events(20000, 20);
       begin
         for (int i = 0; i < 300; i++) begin
           ops.delete();
           for (int k = 0; k < 30; k++) begin
-            ops.push_back('{ADDRESS_IRQ_STATUS, 1'b1, 32'($urandom_range(15))});
+            ops.push_back('{ADDRESS_IRQ_STATUS, 1'b1, 32'($urandom_range(31))});
           end
           bus_sequence(ops);
         end
@@ -795,7 +795,7 @@ module glm_ahb_regs_tb;
     join
     delay(counter_limit);
     check(set_clear_meetings > start, $sformatf("sets met clears %0d times", set_clear_meetings - start));
-    bus_write(ADDRESS_IRQ_STATUS, 32'hF);
+    bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
     check_counters("after set and clear");
   endtask
 
@@ -948,7 +948,7 @@ module glm_ahb_regs_tb;
       check_counters("counters after the pix_clk reset");
       hold_hclk(20);
       expect_read(ADDRESS_STATUS, {30'h0, 1'b0, model_busy}, "CONFIG_PENDING clear after the pix_clk reset");
-      bus_write(ADDRESS_IRQ_STATUS, 32'hF);
+      bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
     end
   endtask
 
