@@ -9,6 +9,7 @@
     "rtl/glm_regs_link.sv",
     "rtl/glm_regs_receiver.sv",
     "rtl/glm_regs_sender.sv",
+    "rtl/glm_version_pair.sv",
     "rtl/glm_ahb_regs.sv",
     "rtl/glm_sram_64x256.sv",
     "rtl/glm_block_bank.sv",

@@ -37,6 +37,7 @@ module glm_ahb_regs (
   output logic [31:0] cfg_floor
 );
 
+  // ID: the block's name in the upper three bytes, and the version byte, which metal sets (glm_version_pair)
   localparam logic [31:0] ID_VALUE = 32'h474C4D01;
   localparam logic [31:0] FLOOR_RESET = 32'h3F800000;
 
@@ -53,6 +54,7 @@ module glm_ahb_regs (
   localparam logic [9:0] WORD_WINDOWS_DROPPED = 10'h00C;
   localparam logic [9:0] WORD_FLAT_WINDOWS = 10'h00D;
 
+  logic [7:0]  version;
   logic        bus_reset;
   logic        transfer_valid;
   logic        size_ok;
@@ -182,11 +184,20 @@ module glm_ahb_regs (
     end
   end
 
+  // Version byte, one tie pair a bit, so that a change of metal alone sets another version
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_version
+    glm_version_pair #(
+      .VALUE (ID_VALUE[bit_index])
+    ) u_pair (
+      .value (version[bit_index])
+    );
+  end
+
   // Read data
   always_comb begin
     read_value = '0;
     case (phase_word)
-      WORD_ID: read_value = ID_VALUE;
+      WORD_ID: read_value = {ID_VALUE[31:8], version};
       WORD_CTRL: read_value = {31'b0, ctrl_enable};
       WORD_PIVOT_FLOOR: read_value = pivot_floor;
       WORD_IRQ_ENABLE: read_value = {27'b0, irq_enable};
