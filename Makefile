@@ -65,7 +65,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(SYNTH_DIR)/sardana_glm.v $(call stamp,floorpla
 place: $(PLACE_DIR)/place.odb
 $(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb $(call stamp,place,flow/config.mk flow/scripts/load.tcl \
     flow/scripts/place.tcl flow/scripts/solver_regions.tcl flow/scripts/scan_util.tcl flow/scripts/scan_stitch.tcl \
-    flow/scripts/report_stage.tcl)
+    flow/scripts/spares.tcl flow/scripts/report_stage.tcl)
 	@mkdir -p $(PLACE_DIR)
 	INPUT_DB=$< STAGE_DIR=$(PLACE_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
@@ -123,6 +123,7 @@ $(FINAL_DIR)/sardana_glm.gds: $(ECO_DIR)/eco.odb $(call stamp,final,scripts/gds_
 	cp $(ECO_DIR)/eco.odb $(FINAL_DIR)/sardana_glm.odb
 	cp $(ECO_DIR)/eco.def $(FINAL_DIR)/sardana_glm.def
 	cp $(ECO_DIR)/sardana_glm.spef $(FINAL_DIR)/sardana_glm.spef
+	cp $(PLACE_DIR)/spares.tsv $(FINAL_DIR)/spares.tsv
 	INPUT_DB=$< OUTPUT_NETLIST=$(FINAL_DIR)/sardana_glm.v $(RUN_LAYOUT) flow/scripts/write_netlist.tcl
 	$(PYTHON_KLAYOUT) scripts/gds_merge.py --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' $(FINAL_DIR)/sardana_glm.def $(FINAL_DIR)/partial.gds 2>&1 | tee $(FINAL_DIR)/gds.log
@@ -140,7 +141,8 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/,sardana_glm.lef sardana_glm.v sardana_gl
   sardana_glm.gds $(foreach corner,$(VIEW_CORNERS),sardana_glm_$(corner).lib) $(foreach mode,$(VIEW_MODES),sardana_glm_$(mode).sdc))
 VIEW_ENV = INPUT_DB=$(VIEWS_FROM)/sardana_glm.odb SPEF_FILE=$(VIEWS_FROM)/sardana_glm.spef STAGE_DIR=$(VIEWS_DIR)
 views: views-check
-$(FINAL_DIR)/sardana_glm.odb $(FINAL_DIR)/sardana_glm.v $(FINAL_DIR)/sardana_glm.spef: $(FINAL_DIR)/sardana_glm.gds
+$(FINAL_DIR)/sardana_glm.odb $(FINAL_DIR)/sardana_glm.def $(FINAL_DIR)/sardana_glm.v $(FINAL_DIR)/sardana_glm.spef \
+    $(FINAL_DIR)/spares.tsv: $(FINAL_DIR)/sardana_glm.gds
 $(VIEWS_DIR)/sardana_glm.lef: $(VIEWS_FROM)/sardana_glm.odb flow/scripts/write_views.tcl
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=abstract $(VIEW_ENV) $(TIMED) $(RUN_LAYOUT) flow/scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
@@ -198,6 +200,7 @@ signoff: $(FINAL_DIR)/sardana_glm.gds
 	  echo $$? > $(BUILD_DIR)/signoff.status; } & \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) vt-share || status=1; \
+	$(MAKE) spare-check || status=1; \
 	$(MAKE) clock-report CLOCK_REPORT_DB=$(FINAL_DIR)/sardana_glm.odb CLOCK_REPORT_DIR=$(FINAL_DIR) \
 	  CLOCK_REPORT_SPEF=$(FINAL_DIR)/sardana_glm.spef || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/sardana_glm.v SCAN_DIR=$(FINAL_DIR)/scan || status=1; \
@@ -229,6 +232,15 @@ timing-tables:
 	done; \
 	wait; \
 	python3 scripts/timing_tables.py $(SIGNOFF_DIR) $(TABLES_DIR) | tee $(TABLES_DIR)/tables.rst
+
+# Spare groups and version pairs on the final layout, against the placement step's record
+SPARE_DEF ?= $(FINAL_DIR)/sardana_glm.def
+SPARE_RECORD ?= $(FINAL_DIR)/spares.tsv
+SPARE_VERSION ?= 0x01
+.PHONY: spare-check
+spare-check: $(SPARE_DEF) $(SPARE_RECORD) scripts/check_spares.py scripts/units.py
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --record $(SPARE_RECORD) --version $(SPARE_VERSION) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --lib $(SLOW_LIB_FILES) 2>&1 | tee $(dir $(SPARE_DEF))spare_check.log
 
 # SLVT share of the final design
 VT_SHARE_DB ?= $(FINAL_DIR)/sardana_glm.odb
@@ -276,6 +288,8 @@ unit:
 # Gate-level runs: cell models from the Liberty functions of the slow corner, and the bench's SRAM model
 CELL_LIBRARIES := $(filter-out %/$(SRAM_MASTER).lib,$(SLOW_LIB_FILES))
 NETLIST_MODELS := tb/glm_sram_trace_pkg.sv tb/models/$(SRAM_MASTER).sv
+# Models of the library cells that the RTL instantiates: the clock gate and the version byte's tie cells
+RTL_CELL_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv
 CELL_MODELS = python3 scripts/scan_cell_models.py $(1) $(2) --skip $(SRAM_MASTER) $(CELL_LIBRARIES)
 
 # Logs of runs (RUN.log, with the exit code in RUN.status), then one count line over all of them.
@@ -305,7 +319,7 @@ RESET_RTL ?= $(RTL_FILES)
 RESET_NETLIST ?= $(PLACE_DIR)/sardana_glm.v
 reset-x: $(PLACE_DIR)/place.odb
 	@mkdir -p $(RESET_DIR)
-	$(TIMED) $(SIMULATE) glm_reset_x_tb $(RESET_RTL) $(NETLIST_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv \
+	$(TIMED) $(SIMULATE) glm_reset_x_tb $(RESET_RTL) $(NETLIST_MODELS) $(RTL_CELL_MODELS) \
 	  tb/reset/glm_reset_x_tb.sv > $(RESET_DIR)/rtl.log 2>&1; echo $$? > $(RESET_DIR)/rtl.status
 	$(call CELL_MODELS,$(RESET_NETLIST),$(RESET_DIR)/cells.v)
 	$(TIMED) $(SIMULATE_NETLIST) glm_reset_x_tb $(RESET_DIR)/cells.v $(NETLIST_MODELS) $(RESET_NETLIST) \
@@ -319,7 +333,7 @@ BENCH_DESIGN := design.json
 BENCH_RUNS := $(shell python3 -c 'import json; print(*(arg.removeprefix("+test=") for arg in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 BENCH_FILES := tb/glm_model_pkg.sv tb/sardana_glm_tb.sv
 BENCH_RTL := $(RTL_FILES)
-BENCH_RTL_FILES = $(call SIMULATE_DEFINE,GLM_WATCH_GATED_CLOCKS) $(BENCH_RTL) $(NETLIST_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv $(BENCH_FILES)
+BENCH_RTL_FILES = $(call SIMULATE_DEFINE,GLM_WATCH_GATED_CLOCKS) $(BENCH_RTL) $(NETLIST_MODELS) $(RTL_CELL_MODELS) $(BENCH_FILES)
 RUN_BENCH = /usr/bin/time -f %e -o $(2).time $(1) +test=$(3) +period_ns=1.0 > $(2).log 2>&1; echo $$? > $(2).status
 REPORT_BENCH = for run in $(1); do \
     verdict=fail; \

@@ -70,6 +70,21 @@ export PLACE_SEED = 1
 export SOLVER_REGION_DENSITY = 0.62
 export SOLVER_REGION_GAP = 2.16
 
+# Spare groups after the first global placement: two rows of cells each, on a triangular grid of SPARE_PITCH
+# (covering radius SPARE_PITCH / sqrt(3)), more where a sample of the rows is beyond SPARE_COVER_RADIUS, and a
+# second group beside each group with over SPARE_DENSE_RATIO times the mean count of registers
+export SPARE_ROW_BOTTOM = dff0:SDFHx1_ASAP7_75t_R dff1:SDFHx1_ASAP7_75t_R tielo:TIELOx1_ASAP7_75t_R \
+  inv0:INVx2_ASAP7_75t_R inv1:INVx2_ASAP7_75t_R nand0:NAND2x1_ASAP7_75t_R
+export SPARE_ROW_TOP = icg:ICGx2_ASAP7_75t_R tiehi:TIEHIx1_ASAP7_75t_R nand1:NAND2x1_ASAP7_75t_R \
+  nor0:NOR2x1_ASAP7_75t_R nor1:NOR2x1_ASAP7_75t_R aoi22:AOI22x1_ASAP7_75t_R oai22:OAI22x1_ASAP7_75t_R \
+  xor2:XOR2x1_ASAP7_75t_R buf:BUFx2_ASAP7_75t_R
+export SPARE_PITCH = 31
+export SPARE_COVER_RADIUS = 18
+export SPARE_SAMPLE_STEP = 2
+export SPARE_SEARCH_REACH = 12
+export SPARE_DENSE_RATIO = 1.6
+export SPARE_MAX_GROUPS = 64
+
 # Clock tree: fast corner beside the slow one, the SRAM's single view in both
 export FAST_LIB_FILES = $(foreach vt,$(ASAP7_USE_VT), \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \

@@ -120,6 +120,7 @@ def placement_picture(args, design, unit_of, outlines):
     # Cells by unit, SRAMs on their own
     macros = []
     present = set()
+    marks = {"spares": {}, "version": {}}
     for component in design.components:
         box = component_box(component, outlines)
         key = unit_of.get(component.name) or units.unit_of_name(component.name, component.master)
@@ -131,6 +132,15 @@ def placement_picture(args, design, unit_of, outlines):
             top.shapes(macro_layer).insert(box)
         else:
             top.shapes(layer_of[key]).insert(box)
+        if key in marks:
+            group = component.name.lstrip("\\").rsplit("_" if key == "spares" else ".u_tie", 1)[0]
+            marks[key][group] = marks[key].get(group, box) + box
+
+    # Spare groups and version pairs are a few microns wide, so each gets a framed mark of its unit's colour
+    mark_layers = {key: layout.layer(6 + index, 0) for index, key in enumerate(marks)}
+    for key, groups in marks.items():
+        for box in groups.values():
+            top.shapes(mark_layers[key]).insert(box.enlarged(1500 if key == "version" else 800))
 
     for stripe in design.stripes:
         half = stripe.width // 2
@@ -164,6 +174,8 @@ def placement_picture(args, design, unit_of, outlines):
     styles = [
         (label_layer, "#000000", None, 0, 1),
         (backing_layer, "#ffffff", "#ffffff", 0, 1),
+        (mark_layers["version"], units.UNITS[units.UNIT_INDEX["version"]].colour, "#000000", 0, 2),
+        (mark_layers["spares"], units.UNITS[units.UNIT_INDEX["spares"]].colour, "#000000", 0, 1),
         (die_layer, "#000000", None, 1, 2),
         (region_layer, "#000000", None, 1, 3),
         (strap_layers["M9"], "#202020", None, 9, 1),

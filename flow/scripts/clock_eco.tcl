@@ -191,6 +191,12 @@ proc place_and_route {round before {rewired {}}} {
 # estimates until the changes are routed and extracted.
 # The tree's nets were kept out of repair; here they are edited on purpose.
 unset_dont_touch [get_nets *]
+foreach pin [get_pins -of_objects [get_cells {spare_* *g_version*u_pair*}]] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    set_dont_touch $net
+  }
+}
 set tolerance $::env(CLOCK_ECO_TOLERANCE)
 set chains [dict create]
 set chain_cells [dict create]

@@ -20,22 +20,39 @@ foreach inst [$block getInsts] {
   set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
+# Spare groups, at most SPARE_MAX_GROUPS, count into the starting utilization
+set spare_area 0.0
+foreach item [concat $::env(SPARE_ROW_BOTTOM) $::env(SPARE_ROW_TOP)] {
+  set master [[ord::get_db] findMaster [lindex [split $item :] 1]]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set spare_area [expr {$spare_area * $::env(SPARE_MAX_GROUPS)}]
+
 # Core at the starting utilization and aspect ratio, on the floorplan grid
 set grid $::env(FLOORPLAN_GRID)
-set core_area [expr {$synth_area / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_area [expr {($synth_area + $spare_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_width [expr {$grid * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $grid)}]
 set core_height [expr {$grid * round($core_width / $::env(CORE_ASPECT_RATIO) / $grid)}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: synthesized area %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $synth_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: synthesized area %.1f um2, spares up to %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.2f%% used at start" \
+  $synth_area $spare_area $core_width $core_height $die_width $die_height \
+  [expr {100 * ($synth_area + $spare_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 odb::dbDoubleProperty_create $block synth_area_um2 $synth_area
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Version pairs keep their tie cells and nets, since metal alone must be able to move a bit between them
+foreach inst [get_cells -hierarchical *g_version*u_pair*] {
+  set_dont_touch $inst
+  foreach pin [get_pins -of_objects $inst] {
+    set_dont_touch [get_nets -of_objects $pin]
+  }
+}
 
 # Tie cells, one for each load
 repair_tie_fanout

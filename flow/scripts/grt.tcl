@@ -56,6 +56,17 @@ if {$overflow < $::env(GRT_REPAIR_MAX_OVERFLOW)} {
   }
   puts $text
   set overflow [route_overflow $text]
+
+  # The incremental route reroutes only the changed nets and those beside its congestion. What it leaves over gets a
+  # whole route of its own with the congestion passes.
+  if {$overflow > 0} {
+    with_output_to_variable text {
+      global_route -allow_congestion -verbose -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+        -congestion_report_file $::env(STAGE_DIR)/congestion_rerouted.rpt
+    }
+    puts $text
+    set overflow [route_overflow $text]
+  }
   puts $figures "repair_cells [expr {[llength [$block getInsts]] - $cells_before}]"
   estimate_parasitics -global_routing
 }

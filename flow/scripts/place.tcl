@@ -19,6 +19,7 @@ foreach region [$block getRegions] {
 }
 
 source flow/scripts/scan_stitch.tcl
+source flow/scripts/spares.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # Port buffers, electrical repair and a first setup repair
