@@ -15,6 +15,7 @@ module glm_ahb_regs_tb;
   localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h010;
   localparam logic [11:0] ADDRESS_STATUS = 12'h014;
   localparam logic [11:0] ADDRESS_SWATHS = 12'h020;
+  localparam logic [11:0] ADDRESS_FLAT_WINDOWS = 12'h034;
 
   localparam logic [32:0] RESET_PAIR = {1'b0, 32'h3F80_0000};
 
@@ -828,6 +829,65 @@ module glm_ahb_regs_tb;
     check_counters("wrapped counters");
   endtask
 
+  // Every counter taken to 0xFFFF, IRQ_STATUS cleared, then one pix_clk cycle that wraps them all to 0. A copy in
+  // which a count falls must set its bit as one in which it rises does.
+  task automatic test_wrap_sets();
+    int remaining [6];
+    int step;
+    bit more;
+    for (int i = 0; i < 6; i++) begin
+      remaining[i] = int'(16'(16'hFFFF - model_count[i]));
+    end
+    do begin
+      @(posedge pix_clk);
+      #SKEW;
+      swath_done = remaining[0] > 0;
+      marker_error = remaining[2] > 0;
+      window_done = remaining[3] > 0;
+      flat_done = remaining[5] > 0;
+      step = remaining[1] < 31 ? remaining[1] : 31;
+      lines_discarded = step > 0;
+      lines_discarded_count = 5'(step);
+      remaining[1] -= step;
+      step = remaining[4] < 63 ? remaining[4] : 63;
+      window_dropped = step > 0;
+      dropped_count = 6'(step);
+      remaining[4] -= step;
+      more = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        if (i != 1 && i != 4 && remaining[i] > 0) begin
+          remaining[i]--;
+        end
+        more |= remaining[i] > 0;
+      end
+    end while (more);
+    @(posedge pix_clk);
+    #SKEW;
+    pix_idle();
+    delay(counter_limit);
+    check_counters("counters at 0xFFFF");
+    bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+    expect_read(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS clear before the wrap");
+
+    @(posedge pix_clk);
+    #SKEW;
+    swath_done = 1'b1;
+    marker_error = 1'b1;
+    window_done = 1'b1;
+    flat_done = 1'b1;
+    lines_discarded = 1'b1;
+    lines_discarded_count = 5'd1;
+    window_dropped = 1'b1;
+    dropped_count = 6'd1;
+    @(posedge pix_clk);
+    #SKEW;
+    pix_idle();
+    delay(counter_limit);
+    check_counters("counters wrapped to 0");
+    expect_read(ADDRESS_IRQ_STATUS, 32'h1F, "IRQ_STATUS after every counter wrapped from 0xFFFF to 0");
+    bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+  endtask
+
   // Waits for the start of a counter copy, then for up to edges more edges of the given clock
   task automatic aim_at_counter_copy(input bit on_pix_clk, input int edges);
     while (dut.counter_request !== 1'b0) begin
@@ -975,6 +1035,60 @@ module glm_ahb_regs_tb;
     end
   endtask
 
+  // pix_clk reset with the counters quiet and IRQ_STATUS clear. Neither the reset hold nor its release may set a
+  // bit. The copy of the zero counts sets the bit of every counter that was not zero, at the edge where a read of
+  // the counter first returns 0, so FLAT_WINDOWS and IRQ_STATUS are read in turn in every cycle until it does.
+  task automatic test_pix_reset_clear(input int rounds);
+    bus_op_t ops[$];
+    logic [4:0] expected;
+    realtime start;
+    bit zero_seen;
+    bit flat_seen;
+    for (int i = 0; i < rounds; i++) begin
+      pix_events($urandom_range(400), $urandom_range(1, 30));
+      pix_pulse_one(5, 1);
+      delay(counter_limit);
+      bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+      expect_read(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS clear before the pix_clk reset");
+      expected = {model_count[5] != 0, model_count[1] != 0, model_count[2] != 0, model_count[4] != 0,
+                  model_count[0] != 0};
+
+      @(posedge pix_clk);
+      #SKEW;
+      rst = 1'b1;
+      repeat ($urandom_range(1, 30)) begin
+        expect_read(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS while the pix_clk side is in reset");
+      end
+      @(posedge pix_clk);
+      #SKEW;
+      rst = 1'b0;
+
+      start = $realtime - SKEW;
+      zero_seen = 1'b0;
+      flat_seen = 1'b0;
+      while (!zero_seen && $realtime - start < counter_limit) begin
+        ops.delete();
+        for (int k = 0; k < 8; k++) begin
+          ops.push_back('{ADDRESS_FLAT_WINDOWS, 1'b0, 32'h0});
+          ops.push_back('{ADDRESS_IRQ_STATUS, 1'b0, 32'h0});
+        end
+        bus_sequence(ops);
+        for (int k = 0; k < read_results.size(); k += 2) begin
+          check(!flat_seen || read_results[k] === 32'h0,
+                $sformatf("FLAT_WINDOWS reads %08h after FLAT read set", read_results[k]));
+          zero_seen |= read_results[k] === 32'h0;
+          check(!zero_seen || read_results[k+1][4] === 1'b1,
+                $sformatf("IRQ_STATUS reads %08h after FLAT_WINDOWS read 0", read_results[k+1]));
+          flat_seen |= read_results[k+1][4] === 1'b1;
+        end
+      end
+      check(zero_seen, "FLAT_WINDOWS reads 0 after the pix_clk reset");
+      expect_read(ADDRESS_IRQ_STATUS, {27'h0, expected}, "IRQ_STATUS after the first copy of a pix_clk reset");
+      check_counters("counters after a pix_clk reset with IRQ_STATUS clear");
+      bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+    end
+  endtask
+
   // A pix_clk reset 1 to 3 cycles wide at each of the first 12 pix_clk edges of a counter copy, with fresh counts
   // in flight, so that a reload of the counter transfer near the capture would show.
   task automatic test_pix_reset_link();
@@ -1016,7 +1130,7 @@ module glm_ahb_regs_tb;
   // A transfer in the first cycle after hresetn rises
   task automatic test_first_cycle();
     bus_op_t ops[$];
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 6; i++) begin
       logic [31:0] floor;
       floor = $urandom;
       @(posedge hclk);
@@ -1025,11 +1139,17 @@ module glm_ahb_regs_tb;
       hold_hclk($urandom_range(1, 3));
       model_reset();
       ops.delete();
-      if (i % 2 == 0) begin
+      if (i % 3 == 0) begin
         ops.push_back('{ADDRESS_PIVOT_FLOOR, 1'b1, floor});
         ops.push_back('{ADDRESS_PIVOT_FLOOR, 1'b0, 32'h0});
         bus_sequence(ops, 1'b1);
         check(read_results[0] === floor, "write in the first cycle after hresetn");
+      end else if (i % 3 == 1) begin
+        ops.push_back('{ADDRESS_IRQ_ENABLE, 1'b1, floor | 32'h10});
+        ops.push_back('{ADDRESS_IRQ_ENABLE, 1'b0, 32'h0});
+        bus_sequence(ops, 1'b1);
+        check(read_results[0] === {27'h0, 1'b1, floor[3:0]},
+              $sformatf("IRQ_ENABLE written in the first cycle after hresetn reads %08h", read_results[0]));
       end else begin
         ops.push_back('{ADDRESS_ID, 1'b0, 32'h0});
         ops.push_back('{ADDRESS_CTRL, 1'b1, 32'h1});
@@ -1050,6 +1170,7 @@ module glm_ahb_regs_tb;
     test_bus_reset_in_counters(30);
     test_pix_reset(40);
     test_short_pix_reset(60);
+    test_pix_reset_clear(10);
     test_first_cycle();
     test_pix_reset_link();
   endtask
@@ -1072,6 +1193,7 @@ module glm_ahb_regs_tb;
     test_interrupts();
     test_set_and_clear();
     test_wrap();
+    test_wrap_sets();
     crossing_tests("pix_clk 1.0 ns, hclk 2.506 ns");
     $display("Longest configuration copy %0d ps", worst_config);
 
@@ -1097,6 +1219,7 @@ module glm_ahb_regs_tb;
     test_bus_reset_in_counters(10);
     test_pix_reset(10);
     test_short_pix_reset(20);
+    test_pix_reset_clear(5);
     test_pix_reset_link();
 
     $display("Captures: %0d configuration, %0d counters. Sets met clears %0d times.", config_captures,
