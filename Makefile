@@ -56,7 +56,7 @@ $(CONTEXT_DIR)/breakdown.txt: $(CONTEXT_DIR)/glm_solver_ctx.v scripts/context_br
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 $(FLOORPLAN_DIR)/floorplan.odb: $(SYNTH_DIR)/sardana_glm.v $(call stamp,floorplan,$(SDC_FILES) flow/config.mk \
     flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl flow/scripts/pin_place.tcl \
-    flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl)
+    flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl flow/pins.tsv)
 	@mkdir -p $(FLOORPLAN_DIR)
 	SYNTH_NETLIST=$< STAGE_DIR=$(FLOORPLAN_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log

@@ -37,7 +37,8 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export REGION_DENSITY_MAX_PCT = 75
 
-# Pins
+# Pins, from a table of release 1.1's pin placement: M4 on the west and east edges, M5 on the north edge
+export PIN_TABLE = flow/pins.tsv
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
