@@ -15,6 +15,13 @@ proc verdict {ok item text} {
   }
 }
 
+# Spare cells and the version byte's tie pairs are counted apart from the design's own cells.
+proc is_spare {inst} { string match spare_* [$inst getName] }
+proc is_version {inst} {
+  regexp {^u_ahb_regs\.g_version\\?\[\d+\\?\]\.u_pair\.u_tie_(high|low)$} [$inst getName]
+}
+proc area_of {inst} { expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]} }
+
 # Outline: starting utilization, aspect ratio and long side
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -28,11 +35,19 @@ if {$synth_property eq "NULL"} {
     [format "starting %.2f%% against %s%% (within 1 point)" $start $::env(CORE_UTILIZATION)]
 }
 set used 0.0
+set spare_cells 0
+set spare_used 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[is_spare $inst]} {
+    incr spare_cells
+    set spare_used [expr {$spare_used + [area_of $inst]}]
+  } else {
+    set used [expr {$used + [area_of $inst]}]
+  }
 }
 puts [format "     placed utilization %.2f%% (cells, taps and macros over the core)" [expr {100 * $used / $core_area}]]
+puts [format "     spare cells apart: %d cells, %.2f um2, %.3f%% of the core (%.2f%% with them)" $spare_cells $spare_used \
+  [expr {100 * $spare_used / $core_area}] [expr {100 * ($used + $spare_used) / $core_area}]]
 set ratio [expr {double([$core dx]) / [$core dy]}]
 verdict [expr {abs($ratio / $::env(CORE_ASPECT_RATIO) - 1) <= 0.02}] outline \
   [format "core %.2f x %.2f um, %.3f:1 east-west against %s:1" [um [$core dx]] [um [$core dy]] $ratio $::env(CORE_ASPECT_RATIO)]
@@ -81,21 +96,50 @@ if {[dict size $columns] == 3} {
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 set intruders 0
+set apart {}
+set apart_intruders 0
+set version_cells 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
+  set own [expr {![is_spare $inst] && ![is_version $inst]}]
+  if {!$own} {
+    lappend apart $inst
+  }
+  if {[is_version $inst]} {
+    incr version_cells
+  }
   set box [$inst getBBox]
   foreach sram $srams {
     set keepout [$sram getBBox]
     if {[$box xMax] > [$keepout xMin] - $halo_x && [$box xMin] < [$keepout xMax] + $halo_x
         && [$box yMax] > [$keepout yMin] - $halo_y && [$box yMin] < [$keepout yMax] + $halo_y} {
-      incr intruders
-      if {$intruders <= 5} {
+      if {$own} {
+        incr intruders
+        set count $intruders
+      } else {
+        incr apart_intruders
+        set count $apart_intruders
+      }
+      if {$count <= 5} {
         puts "     [$inst getName] stands in the keep-out of [$sram getName]"
       }
     }
   }
 }
 verdict [expr {$intruders == 0}] keepouts "$intruders cells within $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um of an SRAM"
+
+# Spare and version cells: out of the keep-outs, and held in place
+verdict [expr {$apart_intruders == 0}] spare_keepouts [format \
+  "%d of %d spare and %d version cells within %s x %s um of an SRAM" $apart_intruders [expr {[llength $apart] - $version_cells}] \
+  $version_cells $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+set loose {}
+foreach inst $apart {
+  if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+    lappend loose "[$inst getName] [$inst getPlacementStatus]"
+  }
+}
+verdict [expr {![llength $loose]}] spare_placement [format "%d of %d spare and version cells not LOCKED or FIRM%s" \
+  [llength $loose] [llength $apart] [expr {[llength $loose] ? " ([lindex $loose 0])" : ""}]]
 
 # Density by region
 # The regions follow the slice columns: west of slice 0, the strips above and below slices 0 and 1, the channel
@@ -115,17 +159,20 @@ if {[dict size $columns] == 3} {
     east [list $slice2_x0 [$core xMax]]]
   set regions [dict replace $regions east [list $slice2_x1 [$core xMax]]]
   set cell_area [dict create]
+  set spare_area [dict create]
   foreach {region span} $regions {
     dict set cell_area $region 0.0
+    dict set spare_area $region 0.0
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] in $::env(FILL_CELLS)} continue
     set box [$inst getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set sum [expr {[is_spare $inst] ? "spare_area" : "cell_area"}]
     foreach {region span} $regions {
       if {$centre >= [lindex $span 0] && $centre < [lindex $span 1]} {
-        dict set cell_area $region [expr {[dict get $cell_area $region] + [um [$master getWidth]] * [um [$master getHeight]]}]
+        dict set $sum $region [expr {[dict get [set $sum] $region] + [area_of $inst]}]
       }
     }
   }
@@ -140,8 +187,9 @@ if {[dict size $columns] == 3} {
     }
     set density [expr {100.0 * [dict get $cell_area $region] / $free}]
     verdict [expr {$density <= $::env(REGION_DENSITY_MAX_PCT)}] region_density \
-      [format "%-10s %6.1f um wide, %5.1f%% of %8.1f um2 (at most %s%%)" $region \
-        [um [expr {[lindex $span 1] - [lindex $span 0]}]] $density $free $::env(REGION_DENSITY_MAX_PCT)]
+      [format "%-10s %6.1f um wide, %5.1f%% of %8.1f um2 (at most %s%%), spare cells %.2f um2 apart (%.1f%% with them)" \
+        $region [um [expr {[lindex $span 1] - [lindex $span 0]}]] $density $free $::env(REGION_DENSITY_MAX_PCT) \
+        [dict get $spare_area $region] [expr {100.0 * ([dict get $cell_area $region] + [dict get $spare_area $region]) / $free}]]
   }
 }
 
@@ -212,13 +260,18 @@ verdict [expr {$high_pins == 0}] routing_layers "$high_pins pin shapes break the
 set plain 0
 set latches 0
 set flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_*_dff* [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+    continue
+  }
   if {[regexp {^(DFF|SDFL)} $master]} { incr plain }
   if {[regexp {^(DHL|DLL)} $master]} { incr latches }
   if {[string match SDFH* $master]} { lappend flops $inst }
 }
-verdict [expr {$plain == 0}] scan_flops "[llength $flops] scan flops, $plain flops without scan"
+verdict [expr {$plain == 0}] scan_flops "[llength $flops] scan flops, $plain flops without scan, [llength $spare_flops] spare flops apart"
 verdict [expr {$latches == 0}] scan_lockups "$latches latches (no lockup latches are planned)"
 
 set pix_chains [expr {$::env(SCAN_CHAINS) - 1}]
@@ -262,8 +315,12 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 verdict [expr {$shortest > 0 && 100.0 * ($longest - $shortest) / $shortest <= $::env(SCAN_BALANCE_PCT)}] scan_balance \
   "chains 0 to [expr {$pix_chains - 1}] hold $shortest to $longest flops (within $::env(SCAN_BALANCE_PCT)%)"
-verdict [expr {[dict size $on_chain] == [llength $flops]}] scan_chains \
-  "[dict size $on_chain] of [llength $flops] scan flops on a chain"
+set spares_on_chain [lmap name $spare_flops { expr {[dict exists $on_chain $name] ? $name : [continue]} }]
+verdict [expr {[dict size $on_chain] - [llength $spares_on_chain] == [llength $flops]}] scan_chains \
+  "[expr {[dict size $on_chain] - [llength $spares_on_chain]}] of [llength $flops] scan flops on a chain"
+verdict [expr {![llength $spares_on_chain]}] spare_scan [format "%d of %d spare flops on a chain%s" \
+  [llength $spares_on_chain] [llength $spare_flops] \
+  [expr {[llength $spares_on_chain] ? " ([lindex $spares_on_chain 0])" : ""}]]
 
 puts [expr {$failures ? "CHECK FAIL: $failures items" : "CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

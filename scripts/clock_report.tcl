@@ -28,12 +28,42 @@ proc verdict {ok text} {
   }
 }
 
-# Register clock pins by clock; macros and clock gates are no sinks
+# Spare flops stand on the trees and spare clock gates on a tie net; both are counted apart from the sinks
+set spare_flops 0
+set spare_gates 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    incr spare_gates
+    set want_tie 1
+  } elseif {[string match *_dff* [$inst getName]]} {
+    incr spare_flops
+    set want_tie 0
+  } else {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  set on_tie [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+  if {$net eq "NULL" || $on_tie != $want_tie} {
+    lappend spare_faults [$inst getName]
+  }
+}
+set spare_sinks 0
+
+# Register clock pins by clock; macros, clock gates and spare flops are no sinks of the figures below
 set sinks [dict create]
 foreach clock [all_clocks] {
   set pins {}
   foreach pin [all_registers -clock [get_name $clock] -rise_clock [get_name $clock] -edge_triggered -clock_pins] {
-    set master [[[$block findInst [get_full_name [$pin instance]]] getMaster] getName]
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_sinks
+      continue
+    }
     if {[string match ICG* $master] || $master eq $::env(SRAM_MASTER)} continue
     lappend pins $pin
   }
@@ -43,6 +73,10 @@ foreach clock [all_clocks] {
   }
   dict set sinks [get_name $clock] $pins
 }
+verdict [expr {![llength $spare_faults] && $spare_sinks == $spare_flops}] [format \
+  "spare cells apart: %d flops on the trees (%d reached by a clock), %d clock gates on a tie net%s" \
+  $spare_flops $spare_sinks $spare_gates \
+  [expr {[llength $spare_faults] ? ", off their tying: [lindex $spare_faults 0]" : ""}]]
 
 # Insertion delay and skew of each clock at each corner
 dict for {clock pins} $sinks {
@@ -70,7 +104,7 @@ dict for {clock pins} $sinks {
 
 # Clock gates under the root: arrival at their clock pins
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set pin [get_pins [$inst getName]/CLK]
   set line [format "     gate %-55s" [$inst getName]]
   foreach scene $scenes {

@@ -23,8 +23,15 @@ proc add_to {variable amount args} {
 }
 proc mw {watts} { format "%.3f" [expr {1000.0 * $watts}] }
 
-# Synthesized glue has no hierarchical name, so it falls under the top level.
+# Synthesized glue has no hierarchical name, so it falls under the top level. Spare cells and the version byte's
+# tie pairs are kept in groups of their own. The power report's JSON doubles the backslash before a bracket.
 proc group_of {name} {
+  if {[string match spare_* $name]} {
+    return "spare cells"
+  }
+  if {[regexp {^u_ahb_regs\.g_version\\*\[\d+\\*\]\.u_pair\.u_tie_(high|low)$} $name]} {
+    return "version cells"
+  }
   if {[regexp {^(u_[^.]+)} $name -> prefix]} {
     return $prefix
   }
@@ -93,8 +100,30 @@ foreach lib [[ord::get_db] getLibs] {
 set standard_cells [get_cells -filter [join $macro_filter " && "] *]
 
 # Registers by the clock net that reaches them, and that net's source: a gate, or a clock port when ungated
-set register_clock_pins [get_pins -of_objects [all_registers -cells] -filter "is_clock"]
-set gates [get_cells -filter "ref_name =~ ICG*" *]
+# Spare flops stand on the clock trees and spare clock gates on a tie net; both are counted apart.
+set register_clock_pins {}
+set spare_flops 0
+set spare_flops_clocked 0
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    incr spare_flops
+    set clock_net [get_nets -quiet -of_objects $pin]
+    if {$clock_net ne "" && ![regexp {^spare_.*_(low|high)$} [get_full_name $clock_net]]} {
+      incr spare_flops_clocked
+    }
+  } else {
+    lappend register_clock_pins $pin
+  }
+}
+set gates {}
+set spare_gates {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  if {[string match spare_* [get_full_name $gate]]} {
+    lappend spare_gates $gate
+  } else {
+    lappend gates $gate
+  }
+}
 set registers_on {}
 set prefixes_on {}
 foreach pin $register_clock_pins {
@@ -186,15 +215,25 @@ foreach run $runs {
   report_power -instances $standard_cells -digits 6 -format json > $instance_report
   set handle [open $instance_report]
   set by_group {}
+  set members {}
+  set leakage_of {}
   foreach line [split [read $handle] "\n"] {
     if {[regexp {"name": "(.*)",} $line -> instance]} {
       set name [group_of $instance]
+      add_to members 1 $name
+    } elseif {[regexp {"leakage": ([-+.0-9e]+)} $line -> leakage]} {
+      add_to leakage_of $leakage $name
     } elseif {[regexp {"total": ([-+.0-9e]+)} $line -> total]} {
       add_to by_group $total $name
     }
   }
   close $handle
   dict set power $run by_group $by_group
+  foreach name {"spare cells" "version cells"} {
+    foreach {sums key} [list $members count $by_group total $leakage_of leakage] {
+      dict set power $run apart $name $key [expr {[dict exists $sums $name] ? [dict get $sums $name] : 0}]
+    }
+  }
 
   # Clock edges at registers, from the rate at each clock net's source
   set clocked {}
@@ -244,6 +283,15 @@ puts [format "%-36s %10s %10s" "  of which sequential group" [mw [dict get $powe
 puts [format "%-36s %10s %10s" "clock port nets, estimate" [mw [dict get $power workload root]] [mw [dict get $power idle root]]]
 puts [format "%-36s %10s %10s" "SRAM macros, not in the ratio" [mw [dict get $power workload macro]] [mw [dict get $power idle macro]]]
 
+# Spare and version cells switch nothing but the spare flops' clock pins, so their share is small and given in nW.
+puts ""
+puts [format "%-36s %6s %10s %10s %10s" "cells apart, in the totals (nW)" cells workload idle leakage]
+foreach name {"spare cells" "version cells"} {
+  puts [format "  %-34s %6d %10.3f %10.3f %10.3f" $name [dict get $power idle apart $name count] \
+    [expr {1e9 * [dict get $power workload apart $name total]}] [expr {1e9 * [dict get $power idle apart $name total]}] \
+    [expr {1e9 * [dict get $power idle apart $name leakage]}]]
+}
+
 puts ""
 puts [format "%-36s %10s %10s %8s" "by instance prefix (mW)" workload idle "of idle"]
 set idle_groups [dict get $power idle by_group]
@@ -258,6 +306,7 @@ foreach {name watts} [lsort -real -decreasing -stride 2 -index 1 $idle_groups] {
 
 puts ""
 puts [format "%-36s %10s %10s" "registers clocked (of [llength $register_clock_pins])" workload idle]
+puts [format "  %s: %d, %d on a clock tree" "spare flops apart" $spare_flops $spare_flops_clocked]
 set idle_clocked [dict get $power idle clocked]
 foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $idle_clocked] {
   set workload_count 0
@@ -299,6 +348,14 @@ foreach port [get_ports {pix_clk hclk}] {
 verdict [expr {![llength $unannotated_gates]}] gate_activity [format "%d of %d clock gate outputs from the VCD%s" \
   [expr {[llength $gates] - [llength [lsort -unique [lmap item $unannotated_gates { lindex $item 0 }]]]}] [llength $gates] \
   [expr {[llength $unannotated_gates] ? ", not [lindex $unannotated_gates 0]" : ""}]]
+set tied_low 0
+foreach gate $spare_gates {
+  set enable [get_nets -quiet -of_objects [get_pins [get_full_name $gate]/ENA]]
+  if {$enable ne "" && [string match spare_*_low [get_full_name $enable]]} {
+    incr tied_low
+  }
+}
+puts [format "  %-62s %9d" "spare clock gates apart, $tied_low with the enable on a tie-low net" [llength $spare_gates]]
 verdict [expr {![llength $open_gates] && [llength $gates]}] open_gates [format "%d of %d clock gates pass edges while idle%s" \
   [llength $open_gates] [llength $gates] [expr {[llength $open_gates] ? " ([join $open_gates {, }])" : ""}]]
 puts ""
