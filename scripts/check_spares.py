@@ -23,7 +23,6 @@ LOW_INPUTS = {"dff0": {"D", "SE", "SI"}, "dff1": {"D", "SE", "SI"}, "icg": {"CLK
 # Spare flops stand on the clock tree: the register block's groups on hclk, the others on pix_clk
 CLOCK_OF_GROUP = {"registers": "hclk"}
 DEFAULT_CLOCK = "pix_clk"
-CLOCK_INPUTS = ("A", "CLK")
 EXCLUDED_MASTERS = re.compile(r"(FILLER|DECAP|TAPCELL)")
 SPARE_NAME = re.compile(r"spare_(g\d{3})_(\w+)$")
 VERSION_BITS = 8
@@ -403,8 +402,15 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
             inst, pin = source
             if inst == "PIN":
                 return pin
-            inputs = pins_of.get(inst, {})
-            net = next((inputs[name] for name in CLOCK_INPUTS if name in inputs), None)
+            # Only buffers, inverters and clock gates carry the clock on: a flop's or gate's output is data.
+            master = components[inst].master
+            pins = macros[master].inputs
+            if pins == {"A"}:
+                net = pins_of.get(inst, {}).get("A")
+            elif {"CLK", "ENA"} <= pins and master not in flops:
+                net = pins_of.get(inst, {}).get("CLK")
+            else:
+                return f"{inst}/{pin}"
             if net is None:
                 return None
         return None
@@ -420,7 +426,7 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
                 clock = CLOCK_OF_GROUP.get(record.groups.get(group, ("",))[0], DEFAULT_CLOCK)
                 root = clock_root(net) if net else None
                 if root != clock:
-                    flop_faults.append(f"{name}/CLK on {net or 'no net'}, from {root or 'no clock'}, not {clock}")
+                    flop_faults.append(f"{name}/CLK on {net or 'no net'}, from {root or 'no driver'}, not {clock}")
                 continue
             if net not in own:
                 input_faults.append(f"{name}/{pin} on {net or 'no net'}")
