@@ -504,6 +504,83 @@ place_and_route 1 $before [dict keys $rewired_nets]
 set means [leaf_means]
 puts $figures [format "routed_leaf_means_ps %.1f to %.1f" [tcl::mathfunc::min {*}[dict values $means]] \
   [tcl::mathfunc::max {*}[dict values $means]]]
+
+# Leaves that routing made late
+# Where a cluster of leaf drivers left no room, legalization put a delay cell up to 14 um from its chain, and the
+# routed wires to it and back made its leaf up to 20 ps later than the passes had measured on the stacked cells. In
+# each leaf beyond the skew bound, the delay cell farthest from its neighbours is taken out and its nets joined,
+# the changed nets are routed again, and then the cells of those chains are set one Vt faster or slower until each
+# leaf comes nearest the median of the leaves.
+proc span {inst} {
+  set box [$inst getBBox]
+  set span 0
+  foreach pin {A Y} {
+    set net [[$inst findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set other [[$iterm getInst] getBBox]
+      set span [expr {$span + abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter])}]
+    }
+  }
+  return $span
+}
+set latest [expr {[tcl::mathfunc::min {*}[dict values $means]] + $::env(CTS_MAX_SKEW) - $tolerance}]
+set late_leaves {}
+dict for {driver mean} $means {
+  if {$mean > $latest && [dict exists $chain_cells $driver] && [llength [dict get $chain_cells $driver]]} {
+    lappend late_leaves $driver
+  }
+}
+puts $figures "late_leaves [llength $late_leaves]"
+set taken_out 0
+if {[llength $late_leaves]} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+  }
+  global_route -start_incremental
+  set joined_nets {}
+  foreach driver $late_leaves {
+    set farthest ""
+    set farthest_span -1
+    foreach name [dict get $chain_cells $driver] {
+      set inst [$block findInst $name]
+      if {[span $inst] > $farthest_span} {
+        set farthest $inst
+        set farthest_span [span $inst]
+      }
+    }
+    set name [$farthest getName]
+    set upstream [[$farthest findITerm A] getNet]
+    set downstream [[$farthest findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$downstream getITerms] {
+      if {[$iterm getInst] ne $farthest} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $farthest
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+    odb::dbNet_destroy $downstream
+    dict set chain_cells $driver [lsearch -all -inline -not -exact [dict get $chain_cells $driver] $name]
+    lappend joined_nets [$upstream getName]
+    incr taken_out
+  }
+  remove_fill
+  place_and_route 2 $before $joined_nets
+  set means [leaf_means]
+  set median [lindex [lsort -real [dict values $means]] [expr {[dict size $means] / 2}]]
+  set retuned 0
+  foreach driver $late_leaves {
+    incr retuned [retune_chain $driver [expr {$median - [dict get $means $driver]}]]
+  }
+  set means [leaf_means]
+  puts $figures [format "corrected_leaf_means_ps %.1f to %.1f, %d cells retuned" \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $retuned]
+}
 set scan_clock [dict create]
 set scan_routed {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
@@ -579,11 +656,11 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts $figures [format "hold_cells %d" [expr {[llength [$block getInsts]] - $cells_before}]]
 remove_fill
-place_and_route 2 $before
+place_and_route 3 $before
 set means [leaf_means]
 puts $figures [format "final_leaf_means_ps %.1f to %.1f" [tcl::mathfunc::min {*}[dict values $means]] \
   [tcl::mathfunc::max {*}[dict values $means]]]
-puts $figures "delay_cells [llength $added]"
+puts $figures "delay_cells [expr {[llength $added] - $taken_out}]"
 set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
 check_placement
 write_db $::env(STAGE_DIR)/eco.odb
