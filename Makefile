@@ -214,6 +214,7 @@ signoff: $(FINAL_DIR)/sardana_glm.gds
 	tail -3 $(BUILD_DIR)/signoff.log; \
 	[ "$$(cat $(BUILD_DIR)/signoff.status)" = 0 ] || status=1; \
 	$(MAKE) timing-tables || status=1; \
+	$(MAKE) version-trial version-trial-frozen version-trial-read || status=1; \
 	exit $$status
 
 # Timing by clock, mode and corner and the worst paths, from the sign-off run's reports and a timing session of
@@ -241,6 +242,34 @@ SPARE_VERSION ?= 0x01
 spare-check: $(SPARE_DEF) $(SPARE_RECORD) scripts/check_spares.py scripts/units.py
 	python3 scripts/check_spares.py --def $(SPARE_DEF) --record $(SPARE_RECORD) --version $(SPARE_VERSION) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --lib $(SLOW_LIB_FILES) 2>&1 | tee $(dir $(SPARE_DEF))spare_check.log
+
+# Version byte trial: the byte set by metal alone on a copy of the final database, sign-off's frozen check on it,
+# and a gate-level read of ID from its netlist
+VERSION_TRIAL_FROM ?= $(FINAL_DIR)
+VERSION_TRIAL_DIR ?= $(BUILD_DIR)/version_trial
+VERSION_BYTE ?= 0x02
+VERSION_TRIAL_ID ?= 474C4D02
+.PHONY: version-trial version-trial-frozen version-trial-read
+version-trial: $(VERSION_TRIAL_DIR)/sardana_glm.def
+$(VERSION_TRIAL_DIR)/sardana_glm.def: $(VERSION_TRIAL_FROM)/sardana_glm.odb flow/scripts/version_trial.tcl \
+    flow/scripts/load.tcl
+	@mkdir -p $(VERSION_TRIAL_DIR)
+	INPUT_DB=$< VERSION_BYTE=$(VERSION_BYTE) STAGE_DIR=$(VERSION_TRIAL_DIR) \
+	  $(TIMED) $(RUN_LAYOUT) flow/scripts/version_trial.tcl 2>&1 | tee $(VERSION_TRIAL_DIR)/version_trial.log
+$(VERSION_TRIAL_DIR)/sardana_glm.v: $(VERSION_TRIAL_DIR)/sardana_glm.def
+
+version-trial-frozen: $(VERSION_TRIAL_DIR)/sardana_glm.def
+	signoff run signoff/sardana_glm_version_trial.toml --only frozen -D final=$(VERSION_TRIAL_FROM) \
+	  -D trial=$(VERSION_TRIAL_DIR) --out $(VERSION_TRIAL_DIR)/frozen 2>&1 | tee $(VERSION_TRIAL_DIR)/frozen.log
+
+# VERSION_READ_NETLIST may name another netlist, with the ID that it must read in VERSION_TRIAL_ID
+VERSION_READ_NETLIST ?= $(VERSION_TRIAL_DIR)/sardana_glm.v
+VERSION_READ_DIR ?= $(VERSION_TRIAL_DIR)/read
+version-trial-read: $(VERSION_READ_NETLIST)
+	@mkdir -p $(VERSION_READ_DIR)
+	$(call CELL_MODELS,$(VERSION_READ_NETLIST),$(VERSION_READ_DIR)/cells.v)
+	$(SIMULATE_NETLIST) glm_version_read_tb $(VERSION_READ_DIR)/cells.v $(NETLIST_MODELS) $(VERSION_READ_NETLIST) \
+	  tb/version/glm_version_read_tb.sv +expected_id=$(VERSION_TRIAL_ID) 2>&1 | tee $(VERSION_READ_DIR)/read.log
 
 # SLVT share of the final design
 VT_SHARE_DB ?= $(FINAL_DIR)/sardana_glm.odb
