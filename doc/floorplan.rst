@@ -6,7 +6,8 @@ and the coefficient output on the east edge. This document derives every number 
 (``flow/config.mk``) and scripts (``flow/scripts/``) from the synthesized netlist. The figures are those of route 6,
 the final layout of release 1.1, and of its synthesis, so they move with the RTL. The scripts compute the outline at
 run time by the same rules, and the region widths are set again from a new synthesis when a unit grows past its
-grid step.
+grid step. Release 1.3 keeps release 1.1's outline and pins and adds spare cell groups, which are derived in Spare
+groups with the figures of its release run.
 
 Synthesized size
 ----------------
@@ -97,6 +98,9 @@ core of 270.00 x 179.28 um and a die of 274.32 x 183.60 um.
 After the scan swap, taps, port buffers and repair the placed utilization of route 6 is 59.6% (cells, taps and
 SRAMs over the core).
 
+From release 1.3 the floorplan also counts the budget of the spare groups into the starting utilization. The
+outline stays release 1.1's (see Spare groups).
+
 The floorplan check also reports the density of each region, the standard-cell area with its centre in the
 region over the region's free area, and fails one above 75% (``REGION_DENSITY_MAX_PCT``), which leaves room for
 the clock tree and hold buffers. The placement of route 6 gave these densities, and every item of the check
@@ -186,6 +190,12 @@ Pins
 ----
 
 Pins on the west and east edges are on M4, those on the north edge on M5 (``IO_PLACER_H``, ``IO_PLACER_V``).
+The table below gives the rules by which release 1.1's final layout placed them. From release 1.3 the floorplan
+places every pin from a table of that placement, ``flow/pins.tsv`` (``PIN_TABLE``), with each pin's layer, centre
+and size. ``scripts/pin_table.py`` generated it from release 1.1's final DEF. The pin placer had placed the pins by
+the netlist's connections, and release 1.3's netlist moved 355 of the 395 signal pins along their edges that way.
+With the table, a new netlist keeps the pins of releases 1.1 and 1.2, and the floorplan stops when the table and
+the design's ports differ in number.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +402,184 @@ folder, and ``scripts/layout_picture.py --regions`` draws them over the placemen
 the figures on release 1.0's netlist, where each context stayed in one piece near its band. Route 6's placement met
 pix_clk with 15.5 ps to spare on placement wires. Its picture was not drawn, so the contexts' final places on the
 new netlist are not checked here.
+
+Spare groups
+------------
+
+Release 1.3 carries spare cells for fixes in metal alone. A placement step (``flow/scripts/spares.tcl``), run after
+the first global placement and the scan stitch, inserts them in groups of 15 cells, puts each group on the nearest
+free sites to its target in two rows, and locks it. The incremental placement that follows places the design's
+cells around the groups. The eight version pairs of ID are placed in the same step, each pair side by side where
+placement had put the cell that carries its bit.
+
+Contents
+~~~~~~~~
+
+The group holds the cells that release 1.2's ECO used and those that a fix to a register or a counter needs. That
+ECO's 34 logic cells were XOR2, OR4, OR5, AO and OA complex gates, NAND2 and INV (run record ECO flat interrupt 1).
+A register or counter fix also needs flops, a clock gate, an XOR for each bit of an increment, and AOI, OAI, NAND
+and NOR gates, from which wider gates such as the ECO's OR4 and OR5 are built. Every cell is RVT, the Vt of most of
+the design's cells (71.1% in the final layout of signoff-8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells (kind)
+     - Master
+     - Area (um2)
+   * - inv0, inv1
+     - INVx2_ASAP7_75t_R
+     - 2 x 0.058
+   * - nand0, nand1
+     - NAND2x1_ASAP7_75t_R
+     - 2 x 0.087
+   * - nor0, nor1
+     - NOR2x1_ASAP7_75t_R
+     - 2 x 0.087
+   * - aoi22, oai22
+     - AOI22x1_ASAP7_75t_R, OAI22x1_ASAP7_75t_R
+     - 2 x 0.146
+   * - xor2
+     - XOR2x1_ASAP7_75t_R
+     - 0.175
+   * - buf
+     - BUFx2_ASAP7_75t_R
+     - 0.073
+   * - dff0, dff1
+     - SDFHx1_ASAP7_75t_R, the design's scan flop
+     - 2 x 0.365
+   * - icg
+     - ICGx2_ASAP7_75t_R
+     - 0.277
+   * - tiehi, tielo
+     - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 2 x 0.044
+   * - Group
+     - 15 cells
+     - 2.10
+
+The lower row (``SPARE_ROW_BOTTOM``) holds the two flops, the tie-low, the inverters and one NAND2 (3.618 um), and
+the upper row (``SPARE_ROW_TOP``) the clock gate, the tie-high and the other gates (4.158 um). Every input is on the
+group's tie-low or tie-high net, and no output other than the tie cells' is connected. The flops are the exception
+at the clock pin. They stand on a leaf of the clock tree with D, SI and SE tied low, because the sign-off timer
+counts a flop with a tied clock as an unclocked register. They are on no scan chain. Gates and tie cells carry
+dont_touch. The flops and the clock gate are only locked, since a dont_touch flop stops the clock tree builder.
+
+Places
+~~~~~~
+
+Targets are taken in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Kind
+     - Rule
+     - Signoff-8
+   * - registers
+     - two groups for the register block, at the centres of the west and east halves of its registers. Its flops
+       are on hclk, so the spare flops of these two groups stand on the hclk tree.
+     - 2 (g000, g001)
+   * - grid
+     - a triangular grid of ``SPARE_PITCH`` = 31 um over the core, lines 31 x sqrt(3) / 2 = 26.85 um apart and
+       alternate lines shifted by half a pitch. Points in an SRAM or its 2.16 um halo are left out.
+     - 43
+   * - grid (added)
+     - the core's rows are sampled on a 2 um step (``SPARE_SAMPLE_STEP``), and wherever a sample lies beyond
+       ``SPARE_COVER_RADIUS`` = 18 um from every group so far, a group is added at the nearby sample that covers most
+       of the samples left
+     - 11
+   * - dense
+     - every register counts to its nearest group, and a group with more than ``SPARE_DENSE_RATIO`` = 1.6 times the
+       mean count gets a second group at the centre of its registers, the largest counts first
+     - 8
+
+A triangular grid of pitch p leaves no point farther than p / sqrt(3) from one of its points, 17.9 um at 31 um. The
+grid loses its points in the SRAMs and their halos, and it ends short of the core's edges, so the added groups fill
+those holes. In signoff-8 they stand at the west and east edges, in two corners, in the channel between slices 1
+and 2 and just east of slice 2. The radius of 18 um is the grid's 17.9 um rounded up, so the added groups go only
+where the grid leaves a gap. Two flops in a group serve few registers where registers crowd, which is why the dense
+groups follow the register count.
+
+Budget
+~~~~~~
+
+At most ``SPARE_MAX_GROUPS`` = 64 groups stand in the layout. The step stops with an error when the registers, grid
+and added groups alone need more, and it adds dense groups only while the count is below 64. In signoff-8 it used
+the whole budget, and its record does not say whether more places were dense enough for a group.
+
+The floorplan counts the whole budget, 64 x 2.10 = 134.4 um2, into the starting utilization, so the outline does not
+depend on how many groups the placement takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Core area, (23,763.8 + 134.4) / 0.54
+     - 44,256 um2
+   * - Width, sqrt(1.5 x 44,256), to the nearest grid step
+     - 257.7, so 257.04 um (119 steps)
+   * - Height, 257.04 / 1.5, to the nearest grid step
+     - 171.4, so 170.64 um (79 steps)
+   * - Starting utilization, (23,763.8 + 134.4) / 43,861.3
+     - 54.49%, which rounds to 54%
+
+23,763.8 um2 is the LEF area of release 1.3's synthesized netlist (92,931 cells) in the floorplan log of signoff-8,
+the same to 0.1 um2 as release 1.1's. Release 1.1's outline therefore stays, die 261.36 x 174.96 um and core 257.04
+x 170.64 um, and so do the SRAM places and the power grid. The pins come from the table (see Pins). The width would
+grow by one grid step once the area with the budget passed 23,985 um2, about 87 um2 more.
+
+Spare check
+~~~~~~~~~~~
+
+``make spare-check`` (``scripts/check_spares.py``) reads the final DEF, the LEF and Liberty files of the flow and the
+placement step's record ``spares.tsv``, which the final stage copies beside the final layout. It holds every spare
+and version cell to its recorded master, place and orientation, traces each spare flop's clock back to its port
+through buffers, inverters and clock gates only, and measures how far the cells and registers stand from the
+groups. Run record "Spare check on bad inputs" shows it failing on bad copies of a release 1.3 layout. In
+signoff-8 every item passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bound
+     - Signoff-8
+   * - Groups and cells
+     - 15 cells a group
+     - 64 groups, 960 cells, 16 version cells, all at their recorded places and FIXED
+   * - Spare area
+     - 2% of the standard cells
+     - 134.37 um2 of 18,061.81 um2, 0.744%
+   * - Tie nets
+     - driven by the group's own tie cell, reaching only its spares
+     - 128 nets
+   * - Spare flops
+     - on their group's clock, D, SE and SI low, no load
+     - 128, of which 124 on pix_clk and 4 on hclk
+   * - Reach from any cell to a group centre
+     - 20 um
+     - worst 18.63 um over 113,635 cells, a coefficient output cell at (259.01, 46.58) um
+   * - Reach from any register to a spare flop
+     - 30 um
+     - worst 18.36 um over 21,518 registers, u_coef_out.coef_data[67]
+   * - Register block to its own groups
+     - none
+     - worst 73.10 um, then 41.50 um
+   * - Version pairs and byte
+     - pairs abutting, each bit on one output, byte 0x01
+     - 8 pairs, 0x01
+
+The cell reach exceeds the grid's 17.9 um by 0.7 um. The step judges coverage at samples 2 um apart and from the
+groups' target points, while a group stands on the nearest free sites, up to ``SPARE_SEARCH_REACH`` (12 um) from
+its point, and the check measures to the centre of the group. The worst
+cell stands against the east edge beside the coefficient pins. The register block's worst cell is its counters'
+clock gate (u_ahb_regs.u_counters.u_counter_gate.u_icg), which stands with the other group gates under the pix_clk
+pin in the middle of the north edge (see Clock tree), 73.10 um from g001. Its next cell is 41.50 um away, because
+the block's logic spreads along the north strip over slices 0 and 1. At placement the spare cells took 0.31% of the
+core, and they raised each region's density by 0.3 to 0.5 points.
 
 Clock tree
 ----------

@@ -10,7 +10,7 @@ the layout in the floorplan document (Sardana-GLM floorplan).
 This page describes release 1.1. The outline, the pins, the scan chains and the clock report come from its final
 layout, run route-6. The views, the views check and the sign-off figures come from its sign-off run (signoff-5),
 which built route 6 again from a clean checkout, to the same final DEF, and passed. Its views and views check are
-called views-4 below.
+called views-4 below. Each later release is described by what it changes, in the sections at the end of this page.
 
 Views
 -----
@@ -139,9 +139,9 @@ asynchronous, and the block makes no clock of its own. Every path between them g
 carries data that a synchronizer qualifies. In scan shift both clocks run at 100 MHz.
 
 The block's own clock trees stand behind the pins. The chip must time the block with propagated clocks, and
-balance its own registers against the latency below. The clock report of route-6 gives the late arrivals at the
-registers alone (no SRAMs or clock gates), with the BUFx8 driver on each clock pin and the 5% derates of the
-block's own constraints:
+balance its own registers against the latency below. The clock report of release 1.3 (run signoff-8) gives the
+late arrivals at the registers alone (no SRAMs, clock gates or spare flops), with the BUFx8 driver on each clock pin
+and the 5% derates of the block's own constraints:
 
 .. list-table::
    :header-rows: 1
@@ -151,13 +151,13 @@ block's own constraints:
      - FF, least / mean / most (ps)
      - Skew SS / FF (ps, bound 30)
    * - pix_clk (21,315 registers)
-     - 353.5 / 366.7 / 378.2
-     - 201.4 / 216.7 / 229.4
-     - 24.7 / 28.0
-   * - hclk (201 registers)
-     - 110.6 / 111.5 / 112.2
-     - 66.2 / 67.1 / 68.0
-     - 1.7 / 1.8
+     - 381.6 / 393.4 / 407.8
+     - 220.9 / 233.2 / 243.1
+     - 26.2 / 22.2
+   * - hclk (203 registers)
+     - 129.1 / 130.4 / 131.2
+     - 77.8 / 78.6 / 79.4
+     - 2.1 / 1.5
 
 The models give the latency as clock tree paths (rise, at a sharp clock edge on the pin, underated), which also
 reach the clock gates and the SRAM clock pins, so their least figures lie below the registers'. The models of
@@ -249,8 +249,9 @@ Scan
 ----
 
 There are 16 chains. Chains 0 to 14 hold the 21,315 pix_clk flip-flops, 1,421 each, and chain 15 holds the 201
-hclk flip-flops (route-6), 203 from release 1.2. scan_en high selects shift, and it must be low in operation. Each chain is shifted by its
-own clock at up to 100 MHz, since there is no lockup latch between the clocks. The scan flip-flop (SDFH) has only
+hclk flip-flops (route-6), 203 from release 1.2. The spare flops of release 1.3 are on no chain. scan_en high
+selects shift, and it must be low in operation. Each chain is shifted by its own clock at up to 100 MHz, since
+there is no lockup latch between the clocks. The scan flip-flop (SDFH) has only
 an inverted output, so a chain's data is inverted at every stage. The scan pins of chain i stand above that
 chain on the north edge.
 
@@ -414,3 +415,163 @@ tree stay as they were. The integrator's changes are these:
   1.1's, and the models stay within 3.5 ps of the block's own port slacks at every corner (hrdata[4], whose read
   path the ECO changed, has the largest difference at SS and TT). The GDS, netlists and SPEF replace release 1.1's.
 
+Changes since release 1.2
+-------------------------
+
+Release 1.3 has the function, ports, register map, modes and port budgets of release 1.2, and ID still reads
+0x474C4D01. Its netlist is synthesized from RTL that now carries release 1.2's interrupt, so every cell is placed
+and routed anew. Two things are new in the layout: 64 spare cell groups (960 cells, 134.37 um2) and the eight tie
+pairs of ID's version byte. Both serve later fixes in metal alone (see Version pairs and Metal-only changes). The
+figures of release 1.3 are those of its release run, signoff-8.
+
+These are unchanged for the integrator:
+
+- The outline, die 261.36 x 174.96 um with the core 257.04 x 170.64 um.
+- The pins. They are now placed from a table of release 1.1's pin placement (flow/pins.tsv), so a new netlist no
+  longer moves them along their edges, and every one of the 395 signal pins has release 1.1's and 1.2's layer,
+  centre and size. The final DEF of signoff-8 holds the 395 pins of the table with none differing.
+- The six SRAMs' places and orientations, and the power grid.
+- The scan chains: chains 0 to 14 of 1,421 pix_clk flip-flops each and chain 15 of 203 hclk flip-flops.
+- The register map.
+
+The spare flops stand on the clock trees, 124 of them on pix_clk leaves and 4 on hclk leaves (the register block's
+two groups), spread over 39 leaf nets. Their D, SI and SE are tied low and they are on no scan chain, so they
+capture 0 in every mode and a test program is unchanged. The views are written again from release 1.3's final
+database, and the GDS, netlists, SPEF and timing models replace release 1.2's. The netlists hold the spare cells,
+named spare_<group>_<kind> (for example spare_g007_nand0), and the version pairs.
+
+The clock latency changed with the new tree. At SS the pix_clk registers see the edge 381.6 to 407.8 ps after the
+pin (353.5 to 378.3 ps in release 1.2, 27 ps later on the mean), and the hclk registers 129.1 to 131.2 ps (111.1 to
+114.0 ps). A chip that balanced its own registers against release 1.2's latency must balance them again against the
+table in Clocks and resets or the new timing models.
+
+Version pairs
+-------------
+
+Each bit N of ID[7:0] comes from the pair u_ahb_regs.g_version[N].u_pair, a tie-high cell u_tie_high
+(TIEHIx1_ASAP7_75t_R, output H) beside a tie-low cell u_tie_low (TIELOx1_ASAP7_75t_R, output L). In the Verilog
+netlists the names are escaped (``\u_ahb_regs.g_version[0].u_pair.u_tie_high``). The bit's net, which the read
+multiplexer takes, is on H for a 1 and on L for a 0, and the other output has no load. Both cells are LOCKED in the
+placement stage, and written FIXED in the DEF. They stand in five rows of the north strip above slice 0, between x
+= 38.99 and 41.31 um. The table gives the lower-left corner of each cell, from the ``version`` lines of the record
+``spares.tsv`` beside the final layout of signoff-8 (DEF units of 1/1000 um, here in um). The orientation is
+odb's, with the DEF's in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 24 24 26
+
+   * - Bit
+     - Net in release 1.3
+     - u_tie_high, x, y (um)
+     - u_tie_low, x, y (um)
+     - Orientation of both
+   * - 0
+     - tie-high
+     - 39.906, 166.050
+     - 40.068, 166.050
+     - MX (FS)
+   * - 1
+     - tie-low
+     - 40.122, 165.780
+     - 40.284, 165.780
+     - R0 (N)
+   * - 2
+     - tie-low
+     - 40.230, 166.320
+     - 40.392, 166.320
+     - R0 (N)
+   * - 3
+     - tie-low
+     - 38.988, 166.590
+     - 39.150, 166.590
+     - MX (FS)
+   * - 4
+     - tie-low
+     - 39.312, 166.590
+     - 39.474, 166.590
+     - MX (FS)
+   * - 5
+     - tie-low
+     - 40.662, 166.860
+     - 40.824, 166.860
+     - R0 (N)
+   * - 6
+     - tie-low
+     - 40.986, 166.860
+     - 41.148, 166.860
+     - R0 (N)
+   * - 7
+     - tie-low
+     - 40.338, 166.860
+     - 40.500, 166.860
+     - R0 (N)
+
+Each cell is 0.162 um wide (three sites) and one row tall, and the two cells of a pair abut. The spare check of
+signoff-8 found the eight pairs abutting in one row each, every bit's net on one output, and the byte 0x01.
+
+Metal-only changes
+------------------
+
+A fix in metal alone uses the spare cells that stand near the logic it changes. The places of all groups are in
+``spares.tsv``, which the final stage copies next to the final layout (``build/flow/final/spares.tsv``). Its lines
+are tab-separated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Fields
+   * - ``dbu``
+     - database units per um (1000)
+   * - ``group``
+     - group name (g000 to g063), kind (grid, dense or registers), centre x and y in um
+   * - ``cell``
+     - instance, master, group, x and y of the lower-left corner in database units, odb's orientation
+   * - ``version``
+     - instance, master, version<N>, x and y in database units, odb's orientation
+
+Every spare input but the flops' clock pins is on one of its group's two tie nets, spare_<group>_low (driven by
+the group's tielo, L) and spare_<group>_high (driven by its tiehi, H). No spare output other than the tie cells'
+has a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group
+     - Inputs
+   * - inv0, inv1 (INVx2), nand0, nand1 (NAND2x1), aoi22 (AOI22x1)
+     - on the high net
+   * - nor0, nor1 (NOR2x1), oai22 (OAI22x1), xor2 (XOR2x1), buf (BUFx2)
+     - on the low net
+   * - dff0, dff1 (SDFHx1)
+     - CLK on a leaf of the clock tree (hclk in groups g000 and g001, pix_clk in the others), D, SE and SI on the
+       low net
+   * - icg (ICGx2)
+     - CLK, ENA and SE on the low net
+
+To use a gate, a fix takes the inputs it needs off the tie net and onto its own nets, and gives the output a net.
+An input that the new function needs at a constant can stay on its tie net, so a NAND2x1 with one input left on
+the high net serves as an inverter. The spare flops are already clocked, so a fix that needs a register connects
+only D and the output QN (the scan flop has no Q). A spare flop used by a fix is on no scan chain, so scan test
+does not cover it, unless the fix also stitches it into a chain. That changes the chain's length and the test
+program. The clock gate is not clocked. A fix that uses it connects CLK to a clock net and SE to the test enable
+of the other gates. The gates and tie cells carry dont_touch in the database, which must be lifted for the edit
+and set again.
+
+The cells must not move. Only the changed nets are routed again, with the fill and decap cells left in place.
+Sign-off's frozen check then shows that no base layer moved. Its [frozen] table starts from the release's final
+DEF, keeps base_layers, ports, pins, pin_order and outline, and has no except entry, as in
+signoff/sardana_glm_version_trial.toml. Note that the spare check (``make spare-check``) describes the groups as
+they were inserted, so after a fix it fails on every spare cell that the fix connected, and it must be given the new
+version byte (``SPARE_VERSION``). Its placement items still hold, since no cell moves.
+
+A metal-only revision also sets a new version byte. Each bit that changes has its net moved from one cell of its
+pair to the other, and the single-pin net of the unloaded output moves back to the first cell, so no cell changes.
+``make version-trial VERSION_BYTE=0x02`` does exactly that on a copy of the final database, routes the two moved
+nets and extracts, and ``make version-trial-frozen`` and ``make version-trial-read`` then run the frozen check and
+a gate-level read of ID on the result. The stage refuses the change, before any edit, when a pair is incomplete or
+a bit has loads on both outputs or on neither. In run record Version trial 1 on a release 1.3 layout it moved bits
+0 and 1, added, removed, resized and moved no cell, rerouted 2 nets with no router or antenna violation, passed the
+frozen check with no except entry, and ID read 0x474C4D02 at gate level. The trial did not time the two new routes
+and wrote no GDS, so no DRC or LVS ran on it.

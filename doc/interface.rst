@@ -252,7 +252,8 @@ IDLE transfer gets a zero-wait OKAY.
      - ID
      - RO
      - 0x474C4D01
-     - Block identifier and version.
+     - Bits 31:8 0x474C4D, the block's name ("GLM" in ASCII). Bits 7:0 the version byte, set by metal (see
+       Identification).
    * - 0x004
      - CTRL
      - RW
@@ -322,6 +323,35 @@ and pix_rst_n high, it is loaded at the ninth hclk rising edge at which hresetn 
 phase follows that edge returns it and every earlier read returns 0. The reset link releases the counter crossing
 at the sixth of these edges, and the request then takes three more through its synchronizer and the capture.
 
+Identification
+~~~~~~~~~~~~~~
+
+ID never changes while the block runs, and no reset affects it. Bits 31:8 name the block. Bits 7:0 are the
+version byte, which the metal layers set, so a revision that changes metal alone can give a new byte without new
+base layers. The byte by release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID[7:0]
+     - ID
+   * - 1.0
+     - 0x01
+     - 0x474C4D01
+   * - 1.1
+     - 0x01
+     - 0x474C4D01
+   * - 1.2
+     - 0x01
+     - 0x474C4D01
+   * - 1.3
+     - 0x01
+     - 0x474C4D01
+
+In releases 1.0 to 1.2 the byte is a constant in the logic, and only new base layers could change it. From
+release 1.3 on, a metal-only revision sets a byte of its own, so software tells such a revision by ID[7:0].
+
 Interrupts
 ~~~~~~~~~~
 
@@ -348,9 +378,10 @@ hresetn clears IRQ_ENABLE and IRQ_STATUS and holds irq low. A transfer in the fi
 reads these reset values, and a write there takes effect. The first counter copy after hresetn sets no bit, even
 where its counts differ from the zeros that the reset left in the copies, and later copies set bits as usual.
 
-Bit 4 of IRQ_ENABLE and IRQ_STATUS stands from release 1.2. In releases 1.0 and 1.1 it reads 0, writes to it are
-ignored and flat windows raise no interrupt. ID reads the same in all three releases, so software that must know
-writes 1 to IRQ_ENABLE bit 4 and reads it back.
+Bit 4 of IRQ_ENABLE and IRQ_STATUS stands from release 1.2, and release 1.3 keeps it. In releases 1.0 and 1.1 it
+reads 0, writes to it are ignored and flat windows raise no interrupt. ID reads the same in all four releases, so
+software that must tell release 1.0 or 1.1 from a later one writes 1 to IRQ_ENABLE bit 4 and reads it back. From
+release 1.3 on, a metal-only revision is told by the version byte (see Identification).
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~

@@ -55,10 +55,12 @@ lines (8,192 cycles at full rate) and carries 63 windows, so windows come at one
      - 16-beat FIFO and the valid/ready stream.
    * - Registers
      - glm_ahb_regs
-     - AHB-Lite subordinate, configuration, counters, interrupt and both clock-domain crossings.
+     - AHB-Lite subordinate, configuration, counters, interrupt and both clock-domain crossings. From release 1.3
+       it also holds the eight tie pairs of ID's version byte.
 
 The library cells stand behind wrappers, each in its own file: glm_sram_64x256 (fakeram7_64x256), glm_clock_gate
-(ICGx2_ASAP7_75t_L, test enable on scan_en), glm_sync (two-flop synchronizer) and glm_reset_sync.
+(ICGx2_ASAP7_75t_L, test enable on scan_en), glm_sync (two-flop synchronizer), glm_reset_sync and, from release
+1.3, glm_version_pair (TIEHIx1_ASAP7_75t_R and TIELOx1_ASAP7_75t_R, one bit of the version byte).
 
 Term order
 ~~~~~~~~~~
@@ -506,15 +508,73 @@ so it needs two registers (the status and the enable bit), a 16-bit compare, and
 read data of both registers. Nothing on pix_clk changes.
 
 The change was made after hand-off as a functional ECO on release 1.1's routed design, so release 1.1's RTL,
-scripts and database stay as they are and rebuild release 1.1 exactly. The RTL and test changes are patches in
-eco/flat_irq/ that make applies to a copy under the build folder. The patched copy is synthesized with release
-1.1's synthesis script, which gives the reference netlist of release 1.2. The ECO then compares that netlist with
-release 1.1's final netlist by simulating both from the same random register, SRAM and port values, and takes the
+scripts and database stayed as they were and rebuilt release 1.1 exactly. The RTL and test changes were patches in
+eco/flat_irq/ that make applied to a copy under the build folder. The patched copy was synthesized with release
+1.1's synthesis script, which gave the reference netlist of release 1.2. The ECO then compared that netlist with
+release 1.1's final netlist by simulating both from the same random register, SRAM and port values, and took the
 new netlist's cones of the endpoints that differ (hrdata[4] and irq) or are new (the two flops) into the routed
-database, down to registers, ports and nets that the routed design already has. New cells go on free sites with
-every start cell locked, the new flops join the hclk scan chain (chain 15, now 203 flops) and an existing hclk
-leaf, the gates left without loads are removed, and only the new and rewired nets are routed again. The run record
-"ECO flat interrupt 1" gives the cones, the cells and nets changed and the paths through the new logic.
+database, down to registers, ports and nets that the routed design already had. New cells went on free sites with
+every start cell locked, the new flops joined the hclk scan chain (chain 15, now 203 flops) and an existing hclk
+leaf, the gates left without loads were removed, and only the new and rewired nets were routed again. The run
+record "ECO flat interrupt 1" gives the cones, the cells and nets changed and the paths through the new logic.
+
+The ECO stage, its patches and its sign-off configuration are in release 1.2's commit (03d0b9d), which rebuilds
+release 1.1 and then the ECO. They left the head build with release 1.3, whose RTL and testbenches carry the
+interrupt themselves (see Changes in release 1.3).
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a base-layer derivative of release 1.2. It has the same function, ports and register map, and two
+additions that let a later fix or revision be made in metal alone: a version byte set by metal, and spare cell
+groups. ID reads 0x474C4D01, as in every earlier release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Built from
+     - ID
+   * - 1.0
+     - commit a60fd09
+     - 0x474C4D01
+   * - 1.1
+     - commit d08ff1e
+     - 0x474C4D01
+   * - 1.2
+     - commit 03d0b9d (release 1.1 and the ECO)
+     - 0x474C4D01
+   * - 1.3
+     - the RTL alone
+     - 0x474C4D01
+
+In releases 1.0 to 1.2 the whole ID word is a constant, which synthesis folds into the read multiplexer, so only
+new base layers can change it. In release 1.3, ID[7:0] comes from eight tie pairs, one for each bit
+(glm_version_pair, instantiated as u_ahb_regs.g_version[N].u_pair for N = 0 to 7). A pair is a tie-high cell
+(u_tie_high, TIEHIx1_ASAP7_75t_R, output H) and a tie-low cell (u_tie_low, TIELOx1_ASAP7_75t_R, output L). The
+read multiplexer takes the bit's net, which is on H for a 1 and on L for a 0, and the other output has no load.
+The byte is 0x01, so bit 0's net is on its tie-high and bits 1 to 7 are on their tie-lows. Both cells of a pair
+are kept through synthesis, carry dont_touch in the flow and are placed side by side and locked in the placement
+stage. A bit therefore changes when its net moves to the other cell of its pair, which takes wires and vias only.
+The run record "Version trial 1" sets the byte to 0x02 on a copy of a final layout in this way. The simulator's
+runs of the RTL get models of the two tie cells (tb/models).
+
+The spare groups are inserted by a placement step after the first global placement and the scan stitch, then
+legalized and locked. There are at most 64 groups, each of 15 RVT cells: two INVx2, two NAND2x1, two NOR2x1, an
+AOI22x1, an OAI22x1, an XOR2x1, a BUFx2, two SDFHx1, an ICGx2 and a tie-high and a tie-low cell. Every spare
+input is tied to the group's own tie cells, and no output other than the tie cells' is connected. The spare flops
+are the exception at the clock pin. They stand on the clock tree (hclk in the register block's two groups, pix_clk
+elsewhere) with D, SI and SE tied low, because the sign-off timer counts a flop with a tied clock as an unclocked
+register. They are on no scan chain. The floorplan document derives the groups' contents, places and budget
+(Sardana-GLM floorplan, Spare groups), and the integration notes say how a fix uses them (Sardana-GLM integration
+notes, Metal-only changes). ``make spare-check`` holds the final layout to the placement step's record.
+
+Release 1.2's interrupt change is now part of the RTL and the testbenches. glm_ahb_regs carries IRQ_STATUS and
+IRQ_ENABLE bit 4, and the top-level and register unit benches test it, so the head builds from the RTL alone and
+CI no longer applies patches. Releases 1.1 and 1.2 rebuild from their own commits, d08ff1e and 03d0b9d. Because
+release 1.3's netlist is synthesized anew, its cells are placed and routed anew. Its outline and SRAM places are
+release 1.1's, and its pins are placed from a table of release 1.1's pin placement, so they equal those of
+releases 1.1 and 1.2.
 
 Verification
 ------------
