@@ -271,6 +271,14 @@ version-trial-read: $(VERSION_READ_NETLIST)
 	$(SIMULATE_NETLIST) glm_version_read_tb $(VERSION_READ_DIR)/cells.v $(NETLIST_MODELS) $(VERSION_READ_NETLIST) \
 	  tb/version/glm_version_read_tb.sv +expected_id=$(VERSION_TRIAL_ID) 2>&1 | tee $(VERSION_READ_DIR)/read.log
 
+# Nets of the routing-rule DRC markers of the sign-off run
+DRC_NETS_RUN ?= $(SIGNOFF_DIR)
+.PHONY: drc-marker-nets
+drc-marker-nets: scripts/drc_marker_nets.py
+	python3 scripts/drc_marker_nets.py --def $(FINAL_DIR)/sardana_glm.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --violations $(DRC_NETS_RUN)/drc/violations.txt --table $(BUILD_DIR)/drc_marker_nets.tsv \
+	  2>&1 | tee $(BUILD_DIR)/drc_marker_nets.log
+
 # SLVT share of the final design
 VT_SHARE_DB ?= $(FINAL_DIR)/sardana_glm.odb
 vt-share: $(VT_SHARE_DB)

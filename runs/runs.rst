@@ -7,7 +7,7 @@ the global routes both corners on their own parasitics and the router's overflow
 the main figures of the whole sign-off run signoff-5 (release 1.1), written by ``make signoff SIGNOFF_ARGS=--record``,
 which passes --record to ``signoff run``; it held signoff-2's figures until then. Later runs are held to it, and it is
 not edited by hand. Since signoff-7 it also holds release 1.2's figures under the name sardana_glm_flat_irq, written
-by ``make signoff FLAT_IRQ_SIGNOFF_ARGS=--record``.
+by ``make signoff FLAT_IRQ_SIGNOFF_ARGS=--record``. Since signoff-8 the rows of sardana_glm are release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +453,58 @@ by ``make signoff FLAT_IRQ_SIGNOFF_ARGS=--record``.
      - 0
      - 0 (44,612 stock markers)
      - 112,115 cells
+   * - `bench-unit-regs-1 <bench-unit-regs-1.rst>`_
+     - the register unit bench extended until it fails on all 17 broken register-block copies (4 passed before);
+       23,049 checks pass on the RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `clock-2 <clock-2.rst>`_
+     - release 1.3's first build: clock report failed at SS (pix_clk skew 35.7 ps), two leaves late from delay
+       cells set far from their chains; the clock ECO takes those cells out after routing: 26.2 / 22.2 ps
+     - +21.1 (flow, SS)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     - 0 (router)
+     - 114,595 cells
+   * - `spare-check-bad-input <spare-check-bad-input.rst>`_
+     - the spare check on release 1.3's layout passes, and fails on six bad copies (a spare moved, an output
+       loaded, a version bit moved, a flop's clock tied, a flop on a chain, a record cut); a fault in its clock
+       trace fixed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `version-trial-1 <version-trial-1.rst>`_
+     - version byte set to 0x02 by rewiring two nets on a copy of release 1.3's final database; frozen check with
+       base layers kept passes, no router violation, ID reads 0x474C4D02
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (router)
+     - no cell changed
+   * - `drc-classes-2 <drc-classes-2.rst>`_
+     - stock DRC rule classes of release 1.3 (47,636 markers in 14 rules) with the nets of every routing-rule
+       marker
+     - not run
+     - not run
+     - not run
+     - not run
+     - 47,636 stock markers
+     -
+   * - `signoff-8 <signoff-8.rst>`_
+     - make signoff on a clean clone of c55e790: release 1.3 SIGNOFF PASS, 28 passed, figures recorded; every own
+       check, the spare check and the version trial passed; views 20 passed
+     - +32.1 (func SS)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (47,636 stock markers)
+     - 114,595 cells

@@ -125,6 +125,28 @@ change: bit 5 has no complete tie pair", and no file was written.
      - 0, 0, 0
      - 0, 0, 0
 
+In the release run
+------------------
+
+``make signoff`` runs the three steps after the sign-off command. In signoff-8 (a clean clone of c55e790, whose
+final DEF differs from the one above in placement, after the clock ECO's correction of run record Clock ECO 2) they
+gave the same result:
+
+.. code-block:: text
+
+   version_byte_before 0x01
+   version_byte_after 0x02
+   rerouted_nets 2 _029092_ _029115_
+   router_violations 0
+   route_violations 0
+   antenna_violations 0
+   cells_changed 0
+   PASS  frozen       5 of 5 items passed, 160 s
+   VERSION READ PASS: ID reads 474c4d02
+
+The frozen check's report gave base_layers, ports, pins, pin_order and outline each "0 changes", cells added,
+removed, resized and moved 0, and nets rerouted 2. The stage took 6.9 s.
+
 Not run or not checked
 ----------------------
 
