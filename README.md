@@ -195,7 +195,7 @@ integration notes, Changes since release 1.1).
 
 The sign-off of releases 1.0, 1.1 and 1.2 compared the top-level bench of their time with the lock. The lock now
 holds release 1.2's bench, so a rebuild of those commits today differs from the lock in the top-level bench alone
-(tb/sardana_glm_tb.sv), and the sign-off command's lock check fails there for that reason.
+(tb/sardana_glm_tb.sv). No rebuild of them was run against the present lock.
 
 ## Release 1.1
 
