@@ -18,11 +18,7 @@ KIND_SUFFIX = "_ASAP7_75t_R"
 GROUP_KINDS = ("grid", "dense", "registers")
 TIE_OUTPUTS = {"tielo": ("L", "low"), "tiehi": ("H", "high")}
 # Inputs that must sit on the low net whatever the gate's choice
-LOW_INPUTS = {"dff0": {"D", "SE", "SI"}, "dff1": {"D", "SE", "SI"}, "icg": {"CLK", "ENA", "SE"}}
-
-# Spare flops stand on the clock tree: the register block's groups on hclk, the others on pix_clk
-CLOCK_OF_GROUP = {"registers": "hclk"}
-DEFAULT_CLOCK = "pix_clk"
+LOW_INPUTS = {"dff0": {"CLK", "D", "SE", "SI"}, "dff1": {"CLK", "D", "SE", "SI"}, "icg": {"CLK", "ENA", "SE"}}
 EXCLUDED_MASTERS = re.compile(r"(FILLER|DECAP|TAPCELL)")
 SPARE_NAME = re.compile(r"spare_(g\d{3})_(\w+)$")
 VERSION_BITS = 8
@@ -386,35 +382,6 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
             strays = [inst for inst, _ in nets[net] if spare_group.get(inst) != group]
             if strays:
                 tie_faults.append(f"{net} reaches {', '.join(strays[:3])}")
-    def driver(net):
-        for inst, pin in nets.get(net, ()):
-            if inst == "PIN" and ports.get(pin, (None, ""))[1] == "INPUT":
-                return inst, pin
-            if inst in components and pin in macros[components[inst].master].outputs:
-                return inst, pin
-        return None
-
-    def clock_root(net):
-        for _ in range(64):
-            source = driver(net)
-            if source is None:
-                return None
-            inst, pin = source
-            if inst == "PIN":
-                return pin
-            # Only buffers, inverters and clock gates carry the clock on: a flop's or gate's output is data.
-            master = components[inst].master
-            pins = macros[master].inputs
-            if pins == {"A"}:
-                net = pins_of.get(inst, {}).get("A")
-            elif {"CLK", "ENA"} <= pins and master not in flops:
-                net = pins_of.get(inst, {}).get("CLK")
-            else:
-                return f"{inst}/{pin}"
-            if net is None:
-                return None
-        return None
-
     for name in sorted(spares):
         group, kind = spare_group[name], spare_kind[name]
         macro = macros[components[name].master]
@@ -422,12 +389,6 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
         own = {f"spare_{group}_low", f"spare_{group}_high"}
         for pin in sorted(macro.inputs):
             net = connected.get(pin)
-            if components[name].master in flops and pin == "CLK":
-                clock = CLOCK_OF_GROUP.get(record.groups.get(group, ("",))[0], DEFAULT_CLOCK)
-                root = clock_root(net) if net else None
-                if root != clock:
-                    flop_faults.append(f"{name}/CLK on {net or 'no net'}, from {root or 'no driver'}, not {clock}")
-                continue
             if net not in own:
                 input_faults.append(f"{name}/{pin} on {net or 'no net'}")
             if pin in LOW_INPUTS.get(kind, ()) and net != f"spare_{group}_low":
@@ -455,7 +416,7 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
                 + faults_text(output_faults))
     spare_flops = [name for name in spares if components[name].master in flops]
     report.item(not flop_faults and bool(spare_flops), "spare_flops",
-                f"{len(spare_flops)} flops on their group's clock, with D, SE and SI on the low net and no load on their outputs"
+                f"{len(spare_flops)} flops with CLK, D, SE and SI on the low net and no load on their outputs"
                 + faults_text(flop_faults))
 
     # Units of the design's cells, inferred through the nets as for the cell table

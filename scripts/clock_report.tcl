@@ -28,7 +28,7 @@ proc verdict {ok text} {
   }
 }
 
-# Spare flops stand on the trees and spare clock gates on a tie net; both are counted apart from the sinks
+# Spare flops and clock gates have CLK on a tie net; both are counted apart from the sinks
 set spare_flops 0
 set spare_gates 0
 set spare_faults {}
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     set want_tie 1
   } elseif {[string match *_dff* [$inst getName]]} {
     incr spare_flops
-    set want_tie 0
+    set want_tie 1
   } else {
     continue
   }
@@ -73,9 +73,9 @@ foreach clock [all_clocks] {
   }
   dict set sinks [get_name $clock] $pins
 }
-verdict [expr {![llength $spare_faults] && $spare_sinks == $spare_flops}] [format \
-  "spare cells apart: %d flops on the trees (%d reached by a clock), %d clock gates on a tie net%s" \
-  $spare_flops $spare_sinks $spare_gates \
+verdict [expr {![llength $spare_faults] && $spare_sinks == 0}] [format \
+  "spare cells apart: %d flops and %d clock gates with CLK on a tie net, %d reached by a clock%s" \
+  $spare_flops $spare_gates $spare_sinks \
   [expr {[llength $spare_faults] ? ", off their tying: [lindex $spare_faults 0]" : ""}]]
 
 # Insertion delay and skew of each clock at each corner

@@ -100,16 +100,16 @@ foreach lib [[ord::get_db] getLibs] {
 set standard_cells [get_cells -filter [join $macro_filter " && "] *]
 
 # Registers by the clock net that reaches them, and that net's source: a gate, or a clock port when ungated
-# Spare flops stand on the clock trees and spare clock gates on a tie net; both are counted apart.
+# Spare flops and clock gates have CLK on a tie net and are counted apart.
 set register_clock_pins {}
 set spare_flops 0
-set spare_flops_clocked 0
+set spare_flops_tied 0
 foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
   if {[string match spare_* [get_full_name $pin]]} {
     incr spare_flops
     set clock_net [get_nets -quiet -of_objects $pin]
-    if {$clock_net ne "" && ![regexp {^spare_.*_(low|high)$} [get_full_name $clock_net]]} {
-      incr spare_flops_clocked
+    if {$clock_net ne "" && [regexp {^spare_.*_(low|high)$} [get_full_name $clock_net]]} {
+      incr spare_flops_tied
     }
   } else {
     lappend register_clock_pins $pin
@@ -283,7 +283,7 @@ puts [format "%-36s %10s %10s" "  of which sequential group" [mw [dict get $powe
 puts [format "%-36s %10s %10s" "clock port nets, estimate" [mw [dict get $power workload root]] [mw [dict get $power idle root]]]
 puts [format "%-36s %10s %10s" "SRAM macros, not in the ratio" [mw [dict get $power workload macro]] [mw [dict get $power idle macro]]]
 
-# Spare and version cells switch nothing but the spare flops' clock pins, so their share is small and given in nW.
+# Spare and version cells hold no state that toggles, so their share is leakage and is given in nW.
 puts ""
 puts [format "%-36s %6s %10s %10s %10s" "cells apart, in the totals (nW)" cells workload idle leakage]
 foreach name {"spare cells" "version cells"} {
@@ -306,7 +306,7 @@ foreach {name watts} [lsort -real -decreasing -stride 2 -index 1 $idle_groups] {
 
 puts ""
 puts [format "%-36s %10s %10s" "registers clocked (of [llength $register_clock_pins])" workload idle]
-puts [format "  %s: %d, %d on a clock tree" "spare flops apart" $spare_flops $spare_flops_clocked]
+puts [format "  %s: %d, %d with CLK on a tie net" "spare flops apart" $spare_flops $spare_flops_tied]
 set idle_clocked [dict get $power idle clocked]
 foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $idle_clocked] {
   set workload_count 0

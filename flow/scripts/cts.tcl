@@ -282,12 +282,15 @@ global_connect
 
 # Constraint check on the built tree
 # The AHB inputs that the design leaves unread drive nothing, and once their budgets name a reference pin the timer
-# lists them as unconstrained endpoints. Those alone may stand in the report.
+# lists them as unconstrained endpoints. Those alone may stand in the report, beside the spare flops' clock pins,
+# which are tied low.
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
 puts -nonewline $text
 foreach line [split [string trim $text] \n] {
   set line [string trim $line]
   if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} continue
+  if {[regexp {^spare_g\d+_dff\d+/CLK$} $line]} continue
   set port [$block findBTerm $line]
   if {$port eq "NULL" || [$port getIoType] ne "INPUT" || [llength [[$port getNet] getITerms]]} {
     error "cts: the design is not fully constrained ($line)"

@@ -14,11 +14,26 @@ proc read_constraints {} {
   }
 }
 
-# So does an untimed endpoint, an unclocked register or a loop.
+# So does an untimed endpoint, an unclocked register or a loop. The spare flops have their clock pins tied low and
+# are the only registers that may stand without a clock.
 proc check_constraints {} {
-  with_output_to_variable text { check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks }
-  puts -nonewline $text
-  if {$text ne ""} {
+  with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+  set spares 0
+  set other {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*spare_g\d+_dff\d+/CLK\s*$} $line]} {
+      incr spares
+    } elseif {![regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line] && [string trim $line] ne ""} {
+      lappend other $line
+    }
+  }
+  if {[llength $other]} {
+    puts [join $other \n]
+  }
+  if {$spares > 0} {
+    puts "check_constraints: $spares spare flop clock pins tied low"
+  }
+  if {[llength $other] > 0} {
     error "check_constraints: the design is not fully constrained"
   }
 }

@@ -1,10 +1,7 @@
 # Spare cell groups and the version pairs, placed after the first global placement, then locked for the rest of the
 # flow. A group's cells stand in two rows: SPARE_ROW_BOTTOM in the lower row and SPARE_ROW_TOP in the upper one.
-# Every input is tied to the group's own tie cells and no output is connected, but for the flops' clock pins: the
-# timer counts a flop whose clock is tied, or behind a clock gate that is tied off, as an unclocked register, and the
-# sign-off's constraint check has no entry for one. So the spare flops stand on the clock tree (hclk in the register
-# block's groups, pix_clk elsewhere) with D, SI and SE tied low. Gates and tie cells are dont_touch; flops and the
-# clock gate are only locked, since a dont_touch flop stops the tree builder.
+# Every input is tied to the group's own tie cells and no output is connected. Gates and tie cells are dont_touch;
+# flops and the clock gate are only locked, since a dont_touch flop stops the tree builder.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -331,7 +328,6 @@ foreach target $targets {
   foreach side {low high} {
     dict set nets $side [odb::dbNet_create $block spare_${group}_$side]
   }
-  dict set nets clock [[$block findBTerm [expr {$kind eq "registers" ? "hclk" : "pix_clk"}]] getNet]
   set row_y $py
   set group_insts {}
   foreach cells $group_rows {
@@ -345,9 +341,7 @@ foreach target $targets {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
         set pin [$mterm getName]
-        if {[string match dff* $kind_name] && $pin eq "CLK"} {
-          $iterm connect [dict get $nets clock]
-        } elseif {[$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getIoType] eq "INPUT"} {
           $iterm connect [dict get $nets [tie_side $kind_name]]
         } elseif {$kind_name eq "tielo"} {
           $iterm connect [dict get $nets low]
