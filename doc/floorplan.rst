@@ -419,7 +419,7 @@ The group holds the cells that release 1.2's ECO used and those that a fix to a 
 ECO's 34 logic cells were XOR2, OR4, OR5, AO and OA complex gates, NAND2 and INV (run record ECO flat interrupt 1).
 A register or counter fix also needs flops, a clock gate, an XOR for each bit of an increment, and AOI, OAI, NAND
 and NOR gates, from which wider gates such as the ECO's OR4 and OR5 are built. Every cell is RVT, the Vt of most of
-the design's cells (71.1% in the final layout of signoff-8).
+the design's cells (68.5% in the final layout of signoff-9).
 
 .. list-table::
    :header-rows: 1
@@ -460,10 +460,10 @@ the design's cells (71.1% in the final layout of signoff-8).
 
 The lower row (``SPARE_ROW_BOTTOM``) holds the two flops, the tie-low, the inverters and one NAND2 (3.618 um), and
 the upper row (``SPARE_ROW_TOP``) the clock gate, the tie-high and the other gates (4.158 um). Every input is on the
-group's tie-low or tie-high net, and no output other than the tie cells' is connected. The flops are the exception
-at the clock pin. They stand on a leaf of the clock tree with D, SI and SE tied low, because the sign-off timer
-counts a flop with a tied clock as an unclocked register. They are on no scan chain. Gates and tie cells carry
-dont_touch. The flops and the clock gate are only locked, since a dont_touch flop stops the clock tree builder.
+group's tie-low or tie-high net, the flops' clock pins included, and no output other than the tie cells' is
+connected. The flow's own constraint check lists the 128 spare clock pins apart, since the timer counts a register
+with a tied clock as unclocked; the sign-off command's constrained check passes with them. They are on no scan
+chain. Gates and tie cells carry dont_touch. The flops and the clock gate are only locked, since a dont_touch flop stops the clock tree builder.
 
 Places
 ~~~~~~
@@ -476,10 +476,9 @@ Targets are taken in this order:
 
    * - Kind
      - Rule
-     - Signoff-8
+     - Signoff-9
    * - registers
-     - two groups for the register block, at the centres of the west and east halves of its registers. Its flops
-       are on hclk, so the spare flops of these two groups stand on the hclk tree.
+     - two groups for the register block, at the centres of the west and east halves of its registers
      - 2 (g000, g001)
    * - grid
      - a triangular grid of ``SPARE_PITCH`` = 31 um over the core, lines 31 x sqrt(3) / 2 = 26.85 um apart and
@@ -497,7 +496,7 @@ Targets are taken in this order:
 
 A triangular grid of pitch p leaves no point farther than p / sqrt(3) from one of its points, 17.9 um at 31 um. The
 grid loses its points in the SRAMs and their halos, and it ends short of the core's edges, so the added groups fill
-those holes. In signoff-8 they stand at the west and east edges, in two corners, in the channel between slices 1
+those holes. In signoff-9 they stand at the west and east edges, in two corners, in the channel between slices 1
 and 2 and just east of slice 2. The radius of 18 um is the grid's 17.9 um rounded up, so the added groups go only
 where the grid leaves a gap. Two flops in a group serve few registers where registers crowd, which is why the dense
 groups follow the register count.
@@ -506,7 +505,7 @@ Budget
 ~~~~~~
 
 At most ``SPARE_MAX_GROUPS`` = 64 groups stand in the layout. The step stops with an error when the registers, grid
-and added groups alone need more, and it adds dense groups only while the count is below 64. In signoff-8 it used
+and added groups alone need more, and it adds dense groups only while the count is below 64. In signoff-9 it used
 the whole budget, and its record does not say whether more places were dense enough for a group.
 
 The floorplan counts the whole budget, 64 x 2.10 = 134.4 um2, into the starting utilization, so the outline does not
@@ -526,7 +525,7 @@ depend on how many groups the placement takes:
    * - Starting utilization, (23,763.8 + 134.4) / 43,861.3
      - 54.49%, which rounds to 54%
 
-23,763.8 um2 is the LEF area of release 1.3's synthesized netlist (92,931 cells) in the floorplan log of signoff-8,
+23,763.8 um2 is the LEF area of release 1.3's synthesized netlist (92,931 cells) in the floorplan log of signoff-9,
 the same to 0.1 um2 as release 1.1's. Release 1.1's outline therefore stays, die 261.36 x 174.96 um and core 257.04
 x 170.64 um, and so do the SRAM places and the power grid. The pins come from the table (see Pins). The width would
 grow by one grid step once the area with the budget passed 23,985 um2, about 87 um2 more.
@@ -536,38 +535,38 @@ Spare check
 
 ``make spare-check`` (``scripts/check_spares.py``) reads the final DEF, the LEF and Liberty files of the flow and the
 placement step's record ``spares.tsv``, which the final stage copies beside the final layout. It holds every spare
-and version cell to its recorded master, place and orientation, traces each spare flop's clock back to its port
-through buffers, inverters and clock gates only, and measures how far the cells and registers stand from the
+and version cell to its recorded master, place and orientation, holds every spare input to its group's tie nets
+and every output but the tie cells' to no load, and measures how far the cells and registers stand from the
 groups. Run record "Spare check on bad inputs" shows it failing on bad copies of a release 1.3 layout. In
-signoff-8 every item passed:
+signoff-9 every item passed:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Bound
-     - Signoff-8
+     - Signoff-9
    * - Groups and cells
      - 15 cells a group
      - 64 groups, 960 cells, 16 version cells, all at their recorded places and FIXED
    * - Spare area
      - 2% of the standard cells
-     - 134.37 um2 of 18,061.81 um2, 0.744%
+     - 134.37 um2 of 18,404.41 um2, 0.730%
    * - Tie nets
      - driven by the group's own tie cell, reaching only its spares
      - 128 nets
    * - Spare flops
-     - on their group's clock, D, SE and SI low, no load
-     - 128, of which 124 on pix_clk and 4 on hclk
+     - CLK, D, SE and SI on the low net, no load
+     - 128
    * - Reach from any cell to a group centre
      - 20 um
-     - worst 18.63 um over 113,635 cells, a coefficient output cell at (259.01, 46.58) um
+     - worst 18.60 um over 114,669 cells, a coefficient output cell at (259.01, 46.30) um
    * - Reach from any register to a spare flop
      - 30 um
-     - worst 18.36 um over 21,518 registers, u_coef_out.coef_data[67]
+     - worst 18.24 um over 21,518 registers, u_coef_out.coef_data[16]
    * - Register block to its own groups
      - none
-     - worst 73.10 um, then 41.50 um
+     - worst 78.24 um, then 73.27 um and 37.16 um
    * - Version pairs and byte
      - pairs abutting, each bit on one output, byte 0x01
      - 8 pairs, 0x01
@@ -577,8 +576,9 @@ groups' target points, while a group stands on the nearest free sites, up to ``S
 its point, and the check measures to the centre of the group. The worst
 cell stands against the east edge beside the coefficient pins. The register block's worst cell is its counters'
 clock gate (u_ahb_regs.u_counters.u_counter_gate.u_icg), which stands with the other group gates under the pix_clk
-pin in the middle of the north edge (see Clock tree), 73.10 um from g001. Its next cell is 41.50 um away, because
-the block's logic spreads along the north strip over slices 0 and 1. At placement the spare cells took 0.31% of the
+pin in the middle of the north edge (see Clock tree), 73.27 um from g001, and a repair inverter (remap17216) east
+of slice 1, 78.24 um away. The block's next cell is 37.16 um away, because its logic spreads along the north strip
+over slices 0 and 1. At placement the spare cells took 0.31% of the
 core, and they raised each region's density by 0.3 to 0.5 points.
 
 Clock tree

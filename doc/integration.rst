@@ -139,8 +139,8 @@ asynchronous, and the block makes no clock of its own. Every path between them g
 carries data that a synchronizer qualifies. In scan shift both clocks run at 100 MHz.
 
 The block's own clock trees stand behind the pins. The chip must time the block with propagated clocks, and
-balance its own registers against the latency below. The clock report of release 1.3 (run signoff-8) gives the
-late arrivals at the registers alone (no SRAMs, clock gates or spare flops), with the BUFx8 driver on each clock pin
+balance its own registers against the latency below. The clock report of release 1.3 (run signoff-9) gives the
+late arrivals at the registers alone (no SRAMs or clock gates; the spare flops have no clock), with the BUFx8 driver on each clock pin
 and the 5% derates of the block's own constraints:
 
 .. list-table::
@@ -151,13 +151,13 @@ and the 5% derates of the block's own constraints:
      - FF, least / mean / most (ps)
      - Skew SS / FF (ps, bound 30)
    * - pix_clk (21,315 registers)
-     - 381.6 / 393.4 / 407.8
-     - 220.9 / 233.2 / 243.1
-     - 26.2 / 22.2
+     - 419.4 / 431.9 / 447.3
+     - 243.4 / 254.9 / 267.0
+     - 27.9 / 23.6
    * - hclk (203 registers)
-     - 129.1 / 130.4 / 131.2
-     - 77.8 / 78.6 / 79.4
-     - 2.1 / 1.5
+     - 108.2 / 109.4 / 110.6
+     - 65.0 / 65.9 / 66.7
+     - 2.3 / 1.7
 
 The models give the latency as clock tree paths (rise, at a sharp clock edge on the pin, underated), which also
 reach the clock gates and the SRAM clock pins, so their least figures lie below the registers'. The models of
@@ -422,26 +422,25 @@ Release 1.3 has the function, ports, register map, modes and port budgets of rel
 0x474C4D01. Its netlist is synthesized from RTL that now carries release 1.2's interrupt, so every cell is placed
 and routed anew. Two things are new in the layout: 64 spare cell groups (960 cells, 134.37 um2) and the eight tie
 pairs of ID's version byte. Both serve later fixes in metal alone (see Version pairs and Metal-only changes). The
-figures of release 1.3 are those of its release run, signoff-8.
+figures of release 1.3 are those of its release run, signoff-9.
 
 These are unchanged for the integrator:
 
 - The outline, die 261.36 x 174.96 um with the core 257.04 x 170.64 um.
 - The pins. They are now placed from a table of release 1.1's pin placement (flow/pins.tsv), so a new netlist no
   longer moves them along their edges, and every one of the 395 signal pins has release 1.1's and 1.2's layer,
-  centre and size. The final DEF of signoff-8 holds the 395 pins of the table with none differing.
+  centre and size. The final DEF of signoff-9 holds the 395 pins of the table with none differing.
 - The six SRAMs' places and orientations, and the power grid.
 - The scan chains: chains 0 to 14 of 1,421 pix_clk flip-flops each and chain 15 of 203 hclk flip-flops.
 - The register map.
 
-The spare flops stand on the clock trees, 124 of them on pix_clk leaves and 4 on hclk leaves (the register block's
-two groups), spread over 39 leaf nets. Their D, SI and SE are tied low and they are on no scan chain, so they
-capture 0 in every mode and a test program is unchanged. The views are written again from release 1.3's final
+The spare flops have CLK, D, SI and SE tied low and are on no scan chain, so they never switch and a test program
+is unchanged. A chip-level timing run lists their 128 clock pins as unclocked, since their clocks are tied. The views are written again from release 1.3's final
 database, and the GDS, netlists, SPEF and timing models replace release 1.2's. The netlists hold the spare cells,
 named spare_<group>_<kind> (for example spare_g007_nand0), and the version pairs.
 
-The clock latency changed with the new tree. At SS the pix_clk registers see the edge 381.6 to 407.8 ps after the
-pin (353.5 to 378.3 ps in release 1.2, 27 ps later on the mean), and the hclk registers 129.1 to 131.2 ps (111.1 to
+The clock latency changed with the new tree. At SS the pix_clk registers see the edge 419.4 to 447.3 ps after the
+pin (353.5 to 378.3 ps in release 1.2, 65 ps later on the mean), and the hclk registers 108.2 to 110.6 ps (111.1 to
 114.0 ps). A chip that balanced its own registers against release 1.2's latency must balance them again against the
 table in Clocks and resets or the new timing models.
 
@@ -454,7 +453,7 @@ netlists the names are escaped (``\u_ahb_regs.g_version[0].u_pair.u_tie_high``).
 multiplexer takes, is on H for a 1 and on L for a 0, and the other output has no load. Both cells are LOCKED in the
 placement stage, and written FIXED in the DEF. They stand in five rows of the north strip above slice 0, between x
 = 38.99 and 41.31 um. The table gives the lower-left corner of each cell, from the ``version`` lines of the record
-``spares.tsv`` beside the final layout of signoff-8 (DEF units of 1/1000 um, here in um). The orientation is
+``spares.tsv`` beside the final layout of signoff-9 (DEF units of 1/1000 um, here in um). The orientation is
 odb's, with the DEF's in parentheses.
 
 .. list-table::
@@ -508,7 +507,7 @@ odb's, with the DEF's in parentheses.
      - R0 (N)
 
 Each cell is 0.162 um wide (three sites) and one row tall, and the two cells of a pair abut. The spare check of
-signoff-8 found the eight pairs abutting in one row each, every bit's net on one output, and the byte 0x01.
+signoff-9 found the eight pairs abutting in one row each, every bit's net on one output, and the byte 0x01.
 
 Metal-only changes
 ------------------
@@ -545,15 +544,15 @@ has a net.
    * - nor0, nor1 (NOR2x1), oai22 (OAI22x1), xor2 (XOR2x1), buf (BUFx2)
      - on the low net
    * - dff0, dff1 (SDFHx1)
-     - CLK on a leaf of the clock tree (hclk in groups g000 and g001, pix_clk in the others), D, SE and SI on the
-       low net
+     - CLK, D, SE and SI on the low net
    * - icg (ICGx2)
      - CLK, ENA and SE on the low net
 
 To use a gate, a fix takes the inputs it needs off the tie net and onto its own nets, and gives the output a net.
 An input that the new function needs at a constant can stay on its tie net, so a NAND2x1 with one input left on
-the high net serves as an inverter. The spare flops are already clocked, so a fix that needs a register connects
-only D and the output QN (the scan flop has no Q). A spare flop used by a fix is on no scan chain, so scan test
+the high net serves as an inverter. A fix that needs a register connects a spare flop's CLK to a clock leaf nearby
+(the groups of g000 and g001 stand among the hclk registers, the others among pix_clk ones), its D and its output
+QN (the scan flop has no Q), and leaves SE low. A spare flop used by a fix is on no scan chain, so scan test
 does not cover it, unless the fix also stitches it into a chain. That changes the chain's length and the test
 program. The clock gate is not clocked. A fix that uses it connects CLK to a clock net and SE to the test enable
 of the other gates. The gates and tie cells carry dont_touch in the database, which must be lifted for the edit

@@ -562,10 +562,8 @@ runs of the RTL get models of the two tie cells (tb/models).
 The spare groups are inserted by a placement step after the first global placement and the scan stitch, then
 legalized and locked. There are at most 64 groups, each of 15 RVT cells: two INVx2, two NAND2x1, two NOR2x1, an
 AOI22x1, an OAI22x1, an XOR2x1, a BUFx2, two SDFHx1, an ICGx2 and a tie-high and a tie-low cell. Every spare
-input is tied to the group's own tie cells, and no output other than the tie cells' is connected. The spare flops
-are the exception at the clock pin. They stand on the clock tree (hclk in the register block's two groups, pix_clk
-elsewhere) with D, SI and SE tied low, because the sign-off timer counts a flop with a tied clock as an unclocked
-register. They are on no scan chain. The floorplan document derives the groups' contents, places and budget
+input is tied to the group's own tie cells, the spare flops' clock pins included, and no output other than the tie
+cells' is connected. The spare flops are on no scan chain. The floorplan document derives the groups' contents, places and budget
 (Sardana-GLM floorplan, Spare groups), and the integration notes say how a fix uses them (Sardana-GLM integration
 notes, Metal-only changes). ``make spare-check`` holds the final layout to the placement step's record.
 
