@@ -74,3 +74,7 @@ cell far from its chain, and only leaves that end outside the bound are correcte
 flops out of the tree builder and hung them on the nearest leaves afterwards. The ECO's first pass then found a
 leaf at 57.4 ps and the routed leaves ended 425 to 943 ps apart. That attempt was dropped with its cause not
 traced.
+
+In the release layout (signoff-9, spare flops with their clock pins tied low) no leaf ended outside the bound after
+routing (``late_leaves 0``), so the correction changed nothing there. The tree left the leaves 370 to 421 ps apart
+before the first pass, the ECO used 3,506 delay cells, and the clock report read 27.9 ps at SS and 23.6 ps at FF.

@@ -7,7 +7,7 @@ the global routes both corners on their own parasitics and the router's overflow
 the main figures of the whole sign-off run signoff-5 (release 1.1), written by ``make signoff SIGNOFF_ARGS=--record``,
 which passes --record to ``signoff run``; it held signoff-2's figures until then. Later runs are held to it, and it is
 not edited by hand. Since signoff-7 it also holds release 1.2's figures under the name sardana_glm_flat_irq, written
-by ``make signoff FLAT_IRQ_SIGNOFF_ARGS=--record``. Since signoff-8 the rows of sardana_glm are release 1.3's.
+by ``make signoff FLAT_IRQ_SIGNOFF_ARGS=--record``. Since signoff-9 the rows of sardana_glm are release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -472,9 +472,8 @@ by ``make signoff FLAT_IRQ_SIGNOFF_ARGS=--record``. Since signoff-8 the rows of 
      - 0 (router)
      - 114,595 cells
    * - `spare-check-bad-input <spare-check-bad-input.rst>`_
-     - the spare check on release 1.3's layout passes, and fails on six bad copies (a spare moved, an output
-       loaded, a version bit moved, a flop's clock tied, a flop on a chain, a record cut); a fault in its clock
-       trace fixed
+     - the spare check on release 1.3's layout passes, and fails on seven bad copies (a spare moved, an output
+       loaded, a version bit moved, a flop's clock on a leaf or on a flop's output, a flop on a chain, a record cut)
      - not run
      - not run
      - not run
@@ -491,20 +490,30 @@ by ``make signoff FLAT_IRQ_SIGNOFF_ARGS=--record``. Since signoff-8 the rows of 
      - 0 (router)
      - no cell changed
    * - `drc-classes-2 <drc-classes-2.rst>`_
-     - stock DRC rule classes of release 1.3 (47,636 markers in 14 rules) with the nets of every routing-rule
+     - stock DRC rule classes of release 1.3 (48,081 markers in 15 rules) with the nets of every routing-rule
        marker
      - not run
      - not run
      - not run
      - not run
-     - 47,636 stock markers
+     - 48,081 stock markers
      -
    * - `signoff-8 <signoff-8.rst>`_
-     - make signoff on a clean clone of c55e790: release 1.3 SIGNOFF PASS, 28 passed, figures recorded; every own
-       check, the spare check and the version trial passed; views 20 passed
+     - first release 1.3 candidate, spare flops on the clock trees: make signoff on a clean clone of c55e790,
+       SIGNOFF PASS, 28 passed; every own check passed; dropped for signoff-9 once tied spare clocks were seen to
+       pass the constrained check
      - +32.1 (func SS)
      - 0
      - +8.3 (FF)
      - 0
      - 0 (47,636 stock markers)
      - 114,595 cells
+   * - `signoff-9 <signoff-9.rst>`_
+     - release 1.3: make signoff on a clean clone of 9eb895f, SIGNOFF PASS, 28 passed, figures recorded; every own
+       check, the spare check and the version trial passed; views 20 passed
+     - +60.0 (func SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (48,081 stock markers)
+     - 115,629 cells

@@ -1,5 +1,5 @@
-Sign-off 8: release 1.3 from one clean checkout
-==============================================
+Sign-off 8: the first release 1.3 candidate, spare flops on the clock trees
+============================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit c55e790 with an empty build folder and the locked
 limits beside the clone, with sign-off command 1.6d on 15 cores and 8 threads. The target built release 1.3 to GDS
@@ -28,10 +28,13 @@ equals, byte for byte, the one that the working build of the same commit gave.
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sardana_glm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The spare flops needed no entry in any check. A first run of the constraint check on the placed layout, with their
-clock pins tied low as first planned, failed with "128 register clock pins have no clock" (sign-off's constrained
-check has no entry for such registers), so they stand on the clock trees with D, SI and SE tied low
-(flow/scripts/spares.tcl). The own checks, each in the target's log:
+In this candidate the spare flops stood on the clock trees with D, SI and SE tied low. An early sign-off run on the
+first placed layout had failed constrained with "128 register clock pins have no clock", and that was read as the
+sign-off command refusing tied clocks. In fact the placement step of that layout had left the spare flops' clock
+pins unconnected (it skipped pins of type CLOCK), and the flow's own check_setup also counted tied clocks as
+unclocked. A later early run on a copy of this run's placed layout with the 128 spare clock pins tied low passed
+constrained (19 of 19). So release 1.3 ties them low, as every other spare input (commit 9eb895f), and its release
+run is signoff-9; this run stays as the record of the candidate. The own checks, each in the target's log:
 
 ::
 

@@ -5,19 +5,19 @@ sardana_glm,bench_read_slack_cycles,221
 sardana_glm,bench_window_cycles,128
 sardana_glm,bench_workload_end_ns,34073
 sardana_glm,bench_workload_start_ns,528
-sardana_glm,cell_area_um2,18061.8
+sardana_glm,cell_area_um2,18404.4
 sardana_glm,core_area_um2,43861.3
 sardana_glm,die_area_um2,45727.5
 sardana_glm,excepted_endpoints,576
 sardana_glm,exceptions,8
-sardana_glm,hold_slack_ns,0.008336
+sardana_glm,hold_slack_ns,0.007888
 sardana_glm,max_delays_ns,11
 sardana_glm,period_ns,1
-sardana_glm,power_mw,43.5116
-sardana_glm,setup_slack_ns,0.032099
+sardana_glm,power_mw,43.5283
+sardana_glm,setup_slack_ns,0.06003
 sardana_glm,synth_cells,92925
 sardana_glm,timed_endpoints,89396
-sardana_glm,wire_length_um,1.11272e+06
+sardana_glm,wire_length_um,1.13958e+06
 sardana_glm_flat_irq,bench_idle_end_ns,4528
 sardana_glm_flat_irq,bench_idle_start_ns,528
 sardana_glm_flat_irq,bench_read_slack_cycles,221

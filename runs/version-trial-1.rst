@@ -128,9 +128,9 @@ change: bit 5 has no complete tie pair", and no file was written.
 In the release run
 ------------------
 
-``make signoff`` runs the three steps after the sign-off command. In signoff-8 (a clean clone of c55e790, whose
-final DEF differs from the one above in placement, after the clock ECO's correction of run record Clock ECO 2) they
-gave the same result:
+``make signoff`` runs the three steps after the sign-off command. In the release run signoff-9 (a clean clone of
+9eb895f, whose final DEF differs from the one above: the spare flops' clock pins are tied low and the tree is new)
+they gave the same result as in the candidate run signoff-8:
 
 .. code-block:: text
 
@@ -141,11 +141,11 @@ gave the same result:
    route_violations 0
    antenna_violations 0
    cells_changed 0
-   PASS  frozen       5 of 5 items passed, 160 s
+   PASS  frozen       5 of 5 items passed, 159 s
    VERSION READ PASS: ID reads 474c4d02
 
 The frozen check's report gave base_layers, ports, pins, pin_order and outline each "0 changes", cells added,
-removed, resized and moved 0, and nets rerouted 2. The stage took 6.9 s.
+removed, resized and moved 0, and nets rerouted 2, in both runs.
 
 Not run or not checked
 ----------------------
