@@ -8,7 +8,7 @@ SystemVerilog and implemented flat in ASAP7 with six 64x256 SRAMs.
 
 ![Placement of release 1.3: the six SRAMs by bank and slice, the standard cells coloured by unit, the 64 spare groups in magenta and the version pairs in cyan, and the M8 and M9 power straps](runs/placement.png)
 
-The picture is the placement of release 1.3's final layout (run signoff-8, `make picture`), without signal routing.
+The picture is the placement of release 1.3's final layout (run signoff-9, `make picture`), without signal routing.
 The three solver contexts stand in bands from north to south east of slice 2, and the coefficient output in a column
 against the east edge. The spare groups stand on a triangular grid over the core with a few more beside dense
 registers, and the eight version pairs of ID's version byte stand together in the north strip above slice 0. The
@@ -20,17 +20,17 @@ every routing layer is [runs/layout.png](runs/layout.png).
 Release 1.3 is signed off. It is a base-layer derivative of release 1.2 with the same function, ports and register
 map, and with two things that let a later fix change metal alone: 64 spare cell groups, and a version byte (ID[7:0])
 that comes from eight tie pairs, so that a change of wires and vias gives another value (Sardana-GLM specification,
-Changes in release 1.3). `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit c55e790 with an empty
-build folder (run signoff-8, 41 minutes on 8 threads, exit 0) built the block and ran the sign-off command on it,
+Changes in release 1.3). `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 9eb895f with an empty
+build folder (run signoff-9, 41 minutes on 8 threads, exit 0) built the block and ran the sign-off command on it,
 **SIGNOFF PASS** with 28 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults, and record, since
 the run wrote its figures into runs/signoff.csv). Every one of the project's own checks passed: the floorplan check,
 the SLVT share, the spare check, the clock report, scan shift, the four-state reset run, idle power, the views and
 their check, the four-state bench, the acceptance run and the version byte trial. No item is pending, so signoff/ and
-tb/ hold no pending list. The figures below come from signoff-8, and each run is described under
-[runs/](runs/runs.rst). Later commits than c55e790 change only documents, run records, runs/signoff.csv, the
-pictures, the tools page and a report target with its script (`drc-marker-nets`).
+tb/ hold no pending list. The figures below come from signoff-9, and each run is described under
+[runs/](runs/runs.rst). Later commits than 9eb895f change only documents, run records, runs/signoff.csv and the
+pictures.
 
-The spare groups and the version byte (spare check and version trial of signoff-8; Sardana-GLM floorplan, Spare
+The spare groups and the version byte (spare check and version trial of signoff-9; Sardana-GLM floorplan, Spare
 groups, and Sardana-GLM integration notes, Version pairs and Metal-only changes):
 
 | Figure | Bound | Release 1.3 |
@@ -38,97 +38,98 @@ groups, and Sardana-GLM integration notes, Version pairs and Metal-only changes)
 | Spare groups: on the grid, added where a row was beyond 18 um, beside dense registers, in the register block | | 64: 54 (grid and added), 8, 2 |
 | Cells of a group | | two INVx2, two NAND2x1, two NOR2x1, AOI22x1, OAI22x1, XOR2x1, BUFx2, two SDFHx1, ICGx2, TIEHIx1, TIELOx1, all RVT |
 | Spare cells by kind | | 960: 128 each of INVx2, NAND2x1, NOR2x1 and SDFHx1, 64 each of the other seven |
-| Spare area against the standard cells | at most 2% | 134.37 of 18,061.81 um2, 0.744% |
-| Worst distance of a standard cell to a group's centre | 20 um | 18.63 um (a coefficient output gate at the east edge, 259.0, 46.6 um) |
-| Worst distance of a register to a spare flop | 30 um | 18.36 um (a coefficient output register, 258.4, 46.3 um) |
+| Spare area against the standard cells | at most 2% | 134.37 of 18,404.41 um2, 0.730% |
+| Worst distance of a standard cell to a group's centre | 20 um | 18.60 um (a coefficient output gate at the east edge, 259.0, 46.3 um) |
+| Worst distance of a register to a spare flop | 30 um | 18.24 um (a coefficient output register, 258.2, 46.3 um) |
 | Tied, unloaded, on no chain, in place since their step | | all 960 spares and 16 version cells |
 | Starting utilization with the spares counted | rounds to 54% | (23,763.8 + 134.4) / 43,861.3 um2 = 54.49%, so release 1.1's outline and pins stay |
 | Version byte from the wiring; ID | 0x01 | 0x01; 0x474C4D01 |
 | Trial: byte set to 0x02 by metal on a copy (frozen check keeping base layers, ports, pins, pin order, outline) | pass, no except entry | pass: 0 cells added, removed, resized or moved; 2 nets rerouted; 0 router violations; ID reads 0x474C4D02 |
 
-By unit, every unit's worst cell lies within 18.6 um of a group and every unit's worst register within 18.4 um of a
-spare flop. The hclk register block has two groups of its own. Its cells lie up to 73.1 um from those two (the
-counter clock gate, which stands under the clock pins) and up to 41.5 um otherwise, and every one is within 18.6 um
-of some group. The spare flops stand on the
-clock trees, 124 on pix_clk leaves and 4 on hclk leaves, with D, SI and SE tied low: the sign-off command's
-constraint check failed a flop whose clock pin was tied, and it has no entry to list one.
+By unit, every unit's worst cell lies within 18.6 um of a group and every unit's worst register within 18.3 um of a
+spare flop. The hclk register block has two groups of its own. Its cells lie up to 78.2 um from those two (a repair
+inverter east of slice 1, and the counter clock gate under the clock pins at 73.3 um) and up to 37.2 um otherwise,
+and every one is within 18.6 um of some group. Every spare input is tied, the spare flops' clock pins included. The
+sign-off command's constraint check passes with them, while the flow's own constraint checks list the 128 tied
+clock pins apart, since the timer counts them as unclocked. A release candidate that put the spare flops on the
+clock trees instead (run signoff-8) is superseded.
 
 ### Release 1.2 against release 1.3
 
-| Figure | Release 1.2 (signoff-7) | Release 1.3 (signoff-8) |
+| Figure | Release 1.2 (signoff-7) | Release 1.3 (signoff-9) |
 |---|---|---|
-| Synthesized cells (sign-off's count); placed cells | 92,748; 112,115 | 92,925; 114,595 |
-| Cell area; utilization at sign-off | 17,770 um2; 62.1% | 18,062 um2; 62.8% |
+| Synthesized cells (sign-off's count); placed cells | 92,748; 112,115 | 92,925; 115,629 |
+| Cell area; utilization at sign-off | 17,770 um2; 62.1% | 18,404 um2; 63.6% |
 | Outline, pins, SRAM places, power grid | | unchanged (pins from release 1.1's table) |
-| func pix_clk setup WNS, SS / TT / FF | +32.4 / +213.9 / +283.4 ps | +32.1 / +221.0 / +287.8 ps |
-| func pix_clk hold WNS, SS / TT / FF | +22.9 / +14.7 / +8.7 ps | +25.1 / +15.4 / +8.3 ps |
-| func hclk setup WNS, SS / TT / FF | +655.6 / +840.7 / +944.7 ps | +708.1 / +874.5 / +965.2 ps |
-| func hclk hold WNS, SS / TT / FF | +26.7 / +15.2 / +10.7 ps | +35.5 / +17.8 / +10.9 ps |
-| func max delays, SS / TT / FF | +181.6 / +290.7 / +353.7 ps | +134.9 / +259.5 / +329.1 ps |
-| shift pix_clk setup WNS, SS / TT / FF | +5,576.6 / +5,708.4 / +5,784.6 ps | +5,517.8 / +5,675.9 / +5,763.8 ps |
-| shift hclk setup WNS, SS / TT / FF | +5,753.7 / +5,807.4 / +5,838.5 ps | +5,695.6 / +5,773.4 / +5,817.7 ps |
+| func pix_clk setup WNS, SS / TT / FF | +32.4 / +213.9 / +283.4 ps | +60.0 / +239.2 / +299.0 ps |
+| func pix_clk hold WNS, SS / TT / FF | +22.9 / +14.7 / +8.7 ps | +21.4 / +14.2 / +7.9 ps |
+| func hclk setup WNS, SS / TT / FF | +655.6 / +840.7 / +944.7 ps | +677.8 / +860.0 / +960.5 ps |
+| func hclk hold WNS, SS / TT / FF | +26.7 / +15.2 / +10.7 ps | +40.6 / +21.2 / +13.1 ps |
+| func max delays, SS / TT / FF | +181.6 / +290.7 / +353.7 ps | +110.9 / +239.4 / +312.8 ps |
+| shift pix_clk setup WNS, SS / TT / FF | +5,576.6 / +5,708.4 / +5,784.6 ps | +5,519.3 / +5,668.1 / +5,751.6 ps |
+| shift hclk setup WNS, SS / TT / FF | +5,753.7 / +5,807.4 / +5,838.5 ps | +5,768.5 / +5,821.2 / +5,850.9 ps |
 | shift hold | as in func | as in func |
 | TNS | 0 everywhere | 0 everywhere |
-| pix_clk skew SS / FF; hclk skew SS / FF (own clock report, 30 ps) | 24.8 / 28.1 ps; 2.9 / 2.5 ps | 26.2 / 22.2 ps; 2.1 / 1.5 ps |
-| pix_clk insertion at SS, least / most | 353.5 / 378.3 ps | 381.6 / 407.8 ps |
-| SRAM leads at SS (60 +- 20 ps) | 51.3 to 61.3 ps | 59.1 to 60.9 ps |
-| Power at TT on the workload (SRAMs, clock) | 42.77 mW (24.52, 3.53) | 43.51 mW (24.52, 4.02) |
-| Idle power against full load (own check, 15%) | 9.92% (1.856 of 18.712 mW) | 12.06% (2.346 of 19.450 mW) |
-| Static IR drop, VDD / VSS (3%) | 1.55% / 2.24% | 1.51% / 2.48% |
-| SLVT share (35%) | 12.5% | 13.4% of the design's cells (13.3% with the spares) |
-| Wire | 1,083,866 um | 1,112,722 um |
-| DRC; stock markers in 98 of 486 windows | clean; 44,612 in 16 rules | clean; 47,636 in 14 rules |
-| LVS | passes (120,752 nets) | passes (122,441 nets) |
+| pix_clk skew SS / FF; hclk skew SS / FF (own clock report, 30 ps) | 24.8 / 28.1 ps; 2.9 / 2.5 ps | 27.9 / 23.6 ps; 2.3 / 1.7 ps |
+| pix_clk insertion at SS, least / most | 353.5 / 378.3 ps | 419.4 / 447.3 ps |
+| SRAM leads at SS (60 +- 20 ps) | 51.3 to 61.3 ps | 52.7 to 63.0 ps |
+| Power at TT on the workload (SRAMs, clock) | 42.77 mW (24.52, 3.53) | 43.53 mW (24.52, 3.58) |
+| Idle power against full load (own check, 15%) | 9.92% (1.856 of 18.712 mW) | 10.38% (2.021 of 19.474 mW) |
+| Static IR drop, VDD / VSS (3%) | 1.55% / 2.24% | 1.46% / 2.32% |
+| SLVT share (35%) | 12.5% | 16.7% |
+| Wire | 1,083,866 um | 1,139,584 um |
+| DRC; stock markers in 98 of 486 windows | clean; 44,612 in 16 rules | clean; 48,081 in 15 rules |
+| LVS | passes (120,752 nets) | passes (123,455 nets) |
 | Scan chains | 15 of 1,421 flops, chain 15 203 | the same; the 128 spare flops on no chain |
-| Four-state reset; bench-x; acceptance; views check | 128; 12; 2; 20 passed | 128; 12; 2; 20 passed (models within 2.7 ps) |
+| Four-state reset; bench-x; acceptance; views check | 128; 12; 2; 20 passed | 128; 12; 2; 20 passed (models within 2.8 ps) |
 | Mutants all / control; coverage lines / branches | 96.7% / 95%; 98.95% / 97.90% | 96.7% / 95%; 98.95% / 97.91% |
 | Bench window_cycles, smallest read margin | 128, 221 cycles | 128, 221 cycles |
 
 The causes of the figures that moved by more than 2%, or of slacks that moved by more than 5 ps, are in run record
-signoff-8. In short: the pix_clk tree of the new placement left its leaves 55 ps apart, so the clock ECO delayed
-more leaves (4,503 delay cells against 3,447), and the insertion grew by 27 ps on the mean. That costs the port-
-budget paths that count from a register's clock, which are the worst max-delay path (pix_rst_n to its
-synchronizer) and the worst shift paths (scan_out). The hclk setup worst gains 52 ps because release 1.2's worst was
-the read of bit 4 that its ECO built, and release 1.3 synthesizes the read multiplexer whole. Idle power rose by
-0.49 mW: the spare flops on ungated leaves (0.15 mW) and the ungated tree that reaches them, and the extra delay cells
-(run record signoff-8 splits it). The SLVT share rose with 924 more SLVT delay cells. Two leaves that routing made
-late were corrected after routing (run record Clock ECO 2). The stock DRC rules GATE.ACTIVE.S.4 and GATE.S.1 are gone
-with the kit cells that caused them, and every marker of a routing rule lies on a named net (run record DRC classes
-2).
+signoff-9. In short: the tree stage's timing repair started from -74.4 ps, at the enable of the solver's clock gate,
+and set 18,522 cells to another Vt and upsized 9,049, which gives the SLVT share of 16.7%, 3.6% more cell area,
+more leakage (idle power 10.38% against 9.92%) and more setup slack at SS (+60.0 ps). The pix_clk tree of the new
+placement left its leaves 370 to 421 ps apart, the clock ECO delays each leaf to the latest, and the insertion grew
+by 65 ps on the mean. That costs the port-budget paths that count from a register's clock, which are the worst
+max-delay path (pix_rst_n to its synchronizer) and the worst shift paths (scan_out). The hclk setup worst gains 22 ps
+because release 1.2's worst was the read of bit 4 that its ECO built, and release 1.3 synthesizes the read
+multiplexer whole. The stock DRC rule GATE.ACTIVE.S.4 is gone with the kit cell that caused it, GATE.S.1 is back at
+two places of a kit cell beside the SRAM keep-outs, and every marker of a routing rule lies on a named net (run
+record DRC classes 2).
 
 ### Targets
 
 | Target (specification) | Measured on release 1.3 | Run |
 |---|---|---|
-| pix_clk 1.0 GHz, setup uncertainty 30 ps, SS 0.63 V 100 C, 5% OCV | func setup WNS +32.1 ps (SS), +221.0 ps (TT), +287.8 ps (FF), TNS 0; hold WNS +25.1 / +15.4 / +8.3 ps, TNS 0 | signoff-8 |
-| hclk 400 MHz, setup uncertainty 75 ps | func setup WNS +708.1 / +874.5 / +965.2 ps, TNS 0; hold WNS +35.5 / +17.8 / +10.9 ps, TNS 0 | signoff-8 |
-| Crossings and pix_rst_n, bounded by max delays | +134.9 / +259.5 / +329.1 ps, TNS 0 (no hold check on them) | signoff-8 |
-| Modes func and scan shift (shift at 100 MHz) | shift setup WNS pix_clk +5,517.8 / +5,675.9 / +5,763.8 ps, hclk +5,695.6 / +5,773.4 / +5,817.7 ps, TNS 0; shift hold as in func | signoff-8 |
-| One window per 128 cycles (bench_window_cycles <= 128) | 128, every window of a 64-line full-rate swath bit-exact, no drop | signoff-8, bench |
-| Acceptance: the 64-line full-rate swath bit-exact against the model, RTL and routed netlist | both pass (`make acceptance`) | signoff-8 |
-| Smallest read margin of a burst | 221 cycles | signoff-8, bench |
-| About 50,000 placed cells (100,000 in the limits, of which sign-off allows 1.5 times); at most 95,000 synthesized | 92,586 logic cells of 92,925 synthesized (size check and goal pass), 114,595 placed; 2.3 times the plan | signoff-8 |
-| Six 64x256 SRAMs | six fakeram7_64x256 in three slice columns | signoff-8 |
-| Outline 1.5:1, long side east-west, 54% starting utilization; die at most 50,400 um2 | core 257.04 x 170.64 um, die 261.36 x 174.96 um (45,728 um2), 54.18% at start (54.49% with the spares), 62.8% at sign-off | signoff-8 |
-| Pins: pixels west, coefficients east, AHB and clocks north | floorplan check and views check pass | signoff-8 |
-| Signals on M1 to M7, power on M8 and M9 | signals routed on M2 to M7 with no marker; supply on M1, M2, M8 and M9 | signoff-8 |
-| Static IR drop 3% per rail, 3 mW per SRAM | VDD 1.51%, VSS 2.48% (17.4 mV), fed at the block's M9 pins | signoff-8 |
-| DRC and LVS | DRC clean in the 98 of 486 windows that the deck checks (47,636 markers in 14 rules that stock blocks break too); LVS passes (122,441 nets, none open; metal traced to every pin, no device extraction in ASAP7) | signoff-8 |
-| Equivalence and gate-level runs | final netlist proved equal to the synthesized netlist; RTL check 7 of 7 (1,576 of 66,313 compare points by 64 random runs of 20,000 cycles); bench on both netlists from three random starts and all ones | signoff-8 |
-| Clock-domain crossings | 219 crossings, all with a listed scheme | signoff-8 |
-| SLVT at most 35% of cells | 13.4% of the design's routed cells (LVT 15.5%, RVT 71.1%) | signoff-8 (own check) |
-| Idle standard-cell power at most 15% of full load at TT | 12.06% (2.346 of 19.450 mW), gate-level activity on the routed netlist with its parasitics, spare cells included; 0 of 265 clock gates pass edges while idle | signoff-8 (own check) |
-| Clock skew and insertion delay (own report, 30 ps bound); SRAM clocks 60 +- 20 ps ahead of their registers | pix_clk skew 26.2 ps (SS) and 22.2 ps (FF), insertion 382 to 408 ps (SS) and 221 to 243 ps (FF), slew 48.3 ps; SRAM leads 59.1 to 60.9 ps (SS); hclk skew 2.1 ps | signoff-8 (own check) |
-| Full scan, 16 chains, chains 0 to 14 within 5% | 15 chains of 1,421 flops and one hclk chain of 203; every chain of the routed netlist shifts in simulation (33 items) | signoff-8 (own check) |
-| No control output unknown after reset (four-state) | none unknown after any order of the resets, irq included, on the RTL and the final netlist (128 items) | signoff-8 (own check) |
-| Mutants: 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30) and 95% (19 of 20) | signoff-8 |
-| Coverage: 90% of lines and branches | 98.95% of lines, 97.91% of branches, in CI | signoff-8 |
-| Spares: at most 2% of standard-cell area, every cell within 20 um of a group and every register within 30 um of a spare flop | 0.744%, 18.63 um, 18.36 um | signoff-8 (spare check) |
+| pix_clk 1.0 GHz, setup uncertainty 30 ps, SS 0.63 V 100 C, 5% OCV | func setup WNS +60.0 ps (SS), +239.2 ps (TT), +299.0 ps (FF), TNS 0; hold WNS +21.4 / +14.2 / +7.9 ps, TNS 0 | signoff-9 |
+| hclk 400 MHz, setup uncertainty 75 ps | func setup WNS +677.8 / +860.0 / +960.5 ps, TNS 0; hold WNS +40.6 / +21.2 / +13.1 ps, TNS 0 | signoff-9 |
+| Crossings and pix_rst_n, bounded by max delays | +110.9 / +239.4 / +312.8 ps, TNS 0 (no hold check on them) | signoff-9 |
+| Modes func and scan shift (shift at 100 MHz) | shift setup WNS pix_clk +5,519.3 / +5,668.1 / +5,751.6 ps, hclk +5,768.5 / +5,821.2 / +5,850.9 ps, TNS 0; shift hold as in func | signoff-9 |
+| One window per 128 cycles (bench_window_cycles <= 128) | 128, every window of a 64-line full-rate swath bit-exact, no drop | signoff-9, bench |
+| Acceptance: the 64-line full-rate swath bit-exact against the model, RTL and routed netlist | both pass (`make acceptance`) | signoff-9 |
+| Smallest read margin of a burst | 221 cycles | signoff-9, bench |
+| About 50,000 placed cells (100,000 in the limits, of which sign-off allows 1.5 times); at most 95,000 synthesized | 92,586 logic cells of 92,925 synthesized (size check and goal pass), 115,629 placed; 2.3 times the plan | signoff-9 |
+| Six 64x256 SRAMs | six fakeram7_64x256 in three slice columns | signoff-9 |
+| Outline 1.5:1, long side east-west, 54% starting utilization; die at most 50,400 um2 | core 257.04 x 170.64 um, die 261.36 x 174.96 um (45,728 um2), 54.18% at start (54.49% with the spares), 63.6% at sign-off | signoff-9 |
+| Pins: pixels west, coefficients east, AHB and clocks north | floorplan check and views check pass | signoff-9 |
+| Signals on M1 to M7, power on M8 and M9 | signals routed on M2 to M7 with no marker; supply on M1, M2, M8 and M9 | signoff-9 |
+| Static IR drop 3% per rail, 3 mW per SRAM | VDD 1.46%, VSS 2.32% (16.3 mV), fed at the block's M9 pins | signoff-9 |
+| DRC and LVS | DRC clean in the 98 of 486 windows that the deck checks (48,081 markers in 15 rules that stock blocks break too); LVS passes (123,455 nets, none open; metal traced to every pin, no device extraction in ASAP7) | signoff-9 |
+| Equivalence and gate-level runs | final netlist proved equal to the synthesized netlist; RTL check 7 of 7 (1,608 of 66,313 compare points by 64 random runs of 20,000 cycles); bench on both netlists from three random starts and all ones | signoff-9 |
+| Clock-domain crossings | 219 crossings, all with a listed scheme | signoff-9 |
+| SLVT at most 35% of cells | 16.7% of the design's routed cells (LVT 14.9%, RVT 68.5%) | signoff-9 (own check) |
+| Idle standard-cell power at most 15% of full load at TT | 10.38% (2.021 of 19.474 mW), gate-level activity on the routed netlist with its parasitics, spare cells included; 0 of 265 clock gates pass edges while idle | signoff-9 (own check) |
+| Clock skew and insertion delay (own report, 30 ps bound); SRAM clocks 60 +- 20 ps ahead of their registers | pix_clk skew 27.9 ps (SS) and 23.6 ps (FF), insertion 419 to 447 ps (SS) and 243 to 267 ps (FF), slew 53.1 ps; SRAM leads 52.7 to 63.0 ps (SS); hclk skew 2.3 ps | signoff-9 (own check) |
+| Full scan, 16 chains, chains 0 to 14 within 5% | 15 chains of 1,421 flops and one hclk chain of 203; every chain of the routed netlist shifts in simulation (33 items) | signoff-9 (own check) |
+| No control output unknown after reset (four-state) | none unknown after any order of the resets, irq included, on the RTL and the final netlist (128 items) | signoff-9 (own check) |
+| Mutants: 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30) and 95% (19 of 20) | signoff-9 |
+| Coverage: 90% of lines and branches | 98.95% of lines, 97.91% of branches, in CI | signoff-9 |
+| Spares: at most 2% of standard-cell area, every cell within 20 um of a group and every register within 30 um of a spare flop | 0.730%, 18.60 um, 18.24 um | signoff-9 (spare check) |
 
 Timing is given by capture clock, mode and corner (SS / TT / FF) from the sign-off run's endpoint slacks; no
 endpoint fails anywhere, so every TNS is 0. `make timing-tables` writes these tables and the ten worst setup paths
-at SS (a combiner lane's multiplier first, then the product generator and the shared reciprocal) and the ten worst
-hold paths at FF (scan_in[0] into the register block's scan input first, at +8.3 ps).
+at SS (a combiner lane's normalization into window_values first, at +60.0 ps) and the ten worst hold paths at FF
+(pix_data[96] into the pixel input first, at +7.9 ps).
 
 What sign-off left out or estimated, from its notes: DRC checks a fifth of the die's windows; ASAP7 has no LVS
 deck, so no device is extracted; the SRAM has only a typical timing view and an assumed power, so paths through it,
@@ -138,25 +139,25 @@ chip's own grid above them is not counted; power leaves out glitches.
 The clock tree is closed by an ECO stage on the routed design (records clock-1 and clock-2): balance set on
 placement estimates does not survive routing, so the ECO delays each early leaf and each SRAM clock on the
 extracted parasitics, takes out delay cells that legalization set far from their chains in leaves that routing made
-late, then orders the scan chains again on the balanced leaves, routes the changes and repairs hold.
+late (none in release 1.3's layout), then orders the scan chains again on the balanced leaves, routes the changes and repairs hold.
 
 ### Known weaknesses and open points
 
-- The spare flops stand on ungated pix_clk leaves, so they and the ungated tree that reaches them cost about
-  0.38 mW in idle as in the workload (idle 12.06% against 9.92% in release 1.2). One attempt to hang them on the
-  nearest leaves after the tree, gated ones included, left the clock ECO far outside its bound, and its cause was
-  not traced (run record Clock ECO 2).
-- The tree of the new placement left the leaves 55 ps apart before the clock ECO, which then needed 4,503 delay
-  cells; legalization set some far from their chains, and only the leaves that ended outside the skew bound are
-  corrected after routing. The insertion delay grew by 27 ps on the mean, which the port-budget paths pay.
-- Spares: a metal fix has no spare scan flop on a chain, so a register added by metal is not scanned unless the fix
-  stitches it; the spare clock gates' clock pins are tied low, so a fix that uses one must connect a clock; the
-  spare check does not see dont_touch (a DEF does not carry it) and reads LOCKED and FIRM alike as FIXED.
+- The tree stage's repair set the SLVT share to 16.7% (12.5% in release 1.2) from a start of -74.4 ps at the
+  solver's clock gate enable; the share is inside its 35% bound, but the leakage grew with it. The tree of the new
+  placement left the leaves 51 ps apart before the clock ECO, and the insertion grew by 65 ps on the mean, which the
+  port-budget paths and the integrator's balance pay (Sardana-GLM integration notes, Changes since release 1.2).
+- Legalization can still set a clock ECO delay cell far from its chain; only the leaves that end outside the skew
+  bound after routing are corrected (run record Clock ECO 2; none in release 1.3's layout).
+- Spares: a metal fix that uses a spare flop must wire its clock to a leaf, and the flop is on no scan chain unless
+  the fix stitches it; the spare clock gates' clock pins are tied low too. The spare check does not see dont_touch
+  (a DEF does not carry it) and reads LOCKED and FIRM alike as FIXED. A chip-level timing run lists the 128 spare
+  clock pins as unclocked.
 - The version trial's two rerouted nets were not timed (they are tie nets, and ID's read path starts at a
   constant), and no DRC or LVS ran on the trial's layout.
-- The VSS drop rose from 2.24% to 2.48% at a line accumulator flop west of slice 0; the cause was not traced beyond
-  its location.
-- The block is 2.3 times the plan's 50,000 placed cells (114,595). The fused unit, not changed since release 1.0, is
+- The VSS drop's worst point moved to a repair inverter beside slice 1's lower SRAM (2.32% against 2.24%); the
+  cause was not traced beyond its location.
+- The block is 2.3 times the plan's 50,000 placed cells (115,629). The fused unit, not changed since release 1.0, is
   half of a context (8,550 of 17,975 cells; run record Context 1).
 - Two mutants survive in sign-off's draw. Survivor 27 (an underflow bit of the fused unit's product word, 1.0's
   mutant 25) rests on a written argument: the equivalence proof of the mutated fused unit ended not equivalent at
@@ -174,8 +175,8 @@ late, then orders the scan chains again on the balanced leaves, routes the chang
   link buffer were set from the layouts of route 5 and route 6, not derived.
 - Placement order: the contexts stand between the combiner and the output as asked, but the solver's queue and
   result logic, with the shared reciprocal, sits east of the contexts beside the output.
-- Sign-off's own skew figure is 35.7 ps (34.0 in 1.2) with the nested word gates; the project's clock report reads
-  26.2 ps on the registers, and sign-off's clocks check passes.
+- Sign-off's own skew figure is 28.5 ps (34.0 in 1.2) with the nested word gates; the project's clock report reads
+  27.9 ps on the registers, and sign-off's clocks check passes.
 - The views' Liberty lacks common-path credit on outputs, and pix_rst_n's model arc is not a requirement (integration
   notes). SRAM figures rest on its typical-only view and assumed power.
 - The scan reorder fault of route 1 (95 registers broken without failing the scan shift or four-state runs, found by
@@ -210,21 +211,21 @@ modes and port budgets were those of release 1.0.
 ## Hand-off views
 
 `make views` writes the hand-off views into `build/flow/views` from the final database, one timing model a session
-at each corner, then checks them (`make views-check`). For release 1.3, signoff-8 wrote and checked them: 20
-passed, the models within 2.7 ps of the block's own port slacks at every corner.
+at each corner, then checks them (`make views-check`). For release 1.3, signoff-9 wrote and checked them: 20
+passed, the models within 2.8 ps of the block's own port slacks at every corner.
 
 | View | File | Size |
 |---|---|---|
 | LEF abstract, CLASS BLOCK 261.36 x 174.96 um, signal pins on M4 and M5, VDD and VSS on M9 | sardana_glm.lef | 0.4 MB |
 | Liberty timing models of the functional mode at SS, TT and FF, one session a corner | sardana_glm_slow.lib, sardana_glm_typical.lib, sardana_glm_fast.lib | 1.1 MB each |
 | Netlist for simulation, without taps, decaps and fillers, with the spare and version cells | sardana_glm.v | 16 MB |
-| Routed netlist with every physical cell | sardana_glm_routed.v | 22 MB |
-| Parasitics (one RC corner, the kit's only extraction rules) | sardana_glm.spef | 186 MB |
+| Routed netlist with every physical cell | sardana_glm_routed.v | 21 MB |
+| Parasitics (one RC corner, the kit's only extraction rules) | sardana_glm.spef | 190 MB |
 | GDS with the standard cells merged; the six fakeram7_64x256 cells are empty and must be replaced by the integrator | sardana_glm.gds | 174 MB |
 | Standalone mode SDCs, port budgets written as numbers | sardana_glm_func.sdc, sardana_glm_shift.sdc | 0.2 MB each |
 
 For the integrator release 1.3 keeps release 1.1's and 1.2's outline, pins, register map, modes and port budgets,
-adds the spare groups and the version pairs to the netlists and the layout, and its pix_clk latency is about 27 ps
+adds the spare groups and the version pairs to the netlists and the layout, and its pix_clk latency is about 65 ps
 longer than release 1.2's (Sardana-GLM integration notes, Changes since release 1.2). The integration notes give the
 pin map, abutment, clocks and resets, port budgets, scan, power, the SRAM's assumptions, where the version pairs
 stand, how a metal-only change uses the spares, and the changes since each release. The RTL, the reference model
@@ -254,8 +255,8 @@ Its LEF outlines cover 23,764 um2 with the six SRAMs, which at 54% starting util
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks beside the flow through placement (the spare groups included), the floorplan
 check, the equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints and taps,
-the unit benches and every bench run in the four-state simulator. It took 8.6 minutes on 15 cores for commit
-c55e790.
+the unit benches and every bench run in the four-state simulator. It took 9.1 minutes on 15 cores for commit
+9eb895f.
 
 `make signoff` builds the block from a clean checkout to GDS (about 8 minutes on 8 threads, the clock ECO
 included), runs the whole sign-off command (with `SIGNOFF_ARGS=--record` it also writes the run's main figures to
@@ -264,7 +265,7 @@ final layout: the floorplan check, the SLVT share, the spare check, the clock re
 reset run, idle power, the views and their check, the four-state bench and the acceptance run. Then it writes the
 timing tables and worst paths from sign-off's reports (`make timing-tables`) and runs the version byte trial on a
 copy of the final database (`make version-trial`, `version-trial-frozen` and `version-trial-read`). The whole target
-took 41 minutes (signoff-8). Stage targets restart from the saved database of the previous stage: `make synth`,
+took 41 minutes (signoff-9). Stage targets restart from the saved database of the previous stage: `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, and the checks `check-floorplan`, `equivalence`,
 `early`, `unit`, `vt-share`, `spare-check`, `clock-report`, `scan-shift`, `reset-x`, `idle-power`, `bench-x`,
 `acceptance`, `views`, `views-check`, `timing-tables`, `drc-marker-nets` and `picture`, and `context-size`, which
