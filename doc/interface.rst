@@ -251,7 +251,7 @@ IDLE transfer gets a zero-wait OKAY.
    * - 0x000
      - ID
      - RO
-     - 0x474C4D01
+     - 0x474C4D02
      - Bits 31:8 0x474C4D, the block's name ("GLM" in ASCII). Bits 7:0 the version byte, set by metal (see
        Identification).
    * - 0x004
@@ -268,15 +268,16 @@ IDLE transfer gets a zero-wait OKAY.
      - IRQ_ENABLE
      - RW
      - 0x00000000
-     - Bits 4:0 enable the bits of IRQ_STATUS with the same numbers onto irq. Other bits read 0.
+     - Bits 5:0 enable the bits of IRQ_STATUS with the same numbers onto irq. Other bits read 0.
    * - 0x010
      - IRQ_STATUS
      - RW1C
      - 0x00000000
      - Bit 0 SWATH_DONE, bit 1 DROP, bit 2 MARKER_ERROR, bit 3 LINE_DISCARD, bit 4 FLAT. A bit is set when the
        counter of the same name (SWATHS, WINDOWS_DROPPED, MARKER_ERRORS, LINES_DISCARDED, FLAT_WINDOWS) is seen
-       to change. Writing 1 clears a bit and writing 0 leaves it. A set and a clear in the same hclk cycle leave
-       the bit set. Other bits read 0.
+       to change. Bit 5 CONFIG_DONE is set when STATUS.CONFIG_PENDING falls (see Configuration done). Writing 1
+       clears a bit and writing 0 leaves it. A set and a clear in the same hclk cycle leave the bit set. Other
+       bits read 0.
    * - 0x014
      - STATUS
      - RO
@@ -348,9 +349,13 @@ base layers. The byte by release:
    * - 1.3
      - 0x01
      - 0x474C4D01
+   * - 1.4
+     - 0x02
+     - 0x474C4D02
 
 In releases 1.0 to 1.2 the byte is a constant in the logic, and only new base layers could change it. From
 release 1.3 on, a metal-only revision sets a byte of its own, so software tells such a revision by ID[7:0].
+Release 1.4 is the first such revision: it has release 1.3's base layers and differs in metal alone.
 
 Interrupts
 ~~~~~~~~~~
@@ -378,10 +383,52 @@ hresetn clears IRQ_ENABLE and IRQ_STATUS and holds irq low. A transfer in the fi
 reads these reset values, and a write there takes effect. The first counter copy after hresetn sets no bit, even
 where its counts differ from the zeros that the reset left in the copies, and later copies set bits as usual.
 
-Bit 4 of IRQ_ENABLE and IRQ_STATUS stands from release 1.2, and release 1.3 keeps it. In releases 1.0 and 1.1 it
-reads 0, writes to it are ignored and flat windows raise no interrupt. ID reads the same in all four releases, so
-software that must tell release 1.0 or 1.1 from a later one writes 1 to IRQ_ENABLE bit 4 and reads it back. From
-release 1.3 on, a metal-only revision is told by the version byte (see Identification).
+Bit 4 of IRQ_ENABLE and IRQ_STATUS stands from release 1.2, and releases 1.3 and 1.4 keep it. In releases 1.0 and
+1.1 it reads 0, writes to it are ignored and flat windows raise no interrupt. ID reads the same in releases 1.0 to
+1.3, so software that must tell release 1.0 or 1.1 from a later one writes 1 to IRQ_ENABLE bit 4 and reads it back.
+From release 1.3 on, a metal-only revision is told by the version byte (see Identification).
+
+Configuration done
+~~~~~~~~~~~~~~~~~~
+
+Bit 5 of IRQ_STATUS, CONFIG_DONE, stands from release 1.4 (ID 0x474C4D02). In releases 1.0 to 1.3 bit 5 of
+IRQ_ENABLE and IRQ_STATUS reads 0 and writes to it are ignored, and software polls STATUS.CONFIG_PENDING instead.
+
+CONFIG_DONE is defined by the fall of STATUS.CONFIG_PENDING alone. STATUS.CONFIG_PENDING falls at the hclk rising
+edge at which the hclk side learns that the pix_clk side has taken the last written pair, and CONFIG_DONE is set at
+the next hclk rising edge. So a read whose data phase follows the edge at which CONFIG_PENDING fell returns
+CONFIG_PENDING low and CONFIG_DONE not yet set, and every read one cycle later returns CONFIG_DONE set. From then on
+the bit behaves as bits 0 to 4: it stays set until software writes 1 to it or hresetn clears it, a set and a clear
+in the same hclk cycle leave it set, and with IRQ_ENABLE bit 5 set it raises irq one hclk edge after it is set.
+Where two requests meet, the outcome is:
+
+* A write of CTRL or of PIVOT_FLOOR raises CONFIG_PENDING at the end of its data phase, and CONFIG_DONE is set once
+  the pix_clk side has taken that pair and its acknowledge has come back through the hclk side's synchronizer. The
+  pair is in force on the pix_clk side before CONFIG_DONE is set. A write of the same value counts as a write.
+* A write of 1 to IRQ_STATUS bit 5 in the cycle in which CONFIG_DONE is set leaves it set. A write of 1 later clears
+  it.
+* A write of CTRL or PIVOT_FLOOR while a copy is in flight keeps CONFIG_PENDING high until the copy that holds the
+  later write has been taken. CONFIG_PENDING does not fall in between, so CONFIG_DONE is set once, for both writes.
+  A write in the very cycle in which the earlier copy completes also keeps it high.
+* A pix_clk reset puts the reset pair back in force on the pix_clk side. If the written pair differs from the reset
+  pair (ENABLE set, or PIVOT_FLOOR not 0x3F800000), CONFIG_PENDING rises once the reset reaches the hclk side and
+  falls when the written pair has been copied again, which sets CONFIG_DONE again. If the written pair is the reset
+  pair and nothing was pending, the reset raises CONFIG_PENDING for no cycle and sets nothing. A copy in flight when
+  the pix_clk reset comes stays pending until the copy after the reset has been taken.
+* A pix_clk reset that lands inside a copy's acknowledge, after the pix_clk side has taken the copy but before the
+  hclk side has seen it done, lets CONFIG_PENDING fall and CONFIG_DONE be set while the reset pair is already in
+  force there. CONFIG_PENDING then rises again when the reset reaches the hclk side (a few hclk cycles later), and
+  falls, setting CONFIG_DONE once more, when the written pair has been copied again. Firmware that handles
+  CONFIG_DONE therefore clears it and then re-reads STATUS.CONFIG_PENDING: if it reads 1, the pair is not yet in
+  force and a later CONFIG_DONE follows.
+* hresetn clears IRQ_ENABLE, IRQ_STATUS and CONFIG_PENDING, so it sets nothing, and the reset pair that it puts in
+  CTRL and PIVOT_FLOOR is copied without raising CONFIG_PENDING (as in release 1.3). A write of CTRL or PIVOT_FLOOR
+  in the first hclk cycle after hresetn rises takes effect and sets CONFIG_DONE once it has been copied. That copy
+  waits for the reset link to release the configuration crossing, so it can take longer than the 100 ns above.
+* A transfer in the first hclk cycle after pix_rst_n rises is served normally; a write of CTRL or PIVOT_FLOOR there
+  is taken as in any other cycle.
+
+irq is the OR of IRQ_STATUS AND IRQ_ENABLE over bits 0 to 5, so CONFIG_DONE raises it as the other bits do.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
