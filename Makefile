@@ -234,14 +234,20 @@ timing-tables:
 	wait; \
 	python3 scripts/timing_tables.py $(SIGNOFF_DIR) $(TABLES_DIR) | tee $(TABLES_DIR)/tables.rst
 
-# Spare groups and version pairs on the final layout, against the placement step's record
-SPARE_DEF ?= $(FINAL_DIR)/sardana_glm.def
+# Spare groups, used spares and version pairs of a layout database, against the placement step's record and, where
+# SPARE_USED names it, the ECO's record of the spares it used
+SPARE_DB ?= $(FINAL_DIR)/sardana_glm.odb
 SPARE_RECORD ?= $(FINAL_DIR)/spares.tsv
+SPARE_USED ?=
 SPARE_VERSION ?= 0x01
+SPARE_STATE = $(dir $(SPARE_DB))spare_state.tsv
 .PHONY: spare-check
-spare-check: $(SPARE_DEF) $(SPARE_RECORD) scripts/check_spares.py scripts/units.py
-	python3 scripts/check_spares.py --def $(SPARE_DEF) --record $(SPARE_RECORD) --version $(SPARE_VERSION) \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --lib $(SLOW_LIB_FILES) 2>&1 | tee $(dir $(SPARE_DEF))spare_check.log
+spare-check: $(SPARE_DB) $(SPARE_RECORD) $(SPARE_USED) scripts/spare_state.tcl scripts/check_spares.py scripts/units.py
+	INPUT_DB=$(SPARE_DB) SPARE_STATE=$(SPARE_STATE) $(RUN_LAYOUT) scripts/spare_state.tcl 2>&1 \
+	  | tee $(dir $(SPARE_DB))spare_state.log
+	python3 scripts/check_spares.py --state $(SPARE_STATE) --record $(SPARE_RECORD) --version $(SPARE_VERSION) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --lib $(SLOW_LIB_FILES) \
+	  2>&1 | tee $(dir $(SPARE_DB))spare_check.log
 
 # Version byte trial: the byte set by metal alone on a copy of the final database, sign-off's frozen check on it,
 # and a gate-level read of ID from its netlist

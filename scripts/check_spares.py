@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cell groups and version pairs of a placed or routed DEF, held to their record and the spare cell targets."""
+"""Spare cell groups and version pairs of a layout database, held to their record, the ECO's record of used spares
+and the spare cell targets."""
 
 import argparse
 import math
@@ -17,6 +18,7 @@ KINDS = {
 KIND_SUFFIX = "_ASAP7_75t_R"
 GROUP_KINDS = ("grid", "dense", "registers")
 TIE_OUTPUTS = {"tielo": ("L", "low"), "tiehi": ("H", "high")}
+FLOP_KINDS = ("dff0", "dff1")
 # Inputs that must sit on the low net whatever the gate's choice
 LOW_INPUTS = {"dff0": {"CLK", "D", "SE", "SI"}, "dff1": {"CLK", "D", "SE", "SI"}, "icg": {"CLK", "ENA", "SE"}}
 EXCLUDED_MASTERS = re.compile(r"(FILLER|DECAP|TAPCELL)")
@@ -24,11 +26,29 @@ SPARE_NAME = re.compile(r"spare_(g\d{3})_(\w+)$")
 VERSION_BITS = 8
 VERSION_CELL = "u_ahb_regs.g_version[{bit}].u_pair.u_tie_{side}"
 
-# The record gives odb's orientations, the DEF its own
-ODB_ORIENT = {"R0": "N", "R180": "S", "R90": "W", "R270": "E", "MY": "FN", "MX": "FS", "MXR90": "FW", "MYR90": "FE"}
+# The placement step locks every spare and version cell.
+PLACED_STATUS = "LOCKED"
+UNPLACED_STATUSES = ("NONE", "UNPLACED")
+ORIENTS = ("R0", "R90", "R180", "R270", "MY", "MX", "MXR90", "MYR90")
+TURNED = ("R90", "R270", "MXR90", "MYR90")
+
+# dont_touch of an unused spare by kind. The clock ECO of the route stage marks every ICG master, the spare clock
+# gates included, so theirs is reported and not judged.
+DONT_TOUCH = {kind: kind not in FLOP_KINDS for kind in KINDS}
+DONT_TOUCH["icg"] = None
+
+# Cells that a clock, scan enable or scan path may pass through
+BUFFER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+SCAN_ENABLE = "scan_en"
+SCAN_IN = re.compile(r"scan_in\[\d+\]$")
+SCAN_OUT = re.compile(r"scan_out\[\d+\]$")
 
 Macro = namedtuple("Macro", "cls width height inputs outputs")
-Component = namedtuple("Component", "master status x y orient")
+Component = namedtuple("Component", "master status x y orient dont_touch")
+State = namedtuple("State", "dbu components ports nets net_flags unplaced")
+Source = namedtuple("Source", "inst pin text")
 
 
 class Failure(Exception):
@@ -81,89 +101,69 @@ def read_lef(paths):
     return macros
 
 
-def read_def(path):
-    """Units, components, port directions and the pins of every net."""
+def read_state(path):
+    """Instances, ports and signal nets of the table that scripts/spare_state.tcl writes from a database."""
     dbu = None
     components = {}
     ports = {}
     nets = {}
-    unparsed = []
-    place_pattern = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER|FIRM)\s+"
-                               r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", re.S)
-    name_pattern = re.compile(r"-\s+(\S+)\s+(\S+)")
-    pin_pattern = re.compile(r"-\s+(\S+).*?\+\s+NET\s+(\S+)(?:.*?\+\s+DIRECTION\s+(\w+))?", re.S)
-    connection_pattern = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-    section = None
-    declared = {}
-    ended = set()
-    statement = ""
-    net_text = None
+    net_flags = {}
+    pins = 0
+    totals = None
+    errors = []
     with open(path) as stream:
-        for line in stream:
-            if section == "NETS":
-                text = line.lstrip()
-                if net_text is None:
-                    if text.startswith("- "):
-                        net_text = text
-                    elif text.startswith("END NETS"):
-                        section = None
-                        ended.add("NETS")
-                        continue
-                    else:
-                        continue
+        for number, line in enumerate(stream, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if totals is not None:
+                    raise ValueError
+                if fields[0] == "dbu" and len(fields) == 2:
+                    dbu = int(fields[1])
+                elif fields[0] == "design" and len(fields) == 2:
+                    pass
+                elif fields[0] == "port" and len(fields) == 4:
+                    name = plain(fields[1])
+                    if name in ports:
+                        raise ValueError
+                    ports[name] = (plain(fields[3]), fields[2])
+                    if fields[3]:
+                        nets.setdefault(plain(fields[3]), []).append(("PIN", name))
+                elif fields[0] == "inst" and len(fields) == 8:
+                    name = plain(fields[1])
+                    if name in components or fields[5] not in ORIENTS or fields[7] not in ("0", "1"):
+                        raise ValueError
+                    components[name] = Component(fields[2], fields[6], int(fields[3]), int(fields[4]), fields[5],
+                                                 fields[7] == "1")
+                elif fields[0] == "net" and len(fields) == 4:
+                    name = plain(fields[1])
+                    if name in net_flags or fields[2] not in ("0", "1"):
+                        raise ValueError
+                    net_flags[name] = fields[2] == "1"
+                    nets.setdefault(name, [])
+                elif fields[0] == "pin" and len(fields) == 4:
+                    nets.setdefault(plain(fields[3]), []).append((plain(fields[1]), fields[2]))
+                    pins += 1
+                elif fields[0] == "end" and len(fields) == 5:
+                    totals = tuple(int(field) for field in fields[1:])
                 else:
-                    net_text += text
-                cut = re.search(r"(^|\s)[+;]", net_text)
-                if cut is None:
-                    continue
-                words = net_text.split(None, 2)
-                net = plain(words[1])
-                nets[net] = [(plain(inst), plain(pin))
-                             for inst, pin in connection_pattern.findall(net_text[:cut.start()])]
-                net_text = None
-                continue
-            words = line.split()
-            if not words:
-                continue
-            if section is None:
-                if words[0] == "UNITS" and len(words) >= 4:
-                    dbu = int(words[3])
-                elif words[0] in ("COMPONENTS", "PINS", "NETS") and len(words) > 1:
-                    section = words[0]
-                    declared[section] = int(words[1])
-                elif words[:2] == ["END", "DESIGN"]:
-                    ended.add("DESIGN")
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == section:
-                ended.add(section)
-                section = None
-                continue
-            statement += line
-            if ";" not in line:
-                continue
-            if section == "COMPONENTS":
-                match = place_pattern.search(statement)
-                if match:
-                    components[plain(match.group(1))] = Component(match.group(2), match.group(3), int(match.group(4)),
-                                                                  int(match.group(5)), match.group(6))
-                else:
-                    match = name_pattern.search(statement)
-                    unparsed.append(plain(match.group(1)) if match else statement.strip()[:60])
-            elif section == "PINS":
-                match = pin_pattern.search(statement)
-                if match:
-                    ports[plain(match.group(1))] = (plain(match.group(2)), match.group(3) or "")
-            statement = ""
+                    raise ValueError
+            except ValueError:
+                errors.append(f"line {number}: {line.strip()[:80]}")
+    if errors:
+        raise Failure(f"{path}: {len(errors)} lines unread, {'; '.join(errors[:3])}")
     if dbu is None:
-        raise Failure(f"{path}: no UNITS line")
-    missing = {"COMPONENTS", "PINS", "NETS", "DESIGN"} - ended
-    if missing:
-        raise Failure(f"{path}: cut short, no END of {', '.join(sorted(missing))}")
-    read = {"COMPONENTS": len(components) + len(unparsed), "PINS": len(ports), "NETS": len(nets)}
-    short = [f"{section} {read[section]} of {count}" for section, count in declared.items() if read[section] != count]
-    if short:
-        raise Failure(f"{path}: read {', '.join(short)}")
-    return dbu, components, ports, nets, unparsed
+        raise Failure(f"{path}: no dbu line")
+    if totals is None:
+        raise Failure(f"{path}: cut short, no end line")
+    read = (len(ports), len(components), len(net_flags), pins)
+    if read != totals:
+        raise Failure(f"{path}: read {read[0]} ports, {read[1]} instances, {read[2]} nets and {read[3]} pins, "
+                      f"the end line gives {' '.join(map(str, totals))}")
+    unknown = [net for net in nets if net not in net_flags and not any(inst == "PIN" for inst, _ in nets[net])]
+    if unknown:
+        raise Failure(f"{path}: pins on nets without a net line: {', '.join(unknown[:3])}")
+    unplaced = sorted(name for name, component in components.items() if component.status in UNPLACED_STATUSES)
+    return State(dbu, components, ports, nets, net_flags, unplaced)
 
 
 Record = namedtuple("Record", "dbu groups cells versions errors")
@@ -189,10 +189,9 @@ def read_record(path):
                     groups[fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
                 elif fields[0] in ("cell", "version") and len(fields) == 7:
                     name = plain(fields[1])
-                    orient = ODB_ORIENT[fields[6]] if fields[6] in ODB_ORIENT else fields[6]
-                    if orient not in ODB_ORIENT.values():
+                    if fields[6] not in ORIENTS:
                         raise ValueError
-                    entry = (fields[2], fields[3], int(fields[4]), int(fields[5]), orient)
+                    entry = (fields[2], fields[3], int(fields[4]), int(fields[5]), fields[6])
                     if name in cells or name in versions:
                         raise ValueError
                     if fields[0] == "cell":
@@ -209,6 +208,25 @@ def read_record(path):
             except ValueError:
                 errors.append(f"line {number}: {line.strip()[:80]}")
     return Record(dbu, groups, cells, versions, errors)
+
+
+def read_used(path):
+    """The ECO's record of used spares: instance and function text of each 'used' line."""
+    used = {}
+    errors = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            text = line.rstrip("\n")
+            if not text.strip() or text.lstrip().startswith("#"):
+                continue
+            fields = text.split("\t")
+            name = plain(fields[1]) if len(fields) > 1 else ""
+            function = "\t".join(fields[2:]).strip()
+            if fields[0] != "used" or len(fields) < 3 or not name or not function or name in used:
+                errors.append(f"line {number}: {text.strip()[:80]}")
+                continue
+            used[name] = function
+    return used, errors
 
 
 def faults_text(faults):
@@ -232,11 +250,13 @@ class Report:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    parser.add_argument("--state", required=True, help="table of the database from scripts/spare_state.tcl")
     parser.add_argument("--record", required=True, help="spares.tsv of the placement step")
+    parser.add_argument("--used", help="the ECO's record of used spares, 'used <instance> <function>' a line")
     parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEF files")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files, for the flip-flops")
     parser.add_argument("--version", default="0x01", help="version byte that the pairs must give")
+    parser.add_argument("--used-clock", default="hclk", help="clock port that a used spare flop must be clocked from")
     parser.add_argument("--cell-reach", type=float, default=20.0, help="um from any cell to a group centre")
     parser.add_argument("--flop-reach", type=float, default=30.0, help="um from any register to a spare flop")
     parser.add_argument("--area-share", type=float, default=2.0, help="spare area in percent of the cell area")
@@ -248,31 +268,34 @@ def main():
         macros = read_lef(args.lef)
         # Flip-flops are the cells with an ff group in the Liberty files.
         flops = {name for name, cell in units.read_liberty(args.lib).items() if cell.flop}
-        dbu, components, ports, nets, unparsed = read_def(args.def_file)
+        state = read_state(args.state)
         record = read_record(args.record)
+        used, used_errors = read_used(args.used) if args.used else ({}, [])
     except (OSError, ValueError, EOFError, Failure) as error:
         report.item(False, "inputs", str(error))
         print("CHECK FAIL: 1 items")
         return 1
     try:
-        check(report, args, expected, macros, flops, dbu, components, ports, nets, unparsed, record)
+        check(report, args, expected, macros, flops, state, record, used, used_errors)
     except Exception as error:
         report.item(False, "internal", f"the check stopped: {type(error).__name__}: {error}")
     print(f"CHECK FAIL: {report.failures} items" if report.failures else "CHECK PASS")
     return 1 if report.failures else 0
 
 
-def check(report, args, expected, macros, flops, dbu, components, ports, nets, unparsed, record):
+def check(report, args, expected, macros, flops, state, record, used, used_errors):
+    dbu, components, ports, nets = state.dbu, state.components, state.ports, state.nets
+
     # Inputs
     unknown = sorted({component.master for component in components.values() if component.master not in macros})
-    report.item(not unparsed and not unknown, "inputs",
-                f"{len(components):,} components, {len(nets):,} nets, {len(macros):,} LEF macros, "
-                f"{len(flops):,} flop masters; {len(unparsed)} components unplaced or unread"
-                + (f" ({', '.join(unparsed[:3])})" if unparsed else "")
+    report.item(not state.unplaced and not unknown, "inputs",
+                f"{len(components):,} instances, {len(state.net_flags):,} signal nets, {len(macros):,} LEF macros, "
+                f"{len(flops):,} flop masters; {len(state.unplaced)} instances unplaced"
+                + (f" ({', '.join(state.unplaced[:3])})" if state.unplaced else "")
                 + (f"; masters without LEF: {', '.join(unknown[:5])}" if unknown else ""))
     report.item(not record.errors and record.dbu == dbu and bool(record.groups), "record",
                 f"{len(record.groups)} groups, {len(record.cells)} cells, {len(record.versions)} version cells; "
-                f"dbu {record.dbu} against the DEF's {dbu}"
+                f"dbu {record.dbu} against the database's {dbu}"
                 + (f"; unread: {'; '.join(record.errors[:3])}" if record.errors else ""))
 
     pins_of = {}
@@ -285,7 +308,7 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
         component = components[name]
         macro = macros[component.master]
         width, height = round(macro.width * dbu), round(macro.height * dbu)
-        if component.orient in ("W", "E", "FW", "FE"):
+        if component.orient in TURNED:
             width, height = height, width
         return component.x, component.y, component.x + width, component.y + height
 
@@ -296,6 +319,17 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
     def loads(net, own):
         return [pin for pin in nets.get(net, ()) if pin != own]
 
+    def is_output(inst, pin):
+        if inst == "PIN":
+            return ports.get(pin, ("", ""))[1] == "INPUT"
+        return inst in components and pin in macros[components[inst].master].outputs
+
+    def drivers(net):
+        return [(inst, pin) for inst, pin in nets.get(net, ()) if is_output(inst, pin)]
+
+    def receivers(net):
+        return [(inst, pin) for inst, pin in nets.get(net, ()) if not is_output(inst, pin)]
+
     spares = {name for name in components if SPARE_NAME.match(name)}
     spare_group = {name: SPARE_NAME.match(name).group(1) for name in spares}
     spare_kind = {name: SPARE_NAME.match(name).group(2) for name in spares}
@@ -303,7 +337,23 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
     known = [name for name in components if components[name].master in macros]
     standard = [name for name in known if macros[components[name].master].cls.startswith("CORE")
                 and not EXCLUDED_MASTERS.match(components[name].master)]
-    design = [name for name in standard if name not in spares]
+
+    # Used spares named in the ECO's record
+    used_faults = [f"unread {error}" for error in used_errors]
+    for name in used:
+        if name not in components:
+            used_faults.append(f"{name} does not exist")
+        elif name not in spares or name not in record.cells:
+            used_faults.append(f"{name} is no recorded spare")
+        elif spare_kind[name] in TIE_OUTPUTS:
+            used_faults.append(f"{name} is a tie cell")
+    used_spares = {name for name in used if name in spares and spare_kind[name] not in TIE_OUTPUTS}
+    unused = spares - used_spares
+    design = [name for name in standard if name not in unused]
+    if args.used:
+        report.item(not used_faults, "used_record",
+                    f"{len(used)} used spares named, {len(used_spares)} of them spare gates, flops or clock gates"
+                    + faults_text(used_faults))
 
     # Counts
     groups = sorted(set(spare_group.values()) | set(record.groups))
@@ -314,6 +364,8 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
                                           for kind, count in sorted(Counter(spare_kind.values()).items())))
     report.figure("by master: " + ", ".join(f"{master} {count}" for master, count in
                                             sorted(Counter(components[name].master for name in spares).items())))
+    report.figure(f"unused {len(unused)} by kind: " + ", ".join(
+        f"{kind} {count}" for kind, count in sorted(Counter(spare_kind[name] for name in unused).items())))
     wrong = []
     for group in groups:
         present = {spare_kind[name]: components[name].master for name in spares if spare_group[name] == group}
@@ -349,21 +401,45 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
             faults.append(f"{name} is {component.master}, recorded {master}")
         if found != (x, y) or component.orient != orient:
             faults.append(f"{name} at {found[0]} {found[1]} {component.orient}, recorded {x} {y} {orient}")
-        if component.status != "FIXED":
+        if component.status != PLACED_STATUS:
             faults.append(f"{name} is {component.status}")
     faults += [f"{name} not in the record" for name in sorted(spares - set(record.cells))]
     faults += [f"{name} is no spare name" for name in sorted(components)
                if name.startswith("spare_") and name not in spares]
-    # DEF writes the LOCKED and FIRM states of odb both as FIXED.
     report.item(not faults and bool(record.cells), "placement",
                 f"{len(record.cells)} spare and {len(record.versions)} version cells against the record "
-                f"(master, location, orientation, FIXED)" + faults_text(faults))
+                f"(master, location, orientation, {PLACED_STATUS})" + faults_text(faults))
     missing_versions = sorted(version_cells - set(record.versions))
     report.item(not missing_versions, "version_record",
                 f"{len(version_cells) - len(missing_versions)} of {len(version_cells)} version cells recorded"
                 + (f"; missing {', '.join(missing_versions[:3])}" if missing_versions else ""))
 
-    # Ties and pins
+    # dont_touch
+    faults = []
+    for name in sorted(unused):
+        wanted = DONT_TOUCH.get(spare_kind[name])
+        if wanted is not None and components[name].dont_touch != wanted:
+            faults.append(f"{name} {'lacks' if wanted else 'carries'} dont_touch")
+    tie_nets = [f"spare_{group}_{side}" for group in groups for side in ("low", "high")]
+    faults += [f"net {net} lacks dont_touch" for net in tie_nets if net in state.net_flags
+               and not state.net_flags[net]]
+    version_nets = set()
+    for name in sorted(version_cells & set(components)):
+        if not components[name].dont_touch:
+            faults.append(f"{name} lacks dont_touch")
+        version_nets.update(pins_of.get(name, {}).values())
+    faults += [f"net {net} lacks dont_touch" for net in sorted(version_nets) if not state.net_flags.get(net)]
+    gates = [name for name in unused if DONT_TOUCH.get(spare_kind[name])]
+    report.item(not faults, "dont_touch",
+                f"{len(gates)} unused gates and tie cells with dont_touch, "
+                f"{sum(1 for name in unused if spare_kind[name] in FLOP_KINDS)} unused flops without, "
+                f"{len(tie_nets)} tie nets and {len(version_cells)} version cells with {len(version_nets)} nets "
+                f"with it" + faults_text(faults))
+    clock_gates = [name for name in unused if spare_kind[name] == "icg"]
+    report.figure(f"unused clock gates with dont_touch {sum(components[name].dont_touch for name in clock_gates)} "
+                  f"of {len(clock_gates)} (not judged)")
+
+    # Ties and pins of the unused spares
     tie_faults = []
     input_faults = []
     output_faults = []
@@ -375,14 +451,14 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
             if net not in nets:
                 tie_faults.append(f"{net} missing")
                 continue
-            drivers = [(inst, name) for inst, name in nets[net]
+            sources = [(inst, name) for inst, name in nets[net]
                        if inst == "PIN" or (inst in components and name in macros[components[inst].master].outputs)]
-            if drivers != [(tie, pin)]:
-                tie_faults.append(f"{net} driven by {' '.join(map('/'.join, drivers)) or 'nothing'}")
+            if sources != [(tie, pin)]:
+                tie_faults.append(f"{net} driven by {' '.join(map('/'.join, sources)) or 'nothing'}")
             strays = [inst for inst, _ in nets[net] if spare_group.get(inst) != group]
             if strays:
                 tie_faults.append(f"{net} reaches {', '.join(strays[:3])}")
-    for name in sorted(spares):
+    for name in sorted(unused):
         group, kind = spare_group[name], spare_kind[name]
         macro = macros[components[name].master]
         connected = pins_of.get(name, {})
@@ -409,15 +485,154 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
                 f"{2 * len(groups)} nets driven by their own group's tie cell alone and reaching its spares only"
                 + faults_text(tie_faults))
     report.item(not input_faults, "spare_inputs",
-                "every spare input on its group's low or high net, the clock gate's on the low net"
+                "every unused spare input on its group's low or high net, the clock gate's on the low net"
                 + faults_text(input_faults))
     report.item(not output_faults, "spare_outputs",
-                "no gate or clock gate output with a load"
+                "no unused gate or clock gate output with a load"
                 + faults_text(output_faults))
-    spare_flops = [name for name in spares if components[name].master in flops]
-    report.item(not flop_faults and bool(spare_flops), "spare_flops",
-                f"{len(spare_flops)} flops with CLK, D, SE and SI on the low net and no load on their outputs"
+    unused_flops = [name for name in unused if components[name].master in flops]
+    report.item(not flop_faults and (bool(unused_flops) or bool(used_spares)), "spare_flops",
+                f"{len(unused_flops)} unused flops with CLK, D, SE and SI on the low net and no load on their outputs"
                 + faults_text(flop_faults))
+
+    # Used spares
+    def tie_net(net):
+        match = re.fullmatch(r"spare_(g\d{3})_(low|high)", net or "")
+        return match.group(1) if match else None
+
+    def design_loads(name):
+        """Pins of design cells and output ports that a used spare's outputs reach, through other used spares."""
+        found = []
+        seen = {name}
+        todo = [name]
+        while todo:
+            inst = todo.pop(0)
+            for pin in macros[components[inst].master].outputs:
+                net = pins_of.get(inst, {}).get(pin)
+                for load, load_pin in receivers(net) if net else ():
+                    if load == "PIN" or load not in spares:
+                        found.append(f"{load}/{load_pin}")
+                    elif load in used_spares and load not in seen:
+                        seen.add(load)
+                        todo.append(load)
+        return found
+
+    def trace_back(net, through_gates):
+        """Source of a net through buffers and inverters (and clock gates), with the count of inversions."""
+        seen = set()
+        inversions = 0
+        while net and net not in seen:
+            seen.add(net)
+            sources = drivers(net)
+            if len(sources) != 1:
+                return Source(None, None, f"{net} with {len(sources)} drivers"), inversions
+            inst, pin = sources[0]
+            if inst == "PIN":
+                return Source(inst, pin, f"port {pin}"), inversions
+            master = components[inst].master
+            if BUFFER.match(master):
+                inversions += bool(INVERTER.match(master))
+                net = pins_of.get(inst, {}).get("A")
+            elif through_gates and CLOCK_GATE.match(master):
+                net = pins_of.get(inst, {}).get("CLK")
+            else:
+                return Source(inst, pin, f"{inst}/{pin} ({master})"), inversions
+        return Source(None, None, f"a loop or an open input at {net or 'no net'}"), inversions
+
+    def scan_successors(net):
+        """Scan inputs of flops and scan output ports that a net reaches through buffers and inverters."""
+        found = []
+        seen = set()
+        todo = [net]
+        while todo:
+            net = todo.pop()
+            if not net or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in receivers(net):
+                if inst == "PIN":
+                    if SCAN_OUT.match(pin):
+                        found.append(f"port {pin}")
+                elif pin == "SI" and components[inst].master in flops:
+                    found.append(f"{inst}/SI")
+                elif BUFFER.match(components[inst].master) and pin == "A":
+                    todo.extend(pins_of.get(inst, {}).get(out) for out in macros[components[inst].master].outputs)
+        return found
+
+    gate_faults = []
+    used_flop_faults = []
+    for name in sorted(used_spares):
+        group, kind = spare_group[name], spare_kind[name]
+        macro = macros[components[name].master]
+        connected = pins_of.get(name, {})
+        faults = used_flop_faults if kind in FLOP_KINDS else gate_faults
+        notes = []
+        tied = []
+        for pin in sorted(macro.inputs):
+            net = connected.get(pin)
+            if net is None:
+                faults.append(f"{name}/{pin} on no net")
+            elif tie_net(net) == group:
+                tied.append(pin)
+            elif tie_net(net):
+                faults.append(f"{name}/{pin} on another group's tie net {net}")
+            elif not drivers(net):
+                faults.append(f"{name}/{pin} on {net}, which has no driver")
+        if len(tied) == len(macro.inputs):
+            faults.append(f"{name} still fully tied")
+            continue
+        reached = design_loads(name)
+        for pin in sorted(macro.outputs):
+            net = connected.get(pin)
+            if net and len(drivers(net)) != 1:
+                faults.append(f"{name}/{pin} on {net} with {len(drivers(net))} drivers")
+        if not reached:
+            faults.append(f"{name} output reaches no design logic")
+        if kind in FLOP_KINDS:
+            if tied:
+                faults.append(f"{name}/{','.join(tied)} on its tie net")
+            source, _ = trace_back(connected.get("CLK"), True)
+            if source[:2] != ("PIN", args.used_clock):
+                faults.append(f"{name}/CLK traced to {source.text}, not port {args.used_clock}")
+            source, inversions = trace_back(connected.get("SE"), False)
+            if source[:2] != ("PIN", SCAN_ENABLE) or inversions % 2:
+                faults.append(f"{name}/SE traced to {source.text} through {inversions} inversions")
+            source, _ = trace_back(connected.get("SI"), False)
+            feeds = scan_successors(connected.get("QN"))
+            if source.inst == "PIN":
+                on_chain = bool(SCAN_IN.match(source.pin))
+            else:
+                on_chain = source.inst is not None and components[source.inst].master in flops and source.pin == "QN"
+            if not on_chain:
+                faults.append(f"{name}/SI traced to {source.text}, not a flop's QN or a scan_in port")
+            if not feeds:
+                faults.append(f"{name}/QN feeds no scan input or scan_out port")
+            notes.append(f"SI from {source.text}, QN to {', '.join(feeds[:2]) or 'no scan input'}")
+        else:
+            if len(tied) > 1:
+                faults.append(f"{name}/{','.join(tied)} on its tie nets, more than one input")
+            elif tied:
+                notes.append(f"{tied[0]} kept on {connected[tied[0]]}")
+            if kind == "icg":
+                source, _ = trace_back(connected.get("CLK"), True)
+                if source[:2] != ("PIN", args.used_clock):
+                    faults.append(f"{name}/CLK traced to {source.text}, not port {args.used_clock}")
+        if kind in FLOP_KINDS or kind == "icg":
+            notes.append(f"CLK on {connected.get('CLK')}")
+        if DONT_TOUCH.get(kind):
+            notes.append(f"dont_touch {'kept' if components[name].dont_touch else 'lifted'}")
+        else:
+            notes.append("with dont_touch" if components[name].dont_touch else "without dont_touch")
+        report.figure(f"used {name} ({used[name]}): reaches {len(reached)} design pins "
+                      f"({', '.join(reached[:2])}{', ...' if len(reached) > 2 else ''}); " + "; ".join(notes))
+    if args.used:
+        used_gates = [name for name in used_spares if spare_kind[name] not in FLOP_KINDS]
+        report.item(not gate_faults, "used_gates",
+                    f"{len(used_gates)} used gates and clock gates with every input on a net (one may stay on its "
+                    f"tie net) and a load in the design" + faults_text(gate_faults))
+        report.item(not used_flop_faults, "used_flops",
+                    f"{len(used_spares) - len(used_gates)} used flops clocked from {args.used_clock}, on a scan "
+                    f"path and with a load in the design" + faults_text(used_flop_faults))
 
     # Units of the design's cells, inferred through the nets as for the cell table
     port_nets = {net: port for port, (net, direction) in ports.items()}
@@ -434,7 +649,7 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
     input_bits = {port for port, (net, direction) in ports.items() if direction == "INPUT"}
     unit_of, _ = units.assign_units(units.Netlist(instances, connections, output_bits, input_bits), library)
 
-    # Distances
+    # Distances, to the groups that keep an unused gate or flop and to the unused flops
     group_cells = {}
     for name in spares:
         group_cells.setdefault(spare_group[name], []).append(outline(name))
@@ -445,7 +660,10 @@ def check(report, args, expected, macros, flops, dbu, components, ports, nets, u
     offsets = [math.hypot(point[0] - record.groups[group][1], point[1] - record.groups[group][2])
                for group, point in centres.items() if group in record.groups]
     report.figure(f"recorded group centres within {max(offsets, default=0):.3f} um of their cells' bounding boxes")
-    flop_centres = {name: centre(name) for name in spare_flops}
+    open_groups = {spare_group[name] for name in unused if spare_kind[name] not in TIE_OUTPUTS}
+    centres = {group: point for group, point in centres.items() if group in open_groups}
+    report.figure(f"groups with an unused gate or flop {len(centres)} of {len(groups)}")
+    flop_centres = {name: centre(name) for name in unused_flops}
     register_centres = {group: point for group, point in centres.items()
                         if record.groups.get(group, ("",))[0] == "registers"}
 
