@@ -217,6 +217,8 @@ signoff: $(FINAL_DIR)/sardana_glm.gds
 	$(MAKE) version-trial version-trial-frozen version-trial-read || status=1; \
 	exit $$status
 
+include eco/config_done/eco.mk
+
 # Timing by clock, mode and corner and the worst paths, from the sign-off run's reports and a timing session of
 # its own on the final DEF at each corner
 TABLES_DIR := $(BUILD_DIR)/timing_tables
