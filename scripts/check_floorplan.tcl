@@ -3,6 +3,7 @@
 source flow/scripts/load.tcl
 load_stage $::env(INPUT_DB)
 source flow/scripts/scan_util.tcl
+source scripts/spare_util.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,7 +17,7 @@ proc verdict {ok item text} {
 }
 
 # Spare cells and the version byte's tie pairs are counted apart from the design's own cells.
-proc is_spare {inst} { string match spare_* [$inst getName] }
+proc is_spare {inst} { spare_apart [$inst getName] }
 proc is_version {inst} {
   regexp {^u_ahb_regs\.g_version\\?\[\d+\\?\]\.u_pair\.u_tie_(high|low)$} [$inst getName]
 }
@@ -263,7 +264,7 @@ set flops {}
 set spare_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match spare_*_dff* [$inst getName]]} {
+  if {[string match *_dff* [$inst getName]] && [is_spare $inst]} {
     lappend spare_flops [$inst getName]
     continue
   }

@@ -3,6 +3,7 @@
 source flow/scripts/load.tcl
 define_corners
 load_stage $::env(INPUT_DB)
+source scripts/spare_util.tcl
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics of a routed design, the global route's estimate, or the tree's own estimate
@@ -33,7 +34,7 @@ set spare_flops 0
 set spare_gates 0
 set spare_faults {}
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} continue
+  if {![spare_apart [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
     incr spare_gates
@@ -60,7 +61,7 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock [get_name $clock] -rise_clock [get_name $clock] -edge_triggered -clock_pins] {
     set inst [$block findInst [get_full_name [$pin instance]]]
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
+    if {[spare_apart [$inst getName]]} {
       incr spare_sinks
       continue
     }
@@ -104,7 +105,7 @@ dict for {clock pins} $sinks {
 
 # Clock gates under the root: arrival at their clock pins
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [spare_apart [$inst getName]]} continue
   set pin [get_pins [$inst getName]/CLK]
   set line [format "     gate %-55s" [$inst getName]]
   foreach scene $scenes {

@@ -26,7 +26,7 @@ proc mw {watts} { format "%.3f" [expr {1000.0 * $watts}] }
 # Synthesized glue has no hierarchical name, so it falls under the top level. Spare cells and the version byte's
 # tie pairs are kept in groups of their own. The power report's JSON doubles the backslash before a bracket.
 proc group_of {name} {
-  if {[string match spare_* $name]} {
+  if {[spare_apart $name]} {
     return "spare cells"
   }
   if {[regexp {^u_ahb_regs\.g_version\\*\[\d+\\*\]\.u_pair\.u_tie_(high|low)$} $name]} {
@@ -77,6 +77,7 @@ foreach lib $::env(TYPICAL_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(INPUT_DB)
+source scripts/spare_util.tcl
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -105,7 +106,7 @@ set register_clock_pins {}
 set spare_flops 0
 set spare_flops_tied 0
 foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
-  if {[string match spare_* [get_full_name $pin]]} {
+  if {[spare_apart [get_full_name [$pin instance]]]} {
     incr spare_flops
     set clock_net [get_nets -quiet -of_objects $pin]
     if {$clock_net ne "" && [regexp {^spare_.*_(low|high)$} [get_full_name $clock_net]]} {
@@ -118,7 +119,7 @@ foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
 set gates {}
 set spare_gates {}
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-  if {[string match spare_* [get_full_name $gate]]} {
+  if {[spare_apart [get_full_name $gate]]} {
     lappend spare_gates $gate
   } else {
     lappend gates $gate

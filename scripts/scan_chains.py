@@ -71,7 +71,19 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("include", help="SystemVerilog include with the chain table")
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--used", help="an ECO's record of the spares that it took into the design")
     options = parser.parse_args()
+
+    used = set()
+    if options.used:
+        for line in open(options.used):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "used" and len(fields) >= 2:
+                used.add(fields[1])
+            elif line.strip() and not line.startswith("#"):
+                raise SystemExit(f"scan_chains: unread line in {options.used}: {line.strip()}")
+        if not used:
+            raise SystemExit(f"scan_chains: {options.used} names no used spare")
 
     masters, pins, loads = read_netlist(options.netlist)
     drivers = {}
@@ -81,8 +93,9 @@ def main():
         elif GATE.match(master):
             drivers[pins[name].get("GCLK")] = name
 
-    # Spare flops stay off the chains by design, so they are counted apart
-    spare_flops = {name for name, master in masters.items() if SPARE_FLOP.match(name) and OTHER_STATE.match(master)}
+    # Unused spare flops stay off the chains by design, so they are counted apart
+    spare_flops = {name for name, master in masters.items()
+                   if SPARE_FLOP.match(name) and OTHER_STATE.match(master) and name not in used}
     scan_flops = {name for name, master in masters.items()
                   if SCAN_FLOP.match(master) and name not in spare_flops}
     other_state = sorted(name for name, master in masters.items()

@@ -1,6 +1,7 @@
 # Share of each Vt among the standard cells of a database, taps and fill left out; exits 1 above SLVT_MAX_PCT
 
 read_db $::env(INPUT_DB)
+source scripts/spare_util.tcl
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set counts [dict create L 0 R 0 SL 0]
 set cells 0
@@ -17,7 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts "FAIL vt_share  $master has no Vt that the check knows"
     exit 1
   }
-  if {[string match spare_* [$inst getName]]} {
+  if {[spare_apart [$inst getName]]} {
     dict incr spare_counts $vt
     incr spares
     set spare_area [expr {$spare_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
