@@ -18,6 +18,8 @@ ROUTE_DIR := $(BUILD_DIR)/route
 FINAL_DIR := $(BUILD_DIR)/final
 TIMED = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 SDC_FILES := $(wildcard constraints/*.sdc)
+# An ECO's record of the spares that it took into the design; the own checks count the other spares apart
+SPARES_USED ?=
 
 # Content stamps: a stage depends on the stamp of its committed inputs, which is rewritten only when their
 # contents change, so a new checkout or a touched file with the same contents redoes nothing.
@@ -85,7 +87,8 @@ CLOCK_REPORT_DB ?= $(CTS_DIR)/cts.odb
 CLOCK_REPORT_DIR ?= $(CTS_DIR)
 CLOCK_REPORT_SPEF ?=
 clock-report: $(CLOCK_REPORT_DB)
-	INPUT_DB=$< STAGE_DIR=$(CLOCK_REPORT_DIR) SPEF_FILE=$(CLOCK_REPORT_SPEF) $(RUN_LAYOUT) scripts/clock_report.tcl 2>&1 \
+	INPUT_DB=$< STAGE_DIR=$(CLOCK_REPORT_DIR) SPEF_FILE=$(CLOCK_REPORT_SPEF) SPARES_USED=$(SPARES_USED) \
+	  $(RUN_LAYOUT) scripts/clock_report.tcl 2>&1 \
 	  | tee $(CLOCK_REPORT_DIR)/clock_report.log
 
 # Global route, congestion, and timing at both corners on global-route parasitics
@@ -117,6 +120,10 @@ $(ECO_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(call stamp,eco,$(SDC_FILES) flow/co
 
 # Final database, netlist, parasitics and GDS with the cells' layouts merged
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+# The GDS of a final folder's DEF, with the cells' layouts merged: FOLDER
+MERGE_GDS = $(PYTHON_KLAYOUT) scripts/gds_merge.py --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) \
+  $(ADDITIONAL_LEFS) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' $(1)/sardana_glm.def $(1)/partial.gds 2>&1 \
+  | tee $(1)/gds.log && mv $(1)/partial.gds $(1)/sardana_glm.gds
 final: $(FINAL_DIR)/sardana_glm.gds
 $(FINAL_DIR)/sardana_glm.gds: $(ECO_DIR)/eco.odb $(call stamp,final,scripts/gds_merge.py flow/scripts/write_netlist.tcl)
 	@mkdir -p $(FINAL_DIR)
@@ -125,9 +132,7 @@ $(FINAL_DIR)/sardana_glm.gds: $(ECO_DIR)/eco.odb $(call stamp,final,scripts/gds_
 	cp $(ECO_DIR)/sardana_glm.spef $(FINAL_DIR)/sardana_glm.spef
 	cp $(PLACE_DIR)/spares.tsv $(FINAL_DIR)/spares.tsv
 	INPUT_DB=$< OUTPUT_NETLIST=$(FINAL_DIR)/sardana_glm.v $(RUN_LAYOUT) flow/scripts/write_netlist.tcl
-	$(PYTHON_KLAYOUT) scripts/gds_merge.py --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' $(FINAL_DIR)/sardana_glm.def $(FINAL_DIR)/partial.gds 2>&1 | tee $(FINAL_DIR)/gds.log
-	mv $(FINAL_DIR)/partial.gds $@
+	$(call MERGE_GDS,$(FINAL_DIR))
 
 # Hand-off views: the abstract, a timing model at each corner, both netlists, parasitics, GDS and the modes' own SDC
 # files, then the views check
@@ -186,9 +191,10 @@ views-check: $(VIEW_FILES) scripts/check_views.tcl scripts/port_slacks.tcl
 	done | awk '{ count[$$1]++ } END { print count["ok"] + 0 " passed, " count["FAIL"] + 0 " failed" }'; \
 	exit $$status
 
-# The whole sign-off from a clean checkout: the flow to GDS, the sign-off command, and beside it the project's own
-# checks on the final layout and the views; then the timing tables from the sign-off's reports. Each step runs even
-# when one before it fails; the target fails if any did. A closing run after a change that moves the main figures
+# The whole sign-off from a clean checkout: release 1.3's flow to GDS, the sign-off command, and beside it the
+# project's own checks on the final layout and the views; then the timing tables from the sign-off's reports. Release
+# 1.4's ECO and its sign-off follow once release 1.3's sign-off has ended, since two sign-off runs do not fit in
+# memory. Each step runs even when one before it fails; the target fails if any did. A closing run after a change that moves the main figures
 # is made with SIGNOFF_ARGS=--record, which writes them to runs/signoff.csv for the next runs to be held to.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
@@ -214,7 +220,7 @@ signoff: $(FINAL_DIR)/sardana_glm.gds
 	tail -3 $(BUILD_DIR)/signoff.log; \
 	[ "$$(cat $(BUILD_DIR)/signoff.status)" = 0 ] || status=1; \
 	$(MAKE) timing-tables || status=1; \
-	$(MAKE) version-trial version-trial-frozen version-trial-read || status=1; \
+	$(MAKE) config-done-signoff || status=1; \
 	exit $$status
 
 include eco/config_done/eco.mk
@@ -237,18 +243,17 @@ timing-tables:
 	python3 scripts/timing_tables.py $(SIGNOFF_DIR) $(TABLES_DIR) | tee $(TABLES_DIR)/tables.rst
 
 # Spare groups, used spares and version pairs of a layout database, against the placement step's record and, where
-# SPARE_USED names it, the ECO's record of the spares it used
+# SPARES_USED names it, the ECO's record of the spares it used
 SPARE_DB ?= $(FINAL_DIR)/sardana_glm.odb
 SPARE_RECORD ?= $(FINAL_DIR)/spares.tsv
-SPARE_USED ?=
 SPARE_VERSION ?= 0x01
 SPARE_STATE = $(dir $(SPARE_DB))spare_state.tsv
 .PHONY: spare-check
-spare-check: $(SPARE_DB) $(SPARE_RECORD) $(SPARE_USED) scripts/spare_state.tcl scripts/check_spares.py scripts/units.py
+spare-check: $(SPARE_DB) $(SPARE_RECORD) $(SPARES_USED) scripts/spare_state.tcl scripts/check_spares.py scripts/units.py
 	INPUT_DB=$(SPARE_DB) SPARE_STATE=$(SPARE_STATE) $(RUN_LAYOUT) scripts/spare_state.tcl 2>&1 \
 	  | tee $(dir $(SPARE_DB))spare_state.log
 	python3 scripts/check_spares.py --state $(SPARE_STATE) --record $(SPARE_RECORD) --version $(SPARE_VERSION) \
-	  $(if $(SPARE_USED),--used $(SPARE_USED)) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --lib $(SLOW_LIB_FILES) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --lib $(SLOW_LIB_FILES) \
 	  2>&1 | tee $(dir $(SPARE_DB))spare_check.log
 
 # Version byte trial: the byte set by metal alone on a copy of the final database, sign-off's frozen check on it,
@@ -290,12 +295,12 @@ drc-marker-nets: scripts/drc_marker_nets.py
 # SLVT share of the final design
 VT_SHARE_DB ?= $(FINAL_DIR)/sardana_glm.odb
 vt-share: $(VT_SHARE_DB)
-	INPUT_DB=$< $(RUN_LAYOUT) scripts/vt_share.tcl 2>&1 | tee $(dir $(VT_SHARE_DB))vt_share.log
+	INPUT_DB=$< SPARES_USED=$(SPARES_USED) $(RUN_LAYOUT) scripts/vt_share.tcl 2>&1 | tee $(dir $(VT_SHARE_DB))vt_share.log
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN_DB ?= $(PLACE_DIR)/place.odb
 check-floorplan: $(CHECK_FLOORPLAN_DB)
-	INPUT_DB=$< STAGE_DIR=$(dir $<) $(RUN_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(dir $<)check_floorplan.log
+	INPUT_DB=$< STAGE_DIR=$(dir $<) SPARES_USED=$(SPARES_USED) $(RUN_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(dir $<)check_floorplan.log
 
 # Equivalence of the placed netlist with the RTL, scan outputs removed and scan_en held at 0
 # The checker refuses paths through links, so it runs in the real folder.
@@ -320,14 +325,16 @@ early: $(PLACE_DIR)/place.odb
 # Unit benches, each with every RTL file and the library models
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
 UNIT_FILES := $(RTL_FILES) tb/glm_sram_trace_pkg.sv tb/glm_model_pkg.sv $(wildcard tb/models/*.sv)
+UNIT_DIR := tb/unit
+UNIT_LOG_DIR := $(BUILD_DIR)/unit
 unit:
-	@mkdir -p $(BUILD_DIR)/unit
+	@mkdir -p $(UNIT_LOG_DIR)
 	@for bench in $(UNIT_BENCHES); do \
 	  echo "unit bench $$bench"; \
-	  $(SIMULATE) $$bench $(UNIT_FILES) tb/unit/$$bench.sv > $(BUILD_DIR)/unit/$$bench.log 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/unit/$$bench.log; echo "unit bench $$bench failed"; exit 1; }; \
-	  grep -E '^[0-9]+ passed, 0 failed' $(BUILD_DIR)/unit/$$bench.log \
-	    || { tail -20 $(BUILD_DIR)/unit/$$bench.log; echo "unit bench $$bench gave no passing count"; exit 1; }; \
+	  $(SIMULATE) $$bench $(UNIT_FILES) $(UNIT_DIR)/$$bench.sv > $(UNIT_LOG_DIR)/$$bench.log 2>&1 \
+	    || { tail -20 $(UNIT_LOG_DIR)/$$bench.log; echo "unit bench $$bench failed"; exit 1; }; \
+	  grep -E '^[0-9]+ passed, 0 failed' $(UNIT_LOG_DIR)/$$bench.log \
+	    || { tail -20 $(UNIT_LOG_DIR)/$$bench.log; echo "unit bench $$bench gave no passing count"; exit 1; }; \
 	done
 
 # Gate-level runs: cell models from the Liberty functions of the slow corner, and the bench's SRAM model
@@ -353,7 +360,7 @@ SCAN_NETLIST ?= $(PLACE_DIR)/sardana_glm.v
 scan-shift: $(PLACE_DIR)/place.odb
 	@mkdir -p $(SCAN_DIR)
 	$(call CELL_MODELS,$(SCAN_NETLIST),$(SCAN_DIR)/cells.v)
-	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh $(if $(SPARES_USED),--used $(SPARES_USED))
 	$(TIMED) $(SIMULATE_NETLIST) glm_scan_shift_tb -I$(SCAN_DIR) $(SCAN_DIR)/cells.v $(NETLIST_MODELS) $(SCAN_NETLIST) \
 	  tb/scan/glm_scan_shift_tb.sv > $(SCAN_DIR)/shift.log 2>&1; echo $$? > $(SCAN_DIR)/shift.status
 	@$(call REPORT_RUNS,$(SCAN_DIR)/shift)
@@ -437,13 +444,14 @@ $(IDLE_POWER_DIR)/%.vcd: $(IDLE_POWER_DIR)/cells.v $(BENCH_FILES)
 
 idle-power: $(IDLE_POWER_DB) $(foreach run,$(IDLE_POWER_RUNS),$(IDLE_POWER_DIR)/$(run).vcd) scripts/idle_power.tcl
 	INPUT_DB=$< SPEF_FILE=$(IDLE_POWER_SPEF) REPORT_DIR=$(IDLE_POWER_DIR) FUNC_SDC=constraints/sardana_glm_func.sdc \
-	  BENCH_SCOPE=$(BENCH_TOP)/dut \
+	  BENCH_SCOPE=$(BENCH_TOP)/dut SPARES_USED=$(SPARES_USED) \
 	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) \
 	  $(TIMED) $(RUN_LAYOUT) scripts/idle_power.tcl 2>&1 | tee $(IDLE_POWER_DIR)/idle_power.log
 
-# Landing checks: the bench and its mutants beside the flow through placement
+# Landing checks: the bench and its mutants beside the flow through placement, and the same function checks of
+# release 1.4's patched RTL and bench
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j 3 --output-sync=target ci-function ci-flow config-done-ci
 
 ci-function:
 	signoff run signoff/sardana_glm.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/function

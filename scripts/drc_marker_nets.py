@@ -6,6 +6,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from def_vias import generated_via_shapes
+
 # Layers whose shapes the DEF holds in full. Rules on M1, V1 and below lie in the cells' own layouts.
 ROUTED_LAYERS = {f"M{index}" for index in range(2, 10)} | {f"V{index}" for index in range(2, 9)}
 LAYER_TOKEN = re.compile(r"^[MV]\d+$")
@@ -305,30 +307,10 @@ class Layout:
 
     @staticmethod
     def generated_via(name, fields):
-        for keyword in ("CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE"):
-            if keyword not in fields:
-                raise Failure(f"via {name}: VIARULE without {keyword}")
-        cut_x, cut_y = (int(value) for value in fields["CUTSIZE"])
-        bottom, cut, top = fields["LAYERS"]
-        space_x, space_y = (int(value) for value in fields["CUTSPACING"])
-        bottom_x, bottom_y, top_x, top_y = (int(value) for value in fields["ENCLOSURE"])
-        rows, columns = (int(value) for value in fields.get("ROWCOL", ("1", "1")))
-        origin_x, origin_y = (int(value) for value in fields.get("ORIGIN", ("0", "0")))
-        offsets = [int(value) for value in fields.get("OFFSET", ("0", "0", "0", "0"))]
-        width = columns * cut_x + (columns - 1) * space_x
-        height = rows * cut_y + (rows - 1) * space_y
-        left, low = origin_x - width / 2, origin_y - height / 2
-        shapes = []
-        for row in range(rows):
-            for column in range(columns):
-                x = left + column * (cut_x + space_x)
-                y = low + row * (cut_y + space_y)
-                shapes.append((cut, (x, y, x + cut_x, y + cut_y)))
-        shapes.append((bottom, (left - bottom_x + offsets[0], low - bottom_y + offsets[1],
-                                left + width + bottom_x + offsets[0], low + height + bottom_y + offsets[1])))
-        shapes.append((top, (left - top_x + offsets[2], low - top_y + offsets[3],
-                             left + width + top_x + offsets[2], low + height + top_y + offsets[3])))
-        return shapes
+        try:
+            return generated_via_shapes(fields)
+        except ValueError as error:
+            raise Failure(f"via {name}: {error}")
 
     # NONDEFAULTRULES section
 

@@ -1,20 +1,6 @@
 # Stages of the worst paths of one mode and corner on extracted parasitics, for scripts/timing_tables.py
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-# OpenROAD cannot read the layout tool's database schema, so the session reads the final DEF.
-foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(INPUT_DEF)
-read_spef $::env(SPEF_FILE)
-
-# The port budgets in the mode SDC count from the built tree's mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-set_cmd_units -time ns -capacitance fF
+source scripts/def_timing.tcl
 
 # Worst paths of every group, one per endpoint, with the input pins so that wire and cell delays stand apart
 set report $::env(REPORT_DIR)/$::env(PATH_DELAY)_$::env(CORNER).rpt
