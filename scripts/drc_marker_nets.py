@@ -6,7 +6,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from def_vias import generated_via_shapes
+from def_shapes import ORIENTS, generated_via_shapes
 
 # Layers whose shapes the DEF holds in full. Rules on M1, V1 and below lie in the cells' own layouts.
 ROUTED_LAYERS = {f"M{index}" for index in range(2, 10)} | {f"V{index}" for index in range(2, 9)}
@@ -33,16 +33,6 @@ BIN = 1000
 # Markers come on a half-nanometre grid and routing on a whole one
 TOUCH = 0.5
 
-ORIENTS = {
-    "N": lambda x, y: (x, y),
-    "S": lambda x, y: (-x, -y),
-    "W": lambda x, y: (-y, x),
-    "E": lambda x, y: (y, -x),
-    "FN": lambda x, y: (-x, y),
-    "FS": lambda x, y: (x, -y),
-    "FW": lambda x, y: (-y, -x),
-    "FE": lambda x, y: (y, x),
-}
 
 
 class Failure(Exception):

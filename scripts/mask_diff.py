@@ -8,18 +8,8 @@ import sys
 import xml.etree.ElementTree as ElementTree
 from collections import Counter, defaultdict
 
-from def_vias import generated_via_shapes
+from def_shapes import ORIENTS, generated_via_shapes, shape_rectangle
 
-ORIENTS = {
-    "N": lambda x, y: (x, y),
-    "S": lambda x, y: (-x, -y),
-    "W": lambda x, y: (-y, x),
-    "E": lambda x, y: (y, -x),
-    "FN": lambda x, y: (-x, y),
-    "FS": lambda x, y: (x, -y),
-    "FW": lambda x, y: (-y, -x),
-    "FE": lambda x, y: (y, x),
-}
 
 # Statements outside any section that hold no mask data and are compared as text
 HEADER_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "UNITS", "HISTORY", "ROW",
@@ -241,18 +231,11 @@ class Design:
             keyword = words[position + 1]
             position += 2
             if keyword in ("RECT", "POLYGON"):
-                layer = words[position]
-                position += 1
-                if words[position] == "+" and words[position + 1] == "MASK":
-                    position += 3
-                end = position
-                while words[end] not in ("+", ";"):
-                    end += 1
-                numbers = [int(word) for word in words[position:end] if word not in ("(", ")")]
-                if len(numbers) < 4 or len(numbers) % 2:
+                try:
+                    layer, box, end = shape_rectangle(words, position)
+                except ValueError:
                     self.fail(number, f"via {name}: unreadable {keyword}")
-                xs, ys = numbers[0::2], numbers[1::2]
-                shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+                shapes.append((layer, box))
                 position = end
             elif keyword in counts:
                 fields[keyword] = words[position:position + counts[keyword]]
@@ -417,16 +400,11 @@ class Design:
             if keyword in WIRE_STATUS:
                 position = self.read_wiring(words, position, name, rule, special, elements, number)
             elif keyword in ("RECT", "POLYGON") and special:
-                layer = words[position]
-                position += 1
-                if words[position] == "+" and words[position + 1] == "MASK":
-                    position += 3
-                end = position
-                while words[end] not in ("+", ";"):
-                    end += 1
-                numbers = [int(word) for word in words[position:end] if word not in ("(", ")")]
-                xs, ys = numbers[0::2], numbers[1::2]
-                elements.append(("rect", layer, min(xs), min(ys), max(xs), max(ys)))
+                try:
+                    layer, box, end = shape_rectangle(words, position)
+                except ValueError:
+                    self.fail(number, f"net {name}: unreadable {keyword}")
+                elements.append(("rect", layer, *box))
                 position = end
             elif keyword == "NONDEFAULTRULE":
                 rule = words[position]

@@ -1,4 +1,34 @@
-"""Shapes of a DEF via that a VIARULE generates"""
+"""Geometry shared by the DEF readers: placement orientations, rectangles of RECT and POLYGON statements, and the
+shapes of a via that a VIARULE generates"""
+
+# An orientation as a map of a cell's own coordinates
+ORIENTS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (-y, -x),
+    "FE": lambda x, y: (y, x),
+}
+
+
+def shape_rectangle(words, position):
+    """The layer and bounding box of a RECT or POLYGON whose layer name stands at position, and the position of the
+    '+' or ';' after it; a box that is not whole raises ValueError."""
+    layer = words[position]
+    position += 1
+    if words[position] == "+" and words[position + 1] == "MASK":
+        position += 3
+    end = position
+    while words[end] not in ("+", ";"):
+        end += 1
+    numbers = [int(word) for word in words[position:end] if word not in ("(", ")")]
+    if len(numbers) < 4 or len(numbers) % 2:
+        raise ValueError("unreadable rectangle or polygon")
+    xs, ys = numbers[0::2], numbers[1::2]
+    return layer, (min(xs), min(ys), max(xs), max(ys)), end
 
 
 def generated_via_shapes(fields):
