@@ -95,6 +95,19 @@ def render(view, box, path, width_pixels):
     view.save_image_with_options(path, width_pixels, height_pixels, 0, 1, 0, box.to_dtype(0.001), False)
 
 
+def draw(layout, styles, box, path, width_pixels):
+    """Renders the layout's layers in their styles (layer, fill, frame, pattern, width), the first on top, over box;
+    a layer that the layout lacks (None) is left out."""
+    view = lay.LayoutView()
+    index = view.show_layout(layout, False)
+    view.clear_layers()
+    for layer, fill, frame, pattern, width in reversed(styles):
+        if layer is not None:
+            add_style(view, index, layout.get_info(layer), fill, frame, pattern, width)
+    view.zoom_box(box.to_dtype(layout.dbu))
+    render(view, box, path, width_pixels)
+
+
 def component_box(component, outlines):
     outline = outlines.get(component.master)
     if outline is None or outline.size is None:
@@ -184,13 +197,7 @@ def placement_picture(args, design, unit_of, outlines):
     ]
     styles += [(layer_of[unit.key], unit.colour, None, 0, 1)
                for unit in units.UNITS if unit.key != "sram"]
-    view = lay.LayoutView()
-    index = view.show_layout(layout, False)
-    view.clear_layers()
-    for layer, fill, frame, pattern, width in reversed(styles):
-        add_style(view, index, layout.get_info(layer), fill, frame, pattern, width)
-    view.zoom_box(extent.to_dtype(layout.dbu))
-    render(view, extent, args.placement, args.width)
+    draw(layout, styles, extent, args.placement, args.width)
 
 
 def routed_picture(args, design, outlines):
@@ -216,15 +223,7 @@ def routed_picture(args, design, outlines):
               (macro_layer, "#000000", None, 1, 3), (layout.find_layer("OUTLINE"), "#000000", None, 1, 2)]
     styles += [(layout.find_layer(name), ROUTING_COLOURS[name], None, 9 if name in ("M8", "M9") else 0, 1)
                for name in ("M9", "M8", "M7", "M6", "M5", "M4", "M3", "M2", "M1")]
-    view = lay.LayoutView()
-    index = view.show_layout(layout, False)
-    view.clear_layers()
-    for layer, fill, frame, pattern, width in reversed(styles):
-        if layer is not None:
-            add_style(view, index, layout.get_info(layer), fill, frame, pattern, width)
-    die = db.Box(*design.die)
-    view.zoom_box(die.to_dtype(layout.dbu))
-    render(view, die, args.routed, args.routed_width)
+    draw(layout, styles, db.Box(*design.die), args.routed, args.routed_width)
 
 
 def main():

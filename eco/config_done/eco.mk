@@ -14,7 +14,7 @@ CONFIG_DONE_SIGNOFF_DIR := $(CONFIG_DONE_DIR)/signoff
 
 .PHONY: config-done-src config-done-synth config-done-start config-done-cones config-done-eco config-done-final \
   config-done-signoff config-done-ci config-done-paths config-done-masks config-done-match config-done-windows \
-  config-done-unit
+  config-done-unit config-done-picture
 
 # The patched copy of rtl/ and tb/. A patch that does not apply stops the build.
 config-done-src: $(CONFIG_DONE_SRC)/applied
@@ -177,3 +177,8 @@ config-done-unit: $(CONFIG_DONE_SRC)/applied
 	$(MAKE) unit UNIT_BENCHES=glm_ahb_regs_tb UNIT_DIR=$(CONFIG_DONE_SRC)/tb/unit UNIT_LOG_DIR=$(CONFIG_DONE_DIR)/unit \
 	  UNIT_FILES="$(CONFIG_DONE_RTL) $(addprefix $(CONFIG_DONE_SRC)/,tb/glm_sram_trace_pkg.sv tb/glm_model_pkg.sv \
 	  $(wildcard tb/models/*.sv))"
+
+# Picture of the ECO: the used spares and the wires that it added and removed, over the final layout
+config-done-picture: $(CONFIG_DONE_MASKS_DIR)/shapes.tsv scripts/eco_picture.py
+	$(PYTHON_KLAYOUT) scripts/eco_picture.py $(CONFIG_DONE_FINAL_DIR)/sardana_glm.def --lef $(TECH_LEF) $(SC_LEF) \
+	  $(ADDITIONAL_LEFS) --shapes $< --used $(CONFIG_DONE_USED) --picture runs/eco.png
