@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""DRC windows of a sign-off run that hold changed shapes, from the windows' layouts and mask_diff.py's shape table."""
+"""DRC windows of one or more sign-off runs that hold changed shapes, from the windows' layouts and mask_diff.py's shape
+table. With several runs (draws of other seeds), a shape counts as drawn when any of them drew it."""
 
 import argparse
 import glob
@@ -131,7 +132,9 @@ def seen(path, hits, mapping, kind_drawn):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--drc", required=True, help="drc folder of a sign-off run, with its window*.gds")
+    parser.add_argument("--drc", required=True, nargs="+",
+                        help="drc folder of a sign-off run, with its window*.gds; several for several draws, each "
+                             "named in the output by the folder above it")
     parser.add_argument("--shapes", required=True, help="TSV of changed shapes from mask_diff.py")
     parser.add_argument("--tech", required=True, help="KLayout technology file of the kit, for the GDS layer map")
     parser.add_argument("--box-layers", nargs="+", default=[f"M{index}" for index in range(2, 10)] +
@@ -153,18 +156,33 @@ def main():
 
 
 def run(args):
-    if not os.path.isdir(args.drc):
-        raise Failure(f"missing folder: {args.drc}")
+    for folder in args.drc:
+        if not os.path.isdir(folder):
+            raise Failure(f"missing folder: {folder}")
     shapes = read_shapes(args.shapes)
     mapping = layer_map(args.tech)
     unknown = [name for name in args.box_layers if name not in mapping]
     if unknown:
         raise Failure(f"box layers not in the layer map: {' '.join(unknown)}")
     keys = [mapping[name] for name in args.box_layers]
-    paths = sorted((path for path in glob.glob(os.path.join(args.drc, "window*.gds"))
-                    if re.search(r"window\d+\.gds$", path)), key=window_number)
-    if not paths:
-        raise Failure(f"{args.drc}: no window*.gds")
+    # A draw is named by the folder above its drc folder, or by that folder's path where two names agree
+    parents = [os.path.dirname(os.path.abspath(folder)) for folder in args.drc]
+    labels = [os.path.basename(parent) for parent in parents]
+    if len(set(labels)) != len(labels):
+        labels = [os.path.relpath(parent) for parent in parents]
+    if len(set(labels)) != len(labels):
+        raise Failure("a drc folder is given twice")
+    paths = []
+    names = {}
+    for folder, label in zip(args.drc, labels):
+        found = sorted((path for path in glob.glob(os.path.join(folder, "window*.gds"))
+                        if re.search(r"window\d+\.gds$", path)), key=window_number)
+        if not found:
+            raise Failure(f"{folder}: no window*.gds")
+        for path in found:
+            window = os.path.basename(path)[:-4]
+            names[path] = f"{label}/{window}" if len(args.drc) > 1 else window
+        paths += found
 
     with ProcessPoolExecutor(max_workers=args.threads) as pool:
         results = list(pool.map(window_box, [(path, keys) for path in paths]))
@@ -181,7 +199,7 @@ def run(args):
             stream.write("window\tx0\ty0\tx1\ty1\n")
             for path in paths:
                 if path in boxes:
-                    name = os.path.basename(path)[:-4]
+                    name = names[path]
                     stream.write(name + "\t" + "\t".join(f"{value:.4f}" for value in boxes[path]) + "\n")
 
     hits = defaultdict(list)
@@ -193,11 +211,12 @@ def run(args):
         if not inside:
             outside.append(shape)
 
-    print(f"{len(paths)} windows in {args.drc}, {len(boxes)} with a box; {len(shapes)} changed shapes in "
+    print(f"{len(paths)} windows in {' '.join(args.drc)}, {len(boxes)} with a box; {len(shapes)} changed shapes in "
           f"{args.shapes}")
     print()
     kind_drawn = "removed" if args.layout == "before" else "added"
-    print(f"{'window':<10} {'box (um)':<35} {'layers':>6} {'shapes':>6} {kind_drawn + ' seen':>12}  nets")
+    width = max(10, max(len(name) for name in names.values()))
+    print(f"{'window':<{width}} {'box (um)':<35} {'layers':>6} {'shapes':>6} {kind_drawn + ' seen':>12}  nets")
     missing_all = []
     for path in paths:
         if path not in hits:
@@ -207,19 +226,19 @@ def run(args):
         nets = sorted({shape[1] for shape in window})
         removed = sum(1 for shape in window if shape[2] == kind_drawn)
         found, missing = seen(path, window, mapping, kind_drawn)
-        missing_all += [(os.path.basename(path),) + item for item in missing]
+        missing_all += [(names[path],) + item for item in missing]
         checked = f"{found}/{removed}"
         box = " ".join(f"{value:.3f}" for value in boxes[path])
-        name = os.path.basename(path)[:-4]
-        print(f"{name:<10} {box:<35} {len(layers):>6} {len(window):>6} {checked:>12}  {' '.join(nets)}")
-        print(f"{'':<10} layers {' '.join(layers)}")
+        name = names[path]
+        print(f"{name:<{width}} {box:<35} {len(layers):>6} {len(window):>6} {checked:>12}  {' '.join(nets)}")
+        print(f"{'':<{width}} layers {' '.join(layers)}")
     if not hits:
         print("no window holds a changed shape")
     print()
     print(f"changed shapes in no drawn window: {len(outside)} of {len(shapes)}")
     for layer, net, kind, box in outside:
         grown = (box[0] - args.near, box[1] - args.near, box[2] + args.near, box[3] + args.near)
-        near = [os.path.basename(path)[:-4] for path, window in boxes.items() if overlaps(grown, window)]
+        near = [names[path] for path, window in boxes.items() if overlaps(grown, window)]
         note = f"\tnear {' '.join(near)}" if near else ""
         print(f"  {layer}\t{net}\t{kind}\t" + "\t".join(f"{value:.4f}" for value in box) + note)
     for name, layer, net, box in missing_all:

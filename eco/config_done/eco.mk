@@ -14,7 +14,7 @@ CONFIG_DONE_SIGNOFF_DIR := $(CONFIG_DONE_DIR)/signoff
 
 .PHONY: config-done-src config-done-synth config-done-start config-done-cones config-done-eco config-done-final \
   config-done-signoff config-done-ci config-done-paths config-done-masks config-done-match config-done-windows \
-  config-done-unit config-done-picture
+  config-done-unit config-done-picture config-done-drc-draws
 
 # The patched copy of rtl/ and tb/. A patch that does not apply stops the build.
 config-done-src: $(CONFIG_DONE_SRC)/applied
@@ -182,3 +182,30 @@ config-done-unit: $(CONFIG_DONE_SRC)/applied
 config-done-picture: $(CONFIG_DONE_MASKS_DIR)/shapes.tsv scripts/eco_picture.py
 	$(PYTHON_KLAYOUT) scripts/eco_picture.py $(CONFIG_DONE_FINAL_DIR)/sardana_glm.def --lef $(TECH_LEF) $(SC_LEF) \
 	  $(ADDITIONAL_LEFS) --shapes $< --used $(CONFIG_DONE_USED) --picture runs/eco.png
+
+# More DRC draws of the ECO's layout: the sign-off command's DRC alone with other seeds, one run a seed (make -j2 runs
+# two at once), then the windows of every draw, the sign-off run's included, that hold changed shapes. A draw's
+# verdict covers only the windows that it drew; the log's last lines list the changed shapes that no draw holds.
+CONFIG_DONE_DRC_SEEDS ?= 2 3 4 5 6 7 8 9
+CONFIG_DONE_DRAW_THREADS ?= 4
+CONFIG_DONE_DRAWS_DIR := $(CONFIG_DONE_DIR)/drc_draws
+$(CONFIG_DONE_DRAWS_DIR)/seed%.verdict: $(CONFIG_DONE_FINAL_DIR)/sardana_glm.gds
+	@mkdir -p $(CONFIG_DONE_DRAWS_DIR)
+	-signoff run signoff/sardana_glm_config_done.toml --only drc --seed $* -j $(CONFIG_DONE_DRAW_THREADS) \
+	  --out $(CONFIG_DONE_DRAWS_DIR)/seed$* > $(CONFIG_DONE_DRAWS_DIR)/seed$*.log 2>&1
+	grep -E '^(PASS|FAIL) +drc' $(CONFIG_DONE_DRAWS_DIR)/seed$*.log > $@.part || echo "no drc verdict" > $@.part
+	mv $@.part $@
+config-done-drc-draws: $(foreach seed,$(CONFIG_DONE_DRC_SEEDS),$(CONFIG_DONE_DRAWS_DIR)/seed$(seed).verdict) \
+    scripts/drc_windows.py
+	[ -f $(CONFIG_DONE_MASKS_DIR)/shapes.tsv ] || $(MAKE) config-done-masks
+	status=0; \
+	for seed in $(CONFIG_DONE_DRC_SEEDS); do \
+	  echo "seed $$seed: $$(cat $(CONFIG_DONE_DRAWS_DIR)/seed$$seed.verdict)"; \
+	  grep -qE '^PASS +drc' $(CONFIG_DONE_DRAWS_DIR)/seed$$seed.verdict || status=1; \
+	done; \
+	$(PYTHON_KLAYOUT) scripts/drc_windows.py --drc $(CONFIG_DONE_SIGNOFF_DIR)/drc \
+	  $(foreach seed,$(CONFIG_DONE_DRC_SEEDS),$(CONFIG_DONE_DRAWS_DIR)/seed$(seed)/drc) \
+	  --shapes $(CONFIG_DONE_MASKS_DIR)/shapes.tsv --layout after --tech $(KLAYOUT_TECH_FILE) \
+	  --boxes $(CONFIG_DONE_DRAWS_DIR)/window_boxes.tsv --threads 4 2>&1 | tee $(CONFIG_DONE_DRAWS_DIR)/drc_windows.log; \
+	[ $${PIPESTATUS[0]} = 0 ] || status=1; \
+	exit $$status
