@@ -464,6 +464,8 @@ group's tie-low or tie-high net, the flops' clock pins included, and no output o
 connected. The flow's own constraint check lists the 128 spare clock pins apart, since the timer counts a register
 with a tied clock as unclocked; the sign-off command's constrained check passes with them. They are on no scan
 chain. Gates and tie cells carry dont_touch. The flops and the clock gate are only locked, since a dont_touch flop stops the clock tree builder.
+The clock ECO later marks every clock gate dont_touch, the spare ones included, so in the final database the spare
+clock gates carry it too.
 
 Places
 ~~~~~~
@@ -533,12 +535,17 @@ grow by one grid step once the area with the budget passed 23,985 um2, about 87 
 Spare check
 ~~~~~~~~~~~
 
-``make spare-check`` (``scripts/check_spares.py``) reads the final DEF, the LEF and Liberty files of the flow and the
-placement step's record ``spares.tsv``, which the final stage copies beside the final layout. It holds every spare
-and version cell to its recorded master, place and orientation, holds every spare input to its group's tie nets
-and every output but the tie cells' to no load, and measures how far the cells and registers stand from the
-groups. Run record "Spare check on bad inputs" shows it failing on bad copies of a release 1.3 layout. In
-signoff-9 every item passed:
+``make spare-check`` (``scripts/check_spares.py``) reads a table of the final database that
+``scripts/spare_state.tcl`` writes (every instance with its placement status and dont_touch, every signal net and
+pin), the LEF and Liberty files of the flow and the placement step's record ``spares.tsv``, which the final stage
+copies beside the final layout. It holds every spare and version cell to its recorded master, place and
+orientation and to the status LOCKED, the unused gates and tie cells to dont_touch and the unused flops to none,
+every unused spare input to its group's tie nets and every unused output but the tie cells' to no load, and
+measures how far the cells and registers stand from the groups that still have an unused cell. An ECO's record of
+the spares it used (``SPARES_USED``) makes the check hold those to being connected and loaded, and used flops to an
+hclk clock and a scan path. Run records "Spare check on bad inputs" and "Spare check bad input 2" show it failing
+on bad copies of a release 1.3 layout. Before release 1.4 the check read the DEF, which carries no dont_touch and
+writes LOCKED and FIRM alike as FIXED. In signoff-9 every item passed:
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +555,7 @@ signoff-9 every item passed:
      - Signoff-9
    * - Groups and cells
      - 15 cells a group
-     - 64 groups, 960 cells, 16 version cells, all at their recorded places and FIXED
+     - 64 groups, 960 cells, 16 version cells, all at their recorded places (FIXED in the DEF)
    * - Spare area
      - 2% of the standard cells
      - 134.37 um2 of 18,404.41 um2, 0.730%

@@ -139,9 +139,9 @@ asynchronous, and the block makes no clock of its own. Every path between them g
 carries data that a synchronizer qualifies. In scan shift both clocks run at 100 MHz.
 
 The block's own clock trees stand behind the pins. The chip must time the block with propagated clocks, and
-balance its own registers against the latency below. The clock report of release 1.3 (run signoff-9) gives the
-late arrivals at the registers alone (no SRAMs or clock gates; the spare flops have no clock), with the BUFx8 driver on each clock pin
-and the 5% derates of the block's own constraints:
+balance its own registers against the latency below. The clock report of release 1.4 (run signoff-10) gives the
+late arrivals at the registers alone (no SRAMs or clock gates; the unused spare flops have no clock), with the BUFx8
+driver on each clock pin and the 5% derates of the block's own constraints:
 
 .. list-table::
    :header-rows: 1
@@ -154,9 +154,9 @@ and the 5% derates of the block's own constraints:
      - 419.4 / 431.9 / 447.3
      - 243.4 / 254.9 / 267.0
      - 27.9 / 23.6
-   * - hclk (203 registers)
-     - 108.2 / 109.4 / 110.6
-     - 65.0 / 65.9 / 66.7
+   * - hclk (206 registers)
+     - 108.4 / 109.8 / 110.7
+     - 65.1 / 66.0 / 66.8
      - 2.3 / 1.7
 
 The models give the latency as clock tree paths (rise, at a sharp clock edge on the pin, underated), which also
@@ -249,7 +249,8 @@ Scan
 ----
 
 There are 16 chains. Chains 0 to 14 hold the 21,315 pix_clk flip-flops, 1,421 each, and chain 15 holds the 201
-hclk flip-flops (route-6), 203 from release 1.2. The spare flops of release 1.3 are on no chain. scan_en high
+hclk flip-flops (route-6), 203 from release 1.2 and 206 in release 1.4. The unused spare flops are on no chain,
+and the three that release 1.4 uses are on chain 15. scan_en high
 selects shift, and it must be low in operation. Each chain is shifted by its own clock at up to 100 MHz, since
 there is no lockup latch between the clocks. The scan flip-flop (SDFH) has only
 an inverted output, so a chain's data is inverted at every stage. The scan pins of chain i stand above that
@@ -444,6 +445,38 @@ pin (353.5 to 378.3 ps in release 1.2, 65 ps later on the mean), and the hclk re
 114.0 ps). A chip that balanced its own registers against release 1.2's latency must balance them again against the
 table in Clocks and resets or the new timing models.
 
+Changes since release 1.3
+-------------------------
+
+Release 1.4 changes metal alone. It adds IRQ_STATUS and IRQ_ENABLE bit 5 CONFIG_DONE, set when
+STATUS.CONFIG_PENDING falls, and ID reads 0x474C4D02 (Sardana-GLM interface, Configuration done and
+Identification). Firmware that waited for a configuration by polling CONFIG_PENDING can enable bit 5 instead, and
+must re-read CONFIG_PENDING when it handles the bit, since a pix_clk reset can make the pair pending again.
+
+These are unchanged for the integrator:
+
+- The base layers: every cell of release 1.3 in the same place with the same master, orientation and status, the
+  fill included, so release 1.3's base-layer masks serve. Sign-off's frozen check of release 1.4 holds them.
+- The outline, the pins and their order, the ports, the port budgets, the modes and the power grid.
+- The scan chains 0 to 14.
+
+These change:
+
+- Chain 15 holds 206 hclk flip-flops (203 in release 1.3). The three new registers are spare flops, which keep
+  their spare names in the netlists: spare_g038_dff0 (config_pending_last) after
+  u_ahb_regs.u_config_sender.transfer[29], spare_g037_dff0 (irq_status[5]) after
+  u_ahb_regs.u_counter_receiver.captured[44], and spare_g001_dff0 (irq_enable[5]) after
+  u_ahb_regs.u_counter_receiver.captured[62]. A test program must shift chain 15 three cycles longer. Each stage
+  of a chain inverts, as every other stage does, so chain 15's data comes out inverted where it came out true
+  before, and the reverse.
+- 17 spare cells are used: 14 gates and 3 flops of groups g001, g037 and g038 (eco/config_done/mapping.tsv and
+  the record spares_used.tsv beside the final layout). 943 spares remain, in every one of the 64 groups.
+- The metal and via layers from M1 to M7 hold the new and rerouted wires, so their masks are new. V7, M8, V8 and M9
+  (the top of the power grid) are unchanged.
+- The views are written again from release 1.4's final database, and its timing models replace release 1.3's.
+  The pix_clk latency is release 1.3's to the picosecond, and hclk's moved by at most 0.4 ps with the three new
+  sinks (Clocks and resets).
+
 Version pairs
 -------------
 
@@ -507,7 +540,9 @@ odb's, with the DEF's in parentheses.
      - R0 (N)
 
 Each cell is 0.162 um wide (three sites) and one row tall, and the two cells of a pair abut. The spare check of
-signoff-9 found the eight pairs abutting in one row each, every bit's net on one output, and the byte 0x01.
+signoff-9 found the eight pairs abutting in one row each, every bit's net on one output, and the byte 0x01. In
+release 1.4 bit 0's net is on its tie-low and bit 1's on its tie-high, which gives 0x02, and the cells stand where
+the table gives (spare check of signoff-10).
 
 Metal-only changes
 ------------------
@@ -552,25 +587,22 @@ To use a gate, a fix takes the inputs it needs off the tie net and onto its own 
 An input that the new function needs at a constant can stay on its tie net, so a NAND2x1 with one input left on
 the high net serves as an inverter. A fix that needs a register connects a spare flop's CLK to a clock leaf nearby
 (the groups of g000 and g001 stand among the hclk registers, the others among pix_clk ones), its D and its output
-QN (the scan flop has no Q), and leaves SE low. A spare flop used by a fix is on no scan chain, so scan test
-does not cover it, unless the fix also stitches it into a chain. That changes the chain's length and the test
-program. The clock gate is not clocked. A fix that uses it connects CLK to a clock net and SE to the test enable
-of the other gates. The gates and tie cells carry dont_touch in the database, which must be lifted for the edit
-and set again.
+QN (the scan flop has no Q), and stitches it into the chain of that clock by its SI and SE and the next flop's SI,
+as release 1.4 does, so that full scan holds. That changes the chain's length and the test program. The clock gate
+is not clocked. A fix that uses it connects CLK to a clock net and SE to the test enable of the other gates. The
+gates and tie cells carry dont_touch in the database, which must be lifted for the edit and set again. The spare
+clock gates carry it too in the final database, since the clock ECO marks every clock gate.
 
 The cells must not move. Only the changed nets are routed again, with the fill and decap cells left in place.
 Sign-off's frozen check then shows that no base layer moved. Its [frozen] table starts from the release's final
 DEF, keeps base_layers, ports, pins, pin_order and outline, and has no except entry, as in
-signoff/sardana_glm_version_trial.toml. Note that the spare check (``make spare-check``) describes the groups as
-they were inserted, so after a fix it fails on every spare cell that the fix connected, and it must be given the new
-version byte (``SPARE_VERSION``). Its placement items still hold, since no cell moves.
+signoff/sardana_glm_config_done.toml. The spare check (``make spare-check``) reads the database. Given the fix's
+record of the spares it used (``SPARES_USED``, lines ``used <instance> <function>``) and the new version byte
+(``SPARE_VERSION``), it holds the used spares to being connected, loaded and in place, used flops to an hclk clock
+and a scan path, and the others to release 1.3's tying.
 
 A metal-only revision also sets a new version byte. Each bit that changes has its net moved from one cell of its
 pair to the other, and the single-pin net of the unloaded output moves back to the first cell, so no cell changes.
-``make version-trial VERSION_BYTE=0x02`` does exactly that on a copy of the final database, routes the two moved
-nets and extracts, and ``make version-trial-frozen`` and ``make version-trial-read`` then run the frozen check and
-a gate-level read of ID on the result. The stage refuses the change, before any edit, when a pair is incomplete or
-a bit has loads on both outputs or on neither. In run record Version trial 1 on a release 1.3 layout it moved bits
-0 and 1, added, removed, resized and moved no cell, rerouted 2 nets with no router or antenna violation, passed the
-frozen check with no except entry, and ID read 0x474C4D02 at gate level. The trial did not time the two new routes
-and wrote no GDS, so no DRC or LVS ran on it.
+Release 1.4 is such a revision (Changes since release 1.3). Its ECO stage moved bits 0 and 1 this way, and its
+sign-off times the moved nets and runs DRC and LVS on the result. The earlier ``make version-trial`` on a copy of
+release 1.3's final database did the same with the byte alone (run record Version trial 1).

@@ -360,7 +360,8 @@ Release 1.4 is the first such revision: it has release 1.3's base layers and dif
 Interrupts
 ~~~~~~~~~~
 
-Each bit of IRQ_STATUS follows one counter, as the register table lists. WINDOWS_DONE has no bit. A bit is set at
+Bits 0 to 4 of IRQ_STATUS each follow one counter, as the register table lists. WINDOWS_DONE has no bit, and bit 5
+follows the configuration (see Configuration done). A bit is set at
 the hclk rising edge that loads a counter copy in which its counter differs from the copy before, so a read of
 IRQ_STATUS shows the bit from the same edge at which a read of the counter shows the new count. The bit then stays
 set, whatever the counter does meanwhile, until software writes 1 to it or hresetn clears it. When a counter

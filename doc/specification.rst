@@ -574,6 +574,28 @@ release 1.3's netlist is synthesized anew, its cells are placed and routed anew.
 release 1.1's, and its pins are placed from a table of release 1.1's pin placement, so they equal those of
 releases 1.1 and 1.2.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds one interrupt, IRQ_STATUS and IRQ_ENABLE bit 5 CONFIG_DONE, which is set when
+STATUS.CONFIG_PENDING falls (Sardana-GLM interface, Configuration done). Firmware no longer has to poll
+CONFIG_PENDING after each write of CTRL or PIVOT_FLOOR and after each pix_clk reset. ID reads 0x474C4D02. Nothing
+else changes in the register map, ports, streams, pace or resets.
+
+Release 1.4 is a change of metal alone on release 1.3's final layout, whose base layers it keeps. Release 1.3's
+RTL, testbenches, scripts and routed database stay as they are. The RTL and test changes are patches
+(eco/config_done/rtl.patch and tb.patch) that the build applies to a copy, and the patched RTL synthesized with
+release 1.3's script is the reference netlist that the ECO's layout is proved equal to. The ECO stage
+(flow/scripts/eco_config_done.tcl) works on release 1.3's final database, which ``make`` rebuilds from the
+unchanged scripts and holds to the digest of signoff-9's final DEF (eco/config_done/start.sha256) before it
+starts. It connects 14 spare gates and 3 spare flops of groups g001, g037 and g038 into the register block as the
+table eco/config_done/mapping.tsv gives, moves version bits 0 and 1 to the other cell of their pairs and routes the
+touched nets again. No cell is added, removed, resized or moved, the fill included.
+
+The three new registers are config_pending_last (CONFIG_PENDING one hclk edge before), irq_status[5] and
+irq_enable[5]. They are clocked from the nearest hclk leaves, reset through logic on D as the register block's
+other flops are, and stitched into scan chain 15, which grows from 203 to 206 flip-flops.
+
 Verification
 ------------
 
