@@ -7,7 +7,9 @@ the global routes both corners on their own parasitics and the router's overflow
 the main figures of the whole sign-off run signoff-5 (release 1.1), written by ``make signoff SIGNOFF_ARGS=--record``,
 which passes --record to ``signoff run``; it held signoff-2's figures until then. Later runs are held to it, and it is
 not edited by hand. Since signoff-7 it also holds release 1.2's figures under the name sardana_glm_flat_irq, written
-by ``make signoff FLAT_IRQ_SIGNOFF_ARGS=--record``. Since signoff-9 the rows of sardana_glm are release 1.3's.
+by ``make signoff FLAT_IRQ_SIGNOFF_ARGS=--record``. Since signoff-9 the rows of sardana_glm are release 1.3's, and
+since signoff-10 the rows of sardana_glm_config_done are release 1.4's, both written by ``make signoff
+SIGNOFF_ARGS=--record``.
 
 .. list-table::
    :header-rows: 1
@@ -516,4 +518,49 @@ by ``make signoff FLAT_IRQ_SIGNOFF_ARGS=--record``. Since signoff-9 the rows of 
      - +7.9 (FF)
      - 0
      - 0 (48,081 stock markers)
+     - 115,629 cells
+   * - `bench-config-done-1 <bench-config-done-1.rst>`_
+     - release 1.4's test patch: the unit bench and the top-level bench test CONFIG_DONE and ID 0x474C4D02 from the
+       interface document; every case fails on a broken copy of the RTL; function checks pass, mutants as signoff-9
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `spare-check-bad-input-2 <spare-check-bad-input-2.rst>`_
+     - the spare check reads the database: passes on release 1.3 and on a used copy, fails on each new fault
+       (status FIRM or PLACED, dont_touch cleared, a used spare left tied, a used flop on pix_clk or off the chain)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `mask-diff-1 <mask-diff-1.rst>`_
+     - masks and DRC windows of a metal-only change, on the version trial: M1 to M5 differ in the DEF, V1 to M5 in
+       the GDS, all in one drawn window; fails on five bad inputs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no cell changed
+   * - `eco-config-done-1 <eco-config-done-1.rst>`_
+     - release 1.4's ECO on release 1.3's final database: 14 spare gates and 3 spare flops rewired, version bits 0
+       and 1 moved, 45 nets rerouted, frozen check with base layers kept passes, 12 masks (V1 to M7) changed
+     - +659.3 (hclk SS, new logic)
+     - 0
+     - +26.5 (FF, new logic)
+     - 0
+     - 0 (router)
+     - no cell changed
+   * - `signoff-10 <signoff-10.rst>`_
+     - release 1.4: make signoff on a clean clone, release 1.3 rebuilt to signoff-9's DEF, then the ECO; SIGNOFF
+       PASS on both configurations, figures recorded; every own check passed on both layouts
+     - +60.0 (func SS)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 (48,087 stock markers)
      - 115,629 cells
