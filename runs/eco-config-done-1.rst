@@ -217,13 +217,14 @@ changed shapes, and every added shape in them is drawn in the window's layout:
 On the grid of 27 by 18 windows (9.68 by 9.72 um), the changed shapes touch 12 windows: columns 2 to 9 of the top
 row (y 165.24 to 174.96 um) and columns 3 to 6 of the row below. The run drew columns 3, 4 and 7 of the top row. It
 did not draw columns 2, 5, 6, 8 and 9 of the top row or any of the row below, so 2,068 changed shapes, among them
-the whole of g038's logic (column 6), were not checked by DRC. The sign-off command's --seed draws other windows;
-no other draw was run.
+the whole of g038's logic (column 6), were not checked by DRC. The sign-off command's --seed draws other windows:
+eight more draws (run record DRC draws 1) drew 11 of the 12, and left 14 changed shapes in window (8, 17) undrawn.
 
 Not checked
 -----------
 
-- The DRC of the nine windows above that the run did not draw.
+- The DRC of the nine windows above that the run did not draw; eight more draws took eight of them (run record DRC
+  draws 1).
 - The mapping was made by hand. The random runs and the sign-off's equivalence and RTL checks show that it is
   right; no tool computed it, and no other mapping was compared for fewer spares or shorter wires.
 - The ECO's wires reach M7, so M6 and M7 could not be held (above).

@@ -564,3 +564,12 @@ SIGNOFF_ARGS=--record``.
      - 0
      - 0 (48,087 stock markers)
      - 115,629 cells
+   * - `drc-draws-1 <drc-draws-1.rst>`_
+     - eight more draws of the sign-off command's DRC on release 1.4's layout (seeds 2 to 9): all pass; 11 of the
+       12 windows with changed shapes drawn, 14 of 3,540 shapes in none
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (drawn windows)
+     - no cell changed
