@@ -315,7 +315,8 @@ bench, coverage and mutant checks beside the flow through placement (the spare g
 check, the equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints and taps,
 the unit benches and every bench run in the four-state simulator. Beside those it applies release 1.4's patches to
 a copy (it fails if they do not apply) and runs the register unit bench and the same sign-off checks on the patched
-RTL and bench with release 1.4's configuration (`make config-done-ci`). It took 14 minutes on 15 cores alone for commit CICOMMIT.
+RTL and bench with release 1.4's configuration (`make config-done-ci`). It passed for commit 40e1e0c in 39 minutes on 15 cores, beside three DRC runs of four threads each, at
+low priority; no run of it alone was timed for release 1.4.
 
 `make signoff` builds the block from a clean checkout to GDS (about 8 minutes on 8 threads, the clock ECO
 included), runs the whole sign-off command (with `SIGNOFF_ARGS=--record` it also writes the run's main figures to
