@@ -191,11 +191,11 @@ views-check: $(VIEW_FILES) scripts/check_views.tcl scripts/port_slacks.tcl
 	done | awk '{ count[$$1]++ } END { print count["ok"] + 0 " passed, " count["FAIL"] + 0 " failed" }'; \
 	exit $$status
 
-# The whole sign-off from a clean checkout: release 1.3's flow to GDS, the sign-off command, and beside it the
-# project's own checks on the final layout and the views; then the timing tables from the sign-off's reports. Release
-# 1.4's ECO and its sign-off follow once release 1.3's sign-off has ended, since two sign-off runs do not fit in
-# memory. Each step runs even when one before it fails; the target fails if any did. A closing run after a change that moves the main figures
-# is made with SIGNOFF_ARGS=--record, which writes them to runs/signoff.csv for the next runs to be held to.
+# The whole sign-off from a clean checkout: the flow to GDS, the sign-off command, and beside it the project's own
+# checks on the final layout and the views, the gate-level read of ID from the final netlist included; then the
+# timing tables from the sign-off's reports. Each step runs even when one before it fails; the target fails if any
+# did. A closing run after a change that moves the main figures is made with SIGNOFF_ARGS=--record, which writes them
+# to runs/signoff.csv for the next runs to be held to.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
@@ -216,14 +216,13 @@ signoff: $(FINAL_DIR)/sardana_glm.gds
 	$(MAKE) views || status=1; \
 	$(MAKE) bench-x || status=1; \
 	$(MAKE) acceptance || status=1; \
+	$(MAKE) version-trial-read VERSION_READ_NETLIST=$(FINAL_DIR)/sardana_glm.v VERSION_TRIAL_ID=$(RELEASE_ID) \
+	  VERSION_READ_DIR=$(FINAL_DIR)/version_read || status=1; \
 	wait; \
 	tail -3 $(BUILD_DIR)/signoff.log; \
 	[ "$$(cat $(BUILD_DIR)/signoff.status)" = 0 ] || status=1; \
 	$(MAKE) timing-tables || status=1; \
-	$(MAKE) config-done-signoff || status=1; \
 	exit $$status
-
-include eco/config_done/eco.mk
 
 # Timing by clock, mode and corner and the worst paths, from the sign-off run's reports and a timing session of
 # its own on the final DEF at each corner
@@ -246,7 +245,7 @@ timing-tables:
 # SPARES_USED names it, the ECO's record of the spares it used
 SPARE_DB ?= $(FINAL_DIR)/sardana_glm.odb
 SPARE_RECORD ?= $(FINAL_DIR)/spares.tsv
-SPARE_VERSION ?= 0x01
+SPARE_VERSION ?= 0x02
 SPARE_STATE = $(dir $(SPARE_DB))spare_state.tsv
 .PHONY: spare-check
 spare-check: $(SPARE_DB) $(SPARE_RECORD) $(SPARES_USED) scripts/spare_state.tcl scripts/check_spares.py scripts/units.py
@@ -257,11 +256,12 @@ spare-check: $(SPARE_DB) $(SPARE_RECORD) $(SPARES_USED) scripts/spare_state.tcl 
 	  2>&1 | tee $(dir $(SPARE_DB))spare_check.log
 
 # Version byte trial: the byte set by metal alone on a copy of the final database, sign-off's frozen check on it,
-# and a gate-level read of ID from its netlist
+# and a gate-level read of ID from its netlist. RELEASE_ID is the ID that the final netlist itself must read.
+RELEASE_ID := 474C4D02
 VERSION_TRIAL_FROM ?= $(FINAL_DIR)
 VERSION_TRIAL_DIR ?= $(BUILD_DIR)/version_trial
-VERSION_BYTE ?= 0x02
-VERSION_TRIAL_ID ?= 474C4D02
+VERSION_BYTE ?= 0x03
+VERSION_TRIAL_ID ?= 474C4D03
 .PHONY: version-trial version-trial-frozen version-trial-read
 version-trial: $(VERSION_TRIAL_DIR)/sardana_glm.def
 $(VERSION_TRIAL_DIR)/sardana_glm.def: $(VERSION_TRIAL_FROM)/sardana_glm.odb flow/scripts/version_trial.tcl \
@@ -448,10 +448,9 @@ idle-power: $(IDLE_POWER_DB) $(foreach run,$(IDLE_POWER_RUNS),$(IDLE_POWER_DIR)/
 	  TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) \
 	  $(TIMED) $(RUN_LAYOUT) scripts/idle_power.tcl 2>&1 | tee $(IDLE_POWER_DIR)/idle_power.log
 
-# Landing checks: the bench and its mutants beside the flow through placement, and the same function checks of
-# release 1.4's patched RTL and bench
+# Landing checks: the bench and its mutants beside the flow through placement
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-function ci-flow config-done-ci
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 ci-function:
 	signoff run signoff/sardana_glm.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/function

@@ -1572,7 +1572,7 @@ module sardana_glm_tb;
     unlisted = '{12'h018, 12'h01C, 12'h038, 12'h100, 12'hFFC};
 
     // reset values and identifier
-    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, 32'h474C_4D01, "ID");
+    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, 32'h474C_4D02, "ID");
     expect_register(ADDRESS_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset");
     expect_register(ADDRESS_FLOOR, 32'hFFFF_FFFF, 32'h3F80_0000, "PIVOT_FLOOR reset");
     expect_register(ADDRESS_IRQ_ENABLE, 32'hF, 32'h0, "IRQ_ENABLE reset");
@@ -1596,7 +1596,7 @@ module sardana_glm_tb;
 
     // read-only and unlisted addresses
     ahb_write(ADDRESS_ID, 32'h0);
-    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, 32'h474C_4D01, "ID after write");
+    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, 32'h474C_4D02, "ID after write");
     ahb_write(ADDRESS_SWATHS, 32'hFFFF);
     ahb_write(ADDRESS_STATUS, 32'hFFFF);
     expect_register(ADDRESS_SWATHS, 32'hFFFF_FFFF, 32'h0, "SWATHS after write");
@@ -1935,7 +1935,7 @@ module sardana_glm_tb;
     expect_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reset");
     expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS reset");
     ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF);
-    expect_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h1F, "IRQ_ENABLE other bits");
+    expect_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3F, "IRQ_ENABLE other bits");
 
     // windows that are not flat set SWATH_DONE and leave FLAT
     configure(1'b1, FP_ONE, 4'h0);
@@ -1946,10 +1946,11 @@ module sardana_glm_tb;
     if (window_check.windows_delivered != WINDOWS || window_check.flat_delivered != 0) begin
       fail("the first swath did not give 63 windows that are not flat");
     end
-    expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h1, "IRQ_STATUS after windows that are not flat");
+    // configure wrote CTRL and PIVOT_FLOOR, which set CONFIG_DONE
+    expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h21, "IRQ_STATUS after windows that are not flat");
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h10);
     flat_irq_level(1'b0, "IRQ_ENABLE bit 4 alone with SWATH_DONE set");
-    ahb_write(ADDRESS_IRQ_STATUS, 32'h1F);
+    ahb_write(ADDRESS_IRQ_STATUS, 32'h3F);
     expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS cleared");
 
     // Under an infinite floor every window is flat. Sets and clears meet in the first burst.
@@ -1962,7 +1963,8 @@ module sardana_glm_tb;
     wait_windows(2 * WINDOWS);
     wait_ns(300.0);
     expect_register(ADDRESS_FLAT_WINDOWS, 32'hFFFF, 32'(window_check.flat_delivered), "FLAT_WINDOWS after a burst");
-    expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h10, "IRQ_STATUS after a burst of flat windows");
+    // and the write of the infinite floor set CONFIG_DONE
+    expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h30, "IRQ_STATUS after a burst of flat windows");
     flat_irq_level(1'b1, "IRQ_ENABLE bit 4 with FLAT set");
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h0F);
     flat_irq_level(1'b0, "IRQ_ENABLE bits 3:0 with FLAT alone set");
@@ -1997,7 +1999,7 @@ module sardana_glm_tb;
     flat_irq_level(1'b1, "FLAT enabled by the write in the first cycle after hresetn");
 
     // pix_rst_n takes the counters to zero, which sets the bits of those that were not zero
-    ahb_write(ADDRESS_IRQ_STATUS, 32'h1F);
+    ahb_write(ADDRESS_IRQ_STATUS, 32'h3F);
     expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS before pix_rst_n");
     expected = {window_check.flat_delivered != 0, builder.model.lines_discarded != 0, builder.model.marker_errors != 0,
                 window_check.dropped() != 0, builder.model.swaths != 0};
@@ -2221,6 +2223,691 @@ module sardana_glm_tb;
     end
   endtask
 
+  // IRQ_STATUS bit 5 CONFIG_DONE and IRQ_ENABLE bit 5, from release 1.4
+  //
+  // These cases drive the bus themselves with one transfer in every hclk cycle. Reading STATUS in every cycle gives
+  // the edge at which CONFIG_PENDING falls, and with IRQ_ENABLE bit 5 alone set, irq must rise exactly two edges
+  // later. Where irq is off, STATUS and IRQ_STATUS are read in turn instead.
+
+  typedef struct {
+    logic        active;
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic        bus_reset;
+  } script_op_t;
+
+  script_op_t script [$];
+  logic [31:0] script_read [$];
+  logic script_irq [$];
+  logic script_pix_low [$];
+
+  // A one-line swath pushed when a read first shows CONFIG_PENDING fall, with the ENABLE expected in force
+  int fall_swath_seed = -1;
+  int fall_swath_after = -1;
+  logic fall_swath_enable;
+
+  function automatic void script_add(logic write, logic [11:0] address, logic [31:0] data, int count = 1);
+    repeat (count) begin
+      script.push_back('{1'b1, write, address, data, 1'b0});
+    end
+  endfunction
+
+  function automatic void script_reads(logic [11:0] address, int count);
+    script_add(1'b0, address, 32'h0, count);
+  endfunction
+
+  function automatic void script_reads_in_turn(int pairs);
+    repeat (pairs) begin
+      script_add(1'b0, ADDRESS_STATUS, 32'h0);
+      script_add(1'b0, ADDRESS_IRQ_STATUS, 32'h0);
+    end
+  endfunction
+
+  function automatic void script_bus_reset(int edges);
+    repeat (edges) begin
+      script.push_back('{1'b0, 1'b0, 12'h0, 32'h0, 1'b1});
+    end
+  endfunction
+
+  function automatic bit reads(int index, logic [11:0] address);
+    return index >= 0 && index < script.size() && script[index].active && !script[index].write &&
+           script[index].address == address;
+  endfunction
+
+  // One transfer a cycle. script_read[i] is hrdata in the data phase of transfer i and script_irq[i] is irq in that
+  // cycle, both as left by the edge that starts the data phase. A transfer marked bus_reset holds hresetn low for
+  // its edge instead. With at_pix_rise, the first address phase is taken at the first hclk rising edge after
+  // pix_rst_n rises.
+  task automatic script_run(string label, bit at_pix_rise = 1'b0);
+    logic last_pending;
+    int count;
+    count = script.size();
+    last_pending = 1'b0;
+    ahb_acquire();
+    script_read.delete();
+    script_irq.delete();
+    script_pix_low.delete();
+    @(negedge hclk);
+    if (at_pix_rise) begin
+      // The stream's next entry is driven at the next falling edge of pix_clk, which always comes before the next
+      // rising edge of hclk at these periods.
+      while (!(pix_rst_n === 1'b0 && builder.stream.size() > 0 && builder.stream[0].rst_n === 1'b1)) begin
+        @(negedge hclk);
+      end
+    end
+    for (int i = 0; i <= count; i++) begin
+      if (i > 0) begin
+        @(negedge hclk);
+      end
+      if (i < count && script[i].bus_reset) begin
+        hresetn = 1'b0;
+        ahb_idle_bus();
+      end else if (i < count) begin
+        hresetn = 1'b1;
+        hsel = 1'b1;
+        haddr = script[i].address;
+        htrans = HTRANS_NONSEQ;
+        hwrite = script[i].write;
+        hsize = 3'd2;
+      end else begin
+        ahb_idle_bus();
+      end
+      hwdata = (i > 0 && script[i - 1].write) ? script[i - 1].data : 32'hDEAD_BEEF;
+      #(HCLK_PERIOD_NS / 4.0);
+      if (i > 0) begin
+        script_read.push_back(hrdata);
+        script_irq.push_back(irq);
+        script_pix_low.push_back(pix_rst_n !== 1'b1);
+        if (script[i - 1].bus_reset) begin
+          if (hreadyout !== 1'b1 || hresp !== 1'b0 || irq !== 1'b0) begin
+            fail($sformatf("%s: hreadyout %b, hresp %b and irq %b after an edge with hresetn low", label, hreadyout,
+                           hresp, irq));
+          end
+        end else if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+          fail($sformatf("%s: transfer %0d at %h was not zero-wait OKAY", label, i - 1, script[i - 1].address));
+        end
+      end
+
+      // The check swath starts right after the edge at which CONFIG_PENDING falls, since the pix_clk side has
+      // taken the pair by then. Its first beat reaches pix_clk about a nanosecond later.
+      if (i < count && reads(i, ADDRESS_STATUS)) begin
+        @(posedge hclk);
+        #0.1;
+        if (fall_swath_seed >= 0 && i > fall_swath_after && last_pending === 1'b1 && hrdata[1] === 1'b0) begin
+          if (builder.stream.size() != 0) begin
+            fail($sformatf("%s: the pixel stream was still busy when CONFIG_PENDING fell", label));
+          end
+          builder.model_enable = fall_swath_enable;
+          builder.push_line(glm_pixels::RANDOM, fall_swath_seed, 0, LINE_BEATS, 1'b1, 1'b1, -1, -1, 0);
+          fall_swath_seed = -1;
+        end
+        last_pending = hrdata[1];
+      end
+    end
+    ahb_lock = 1'b0;
+    if (fall_swath_seed >= 0) begin
+      fail($sformatf("%s: no fall of CONFIG_PENDING started the check swath", label));
+    end
+    fall_swath_seed = -1;
+    fall_swath_after = -1;
+
+    // unused bits read 0
+    foreach (script[i]) begin
+      if ((reads(i, ADDRESS_IRQ_STATUS) || reads(i, ADDRESS_IRQ_ENABLE)) && script_read[i][31:6] !== 26'h0) begin
+        fail($sformatf("%s: register %h reads %h, bits 31:6 must read 0", label, script[i].address, script_read[i]));
+      end
+      if (reads(i, ADDRESS_STATUS) && (script_read[i][31:2] !== 30'h0 || $isunknown(script_read[i][1:0]))) begin
+        fail($sformatf("%s: STATUS reads %h", label, script_read[i]));
+      end
+    end
+  endtask
+
+  // Transfers that read STATUS with CONFIG_PENDING high after a read with it low, and low after high
+  function automatic void pending_edges(output int rises [$], output int falls [$]);
+    logic last;
+    bit first;
+    first = 1'b1;
+    last = 1'b0;
+    rises.delete();
+    falls.delete();
+    foreach (script[i]) begin
+      if (reads(i, ADDRESS_STATUS)) begin
+        if (!first && last === 1'b0 && script_read[i][1] === 1'b1) begin
+          rises.push_back(i);
+        end
+        if (!first && last === 1'b1 && script_read[i][1] === 1'b0) begin
+          falls.push_back(i);
+        end
+        last = script_read[i][1];
+        first = 1'b0;
+      end
+    end
+  endfunction
+
+  // CONFIG_PENDING fell at the edge that starts transfer fall, so CONFIG_DONE is set at the next edge and irq,
+  // with IRQ_ENABLE bit 5 alone set, rises at the one after that and stays high.
+  function automatic void check_irq_edge(string label, int fall, int from);
+    if (!reads(fall - 1, ADDRESS_STATUS)) begin
+      fail($sformatf("%s: the fall of CONFIG_PENDING at transfer %0d was not read in the cycle before", label, fall));
+      return;
+    end
+    for (int i = from; i < script_irq.size(); i++) begin
+      if (script_irq[i] !== (i >= fall + 2)) begin
+        fail($sformatf("%s: irq %b in transfer %0d, CONFIG_PENDING fell in transfer %0d and irq must rise 2 later",
+                       label, script_irq[i], i, fall));
+        return;
+      end
+    end
+  endfunction
+
+  // STATUS and IRQ_STATUS read in turn: CONFIG_DONE reads clear in the cycle after a read of CONFIG_PENDING high,
+  // and set in the cycle after the read that first shows it low. irq stays low.
+  function automatic void check_in_turn(string label, int fall);
+    for (int i = 1; i < script.size(); i++) begin
+      if (reads(i, ADDRESS_IRQ_STATUS) && reads(i - 1, ADDRESS_STATUS) && i - 1 <= fall) begin
+        if (i - 1 < fall && script_read[i - 1][1] === 1'b1 && script_read[i][5] !== 1'b0) begin
+          fail($sformatf("%s: CONFIG_DONE reads %b in the cycle after CONFIG_PENDING read 1", label,
+                         script_read[i][5]));
+        end
+        if (i - 1 == fall && script_read[i][5] !== 1'b1) begin
+          fail($sformatf("%s: CONFIG_DONE reads %b in the cycle after CONFIG_PENDING first read 0", label,
+                         script_read[i][5]));
+        end
+      end
+    end
+    foreach (script_irq[i]) begin
+      if (script_irq[i] !== 1'b0) begin
+        fail($sformatf("%s: irq %b with IRQ_ENABLE bit 5 clear", label, script_irq[i]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void check_last_done(string label, logic expected);
+    int last;
+    last = script.size() - 1;
+    if (!reads(last, ADDRESS_IRQ_STATUS) || script_read[last][5] !== expected) begin
+      fail($sformatf("%s: CONFIG_DONE reads %b at the end, expected %b", label, script_read[last][5], expected));
+    end
+  endfunction
+
+  // IRQ_ENABLE bit 5 alone or clear, CONFIG_DONE cleared and no copy pending
+  task automatic config_prepare(string label, logic irq_on);
+    drain_stream();
+    ahb_write(ADDRESS_IRQ_ENABLE, irq_on ? 32'h20 : 32'h0);
+    ahb_write(ADDRESS_IRQ_STATUS, 32'h20);
+    expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFE0, 32'h0, {label, ": CONFIG_DONE before the case"});
+    expect_register(ADDRESS_STATUS, 32'h2, 32'h0, {label, ": CONFIG_PENDING before the case"});
+    script.delete();
+  endtask
+
+  // A write of CTRL or PIVOT_FLOOR, after some reads of STATUS. A write of CTRL toggles ENABLE, and a one-line swath
+  // started where CONFIG_PENDING falls must see the new value in force.
+  task automatic config_write_case(string label, logic [11:0] address, logic [31:0] value, logic irq_on,
+                                   int reads_before);
+    int rises [$];
+    int falls [$];
+    int written;
+    config_prepare(label, irq_on);
+    script_reads(ADDRESS_STATUS, reads_before);
+    written = script.size();
+    script_add(1'b1, address, value);
+    if (irq_on) begin
+      script_reads(ADDRESS_STATUS, 64);
+    end else begin
+      script_reads_in_turn(32);
+    end
+    script_reads(ADDRESS_IRQ_STATUS, 1);
+    if (address == ADDRESS_CTRL) begin
+      fall_swath_seed = 300 + reads_before;
+      fall_swath_enable = value[0];
+    end else begin
+      builder.model_floor = value;
+    end
+    script_run(label);
+    pending_edges(rises, falls);
+    if (rises.size() != 1 || rises[0] != written + 1) begin
+      fail($sformatf("%s: CONFIG_PENDING rose %0d times, expected once in the transfer after the write", label,
+                     rises.size()));
+    end
+    if (falls.size() != 1) begin
+      fail($sformatf("%s: CONFIG_PENDING fell %0d times, expected once", label, falls.size()));
+    end else if (irq_on) begin
+      check_irq_edge(label, falls[0], 0);
+    end else begin
+      check_in_turn(label, falls[0]);
+    end
+    check_last_done(label, 1'b1);
+  endtask
+
+  // Writes of 1 to CONFIG_DONE in every cycle while it is set: the set wins, so it reads 1 for one cycle and
+  // irq is high for one cycle.
+  task automatic config_set_and_clear(string label, logic [11:0] address, logic [31:0] value);
+    int pulses;
+    config_prepare(label, 1'b1);
+    script_add(1'b1, address, value);
+    script_reads(ADDRESS_STATUS, 1);
+    script_add(1'b1, ADDRESS_IRQ_STATUS, 32'h20, 70);
+    script_reads(ADDRESS_STATUS, 1);
+    script_reads(ADDRESS_IRQ_STATUS, 1);
+    if (address == ADDRESS_CTRL) begin
+      builder.model_enable = value[0];
+    end else begin
+      builder.model_floor = value;
+    end
+    script_run(label);
+    pulses = 0;
+    foreach (script_irq[i]) begin
+      pulses += int'(script_irq[i] === 1'b1);
+    end
+    if (script_read[1][1] !== 1'b1 || script_read[script.size() - 2][1] !== 1'b0) begin
+      fail($sformatf("%s: CONFIG_PENDING reads %b before the writes to IRQ_STATUS and %b after them", label,
+                     script_read[1][1], script_read[script.size() - 2][1]));
+    end
+    if (pulses != 1) begin
+      fail($sformatf("%s: irq high for %0d cycles while CONFIG_DONE was written 1 in every cycle, expected 1", label,
+                     pulses));
+    end
+    check_last_done(label, 1'b0);
+  endtask
+
+  // Writes of PIVOT_FLOOR and then CTRL, gap cycles apart. Where the copy of the first is still in flight at the
+  // second, CONFIG_PENDING falls once, after the later pair is in force.
+  task automatic config_in_flight_case(int gap, inout int in_flight, inout int completed);
+    string label;
+    int rises [$];
+    int falls [$];
+    int second;
+    logic enable;
+    label = $sformatf("second write %0d cycles after the first", gap);
+    enable = !builder.model_enable;
+    config_prepare(label, 1'b1);
+    script_reads(ADDRESS_STATUS, 2);
+    script_add(1'b1, ADDRESS_FLOOR, 32'h4000_0000 + 32'(gap));
+    script_reads(ADDRESS_STATUS, gap - 1);
+    second = script.size();
+    script_add(1'b1, ADDRESS_CTRL, {31'h0, enable});
+    script_reads(ADDRESS_STATUS, 64);
+    script_reads(ADDRESS_IRQ_STATUS, 1);
+    builder.model_floor = 32'h4000_0000 + 32'(gap);
+    fall_swath_seed = 400 + gap;
+    fall_swath_after = second;
+    fall_swath_enable = enable;
+    script_run(label);
+    pending_edges(rises, falls);
+    if (script_read[second + 1][1] !== 1'b1) begin
+      fail($sformatf("%s: CONFIG_PENDING reads %b in the transfer after the second write", label,
+                     script_read[second + 1][1]));
+    end else if (gap == 1 || script_read[second - 1][1] === 1'b1) begin
+      if (script_irq[second + 2] === 1'b1) begin
+        // The first copy completed at the edge that took the second write's address, where no read saw it.
+        completed++;
+        if (falls.size() != 1 || falls[0] < second) begin
+          fail($sformatf("%s: CONFIG_PENDING fell %0d times, expected once after the second write", label,
+                         falls.size()));
+        end
+      end else begin
+        in_flight++;
+        if (falls.size() != 1 || falls[0] < second) begin
+          fail($sformatf("%s: CONFIG_PENDING fell %0d times, expected once after the second write", label,
+                         falls.size()));
+        end else begin
+          check_irq_edge(label, falls[0], 0);
+        end
+      end
+    end else begin
+      completed++;
+      if (falls.size() != 2 || falls[1] < second) begin
+        fail($sformatf("%s: CONFIG_PENDING fell %0d times, expected once for each write", label, falls.size()));
+      end else begin
+        check_irq_edge(label, falls[0], 0);
+      end
+    end
+    check_last_done(label, 1'b1);
+  endtask
+
+  // pix_rst_n alone in mid-line. A written pair that differs from the reset pair is copied again, which sets
+  // CONFIG_DONE once more, and the reset pair sets nothing.
+  task automatic config_pix_reset_case(string label, logic enable, logic [31:0] floor);
+    int rises [$];
+    int falls [$];
+    int base;
+    int low_start;
+    int low_end;
+    logic differs;
+    differs = enable || floor != FP_ONE;
+    ahb_write(ADDRESS_CTRL, {31'h0, enable});
+    ahb_write(ADDRESS_FLOOR, floor);
+    builder.model_enable = enable;
+    builder.model_floor = floor;
+    wait_ns(150.0);
+    config_prepare(label, 1'b1);
+    base = line_starts;
+    builder.push_swath(glm_pixels::RANDOM, 500 + int'(enable), 2, 1'b0, LINE_BEATS);
+    builder.push_line(glm_pixels::RANDOM, 500 + int'(enable), 2, 300, 1'b0, 1'b0, -1, -1, 0);
+    builder.push_pix_reset(40);
+    builder.push_idle(3);
+    wait_lines(base + 3);
+    script_reads(ADDRESS_STATUS, int'(real'(builder.stream.size()) * pix_period_ns / HCLK_PERIOD_NS) + 80);
+    script_reads(ADDRESS_IRQ_STATUS, 1);
+    if (differs) begin
+      fall_swath_seed = 510;
+      fall_swath_enable = enable;
+    end
+    script_run(label);
+    pending_edges(rises, falls);
+    low_start = -1;
+    low_end = -1;
+    foreach (script_pix_low[i]) begin
+      if (script_pix_low[i] && low_start < 0) begin
+        low_start = i;
+      end
+      if (!script_pix_low[i] && low_start >= 0 && low_end < 0) begin
+        low_end = i;
+      end
+    end
+    if (low_start < 0 || low_end < 0) begin
+      fail($sformatf("%s: pix_rst_n did not fall and rise while STATUS was read", label));
+    end else if (!differs) begin
+      if (rises.size() != 0 || falls.size() != 0) begin
+        fail($sformatf("%s: CONFIG_PENDING rose %0d times with the reset pair written", label, rises.size()));
+      end
+      foreach (script_irq[i]) begin
+        if (script_irq[i] !== 1'b0) begin
+          fail($sformatf("%s: irq %b after a pix_clk reset with the reset pair written", label, script_irq[i]));
+          break;
+        end
+      end
+      check_last_done(label, 1'b0);
+    end else if (rises.size() != 1 || falls.size() != 1) begin
+      fail($sformatf("%s: CONFIG_PENDING rose %0d and fell %0d times, expected once each", label, rises.size(),
+                     falls.size()));
+    end else begin
+      if (rises[0] < low_start) begin
+        fail($sformatf("%s: CONFIG_PENDING rose before pix_rst_n fell", label));
+      end
+      if (falls[0] < low_end) begin
+        fail($sformatf("%s: CONFIG_PENDING fell before pix_rst_n rose", label));
+      end
+      check_irq_edge(label, falls[0], 0);
+      check_last_done(label, 1'b1);
+    end
+    drain_stream();
+  endtask
+
+  // hresetn alone in mid-swath, with CONFIG_DONE set and enabled: both registers read 0 in the first cycle after
+  // it, and nothing sets CONFIG_DONE afterwards
+  task automatic config_bus_reset_case(string label, int edges);
+    int rises [$];
+    int falls [$];
+    int base;
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h20);
+    ahb_write(ADDRESS_FLOOR, 32'h4080_0000);
+    ahb_write(ADDRESS_CTRL, 32'h1);
+    builder.model_enable = 1'b1;
+    builder.model_floor = 32'h4080_0000;
+    wait_ns(150.0);
+    flat_irq_level(1'b1, {label, ": irq with CONFIG_DONE set before hresetn"});
+    base = line_starts;
+    builder.push_swath(glm_pixels::RANDOM, 520 + edges, 2, 1'b1, LINE_BEATS);
+    wait_lines(base + 1);
+    wait_pix_cycles(200);
+    script.delete();
+    script_bus_reset(edges);
+    script_reads(ADDRESS_IRQ_STATUS, 1);
+    script_reads(ADDRESS_IRQ_ENABLE, 1);
+    script_reads(ADDRESS_STATUS, 120);
+    script_reads(ADDRESS_IRQ_STATUS, 1);
+    script_run(label);
+    builder.model_enable = 1'b0;
+    builder.model_floor = FP_ONE;
+    if (script_read[edges] !== 32'h0 || script_read[edges + 1] !== 32'h0) begin
+      fail($sformatf("%s: IRQ_STATUS %h and IRQ_ENABLE %h in the first cycles after hresetn", label,
+                     script_read[edges], script_read[edges + 1]));
+    end
+    pending_edges(rises, falls);
+    foreach (script[i]) begin
+      if (reads(i, ADDRESS_STATUS) && script_read[i][1] !== 1'b0) begin
+        fail($sformatf("%s: CONFIG_PENDING reads %b after hresetn", label, script_read[i][1]));
+        break;
+      end
+    end
+    foreach (script_irq[i]) begin
+      if (script_irq[i] !== 1'b0) begin
+        fail($sformatf("%s: irq %b after hresetn", label, script_irq[i]));
+        break;
+      end
+    end
+    check_last_done(label, 1'b0);
+    drain_stream();
+  endtask
+
+  // hresetn for one edge while a written pair is pending: it clears CONFIG_PENDING and sets nothing
+  task automatic config_bus_reset_pending(string label);
+    config_prepare(label, 1'b1);
+    script_add(1'b1, ADDRESS_CTRL, {31'h0, !builder.model_enable});
+    script_reads(ADDRESS_STATUS, 1);
+    script_bus_reset(1);
+    script_reads(ADDRESS_IRQ_STATUS, 1);
+    script_reads(ADDRESS_STATUS, 60);
+    script_reads(ADDRESS_IRQ_STATUS, 1);
+    script_run(label);
+    builder.model_enable = 1'b0;
+    builder.model_floor = FP_ONE;
+    if (script_read[1][1] !== 1'b1) begin
+      fail($sformatf("%s: CONFIG_PENDING reads %b before hresetn", label, script_read[1][1]));
+    end
+    if (script_read[3][5] !== 1'b0) begin
+      fail($sformatf("%s: CONFIG_DONE reads %b in the first cycle after hresetn", label, script_read[3][5]));
+    end
+    foreach (script_irq[i]) begin
+      if (i >= 2 && script_irq[i] !== 1'b0) begin
+        fail($sformatf("%s: irq %b after hresetn", label, script_irq[i]));
+        break;
+      end
+    end
+    foreach (script[i]) begin
+      if (i > 3 && reads(i, ADDRESS_STATUS) && script_read[i][1] !== 1'b0) begin
+        fail($sformatf("%s: CONFIG_PENDING reads %b after hresetn", label, script_read[i][1]));
+        break;
+      end
+    end
+    check_last_done(label, 1'b0);
+  endtask
+
+  // A write of CTRL or PIVOT_FLOOR in the first hclk cycle after hresetn, and of CTRL in the first after pix_rst_n
+  // rises: each is taken and sets CONFIG_DONE once its pair is in force.
+  task automatic config_first_cycle_bus(string label, logic [11:0] address, logic [31:0] value);
+    int rises [$];
+    int falls [$];
+    drain_stream();
+    script.delete();
+    script_bus_reset(3);
+    script_add(1'b1, address, value);
+    script_reads(address, 1);
+    script_reads_in_turn(120);
+    script_reads(ADDRESS_IRQ_STATUS, 1);
+    builder.model_enable = 1'b0;
+    builder.model_floor = FP_ONE;
+    if (address == ADDRESS_CTRL) begin
+      fall_swath_seed = 530;
+      fall_swath_enable = value[0];
+    end else begin
+      builder.model_floor = value;
+    end
+    script_run(label);
+    if (script_read[4] !== value) begin
+      fail($sformatf("%s: register %h reads %h after the write in the first cycle, expected %h", label, address,
+                     script_read[4], value));
+    end
+    pending_edges(rises, falls);
+    if (script_read[5][1] !== 1'b1 || falls.size() != 1) begin
+      fail($sformatf("%s: CONFIG_PENDING read %b after the write and fell %0d times, expected 1 and once", label,
+                     script_read[5][1], falls.size()));
+    end else begin
+      check_in_turn(label, falls[0]);
+    end
+    check_last_done(label, 1'b1);
+  endtask
+
+  // A write of CTRL while the pix_clk side is in reset: CONFIG_PENDING rises at once and falls only after the
+  // reset, once the pair has been copied
+  task automatic config_write_in_pix_reset(string label);
+    int rises [$];
+    int falls [$];
+    int start;
+    ahb_write(ADDRESS_CTRL, 32'h0);
+    ahb_write(ADDRESS_FLOOR, FP_ONE);
+    builder.model_enable = 1'b0;
+    builder.model_floor = FP_ONE;
+    wait_ns(150.0);
+    config_prepare(label, 1'b1);
+    builder.push_pix_reset(80);
+    builder.push_idle(3);
+    while (pix_rst_n !== 1'b0) begin
+      @(negedge pix_clk);
+    end
+    wait_pix_cycles(30);
+    script_add(1'b1, ADDRESS_CTRL, 32'h1);
+    script_reads(ADDRESS_STATUS, 100);
+    script_reads(ADDRESS_IRQ_STATUS, 1);
+    fall_swath_seed = 550;
+    fall_swath_enable = 1'b1;
+    script_run(label);
+    pending_edges(rises, falls);
+    start = 0;
+    while (start < script_pix_low.size() && script_pix_low[start]) begin
+      start++;
+    end
+    if (!script_pix_low[1] || script_read[1][1] !== 1'b1) begin
+      fail($sformatf("%s: CONFIG_PENDING reads %b after a write while pix_rst_n is low", label, script_read[1][1]));
+    end else if (falls.size() != 1 || falls[0] < start) begin
+      fail($sformatf("%s: CONFIG_PENDING fell %0d times, expected once after pix_rst_n rose", label, falls.size()));
+    end else begin
+      check_irq_edge(label, falls[0], 0);
+    end
+    check_last_done(label, 1'b1);
+  endtask
+
+  task automatic config_first_cycle_pix(string label);
+    int rises [$];
+    int falls [$];
+    ahb_write(ADDRESS_CTRL, 32'h0);
+    ahb_write(ADDRESS_FLOOR, FP_ONE);
+    builder.model_enable = 1'b0;
+    builder.model_floor = FP_ONE;
+    wait_ns(150.0);
+    config_prepare(label, 1'b1);
+    builder.push_pix_reset(20);
+    builder.push_idle(3);
+    script_add(1'b1, ADDRESS_CTRL, 32'h1);
+    script_reads(ADDRESS_CTRL, 1);
+    script_reads(ADDRESS_STATUS, 120);
+    script_reads(ADDRESS_IRQ_STATUS, 1);
+    fall_swath_seed = 540;
+    fall_swath_enable = 1'b1;
+    script_run(label, 1'b1);
+    if (script_read[1] !== 32'h1) begin
+      fail($sformatf("%s: CTRL reads %h after the write in the first cycle", label, script_read[1]));
+    end
+    pending_edges(rises, falls);
+    if (script_read[2][1] !== 1'b1 || falls.size() != 1) begin
+      fail($sformatf("%s: CONFIG_PENDING read %b after the write and fell %0d times, expected 1 and once", label,
+                     script_read[2][1], falls.size()));
+    end else begin
+      check_irq_edge(label, falls[0], 0);
+    end
+    check_last_done(label, 1'b1);
+  endtask
+
+  task automatic run_config_done();
+    int in_flight;
+    int completed;
+
+    // identifier, reset values and bit 5 read back
+    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, 32'h474C_4D02, "ID of release 1.4");
+    expect_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after reset");
+    expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after both resets");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3F, "IRQ_ENABLE all ones");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFE0);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h20, "IRQ_ENABLE bit 5 alone");
+    ahb_write(ADDRESS_IRQ_STATUS, 32'hFFFF_FFC0);
+    expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after writing 1 to bits 31:6");
+
+    // each register, irq on and off, at several phases of the continuous copy
+    for (int round = 0; round < 8; round++) begin
+      if (round % 2 == 0) begin
+        config_write_case($sformatf("CTRL write %0d", round), ADDRESS_CTRL, {31'h0, !builder.model_enable},
+                          round % 4 == 0, 1 + round);
+      end else begin
+        config_write_case($sformatf("PIVOT_FLOOR write %0d", round), ADDRESS_FLOOR, 32'h4100_0000 + 32'(round),
+                          round % 4 == 1, 1 + round);
+      end
+    end
+    config_write_case("CTRL write of the same value", ADDRESS_CTRL, {31'h0, builder.model_enable}, 1'b1, 2);
+    config_write_case("PIVOT_FLOOR write of the same value", ADDRESS_FLOOR, builder.model_floor, 1'b0, 3);
+
+    // writing 0 leaves CONFIG_DONE and writing 1 clears it, and irq follows IRQ_ENABLE bit 5
+    drain_stream();
+    wait_ns(300.0);
+    expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFE0, 32'h20, "CONFIG_DONE before the enable");
+    flat_irq_level(1'b0, "CONFIG_DONE with IRQ_ENABLE bit 5 clear");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h1F);
+    ahb_write(ADDRESS_IRQ_STATUS, 32'h1F);
+    flat_irq_level(1'b0, "CONFIG_DONE with IRQ_ENABLE bits 4:0 set");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h20);
+    flat_irq_level(1'b1, "CONFIG_DONE with IRQ_ENABLE bit 5 set");
+    ahb_write(ADDRESS_IRQ_STATUS, 32'hFFFF_FFDF);
+    expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFE0, 32'h20, "CONFIG_DONE after writing 0 to it");
+    flat_irq_level(1'b1, "CONFIG_DONE after writing 0 to it");
+    ahb_write(ADDRESS_IRQ_STATUS, 32'h20);
+    flat_irq_level(1'b0, "CONFIG_DONE after writing 1 to it");
+    expect_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFE0, 32'h0, "CONFIG_DONE after writing 1 to it");
+    check_counters("config_done writes");
+
+    // a set and a clear in the same cycle
+    config_set_and_clear("set and clear after a CTRL write", ADDRESS_CTRL, {31'h0, !builder.model_enable});
+    config_set_and_clear("set and clear after a PIVOT_FLOOR write", ADDRESS_FLOOR, 32'h4200_0000);
+    config_set_and_clear("set and clear after a second CTRL write", ADDRESS_CTRL, {31'h0, !builder.model_enable});
+
+    // a second write while the first is in flight
+    in_flight = 0;
+    completed = 0;
+    for (int gap = 1; gap <= 24; gap++) begin
+      config_in_flight_case(gap, in_flight, completed);
+    end
+    $display("config_done: second write inside the first copy %0d times, after it %0d times", in_flight, completed);
+    if (in_flight < 4) begin
+      fail($sformatf("only %0d second writes fell inside the first copy", in_flight));
+    end
+    drain_stream();
+    wait_ns(300.0);
+    check_counters("config_done second writes");
+
+    // either reset alone in mid-swath
+    config_pix_reset_case("pix_rst_n with ENABLE set", 1'b1, 32'h4300_0000);
+    config_pix_reset_case("pix_rst_n with PIVOT_FLOOR written", 1'b0, 32'h4300_0000);
+    config_pix_reset_case("pix_rst_n with the reset pair", 1'b0, FP_ONE);
+    wait_ns(300.0);
+    check_counters("config_done after pix_rst_n");
+    config_bus_reset_case("hresetn for one edge", 1);
+    config_bus_reset_case("hresetn for three edges", 3);
+    config_bus_reset_pending("hresetn with a write pending");
+    wait_ns(300.0);
+    check_counters("config_done after hresetn");
+
+    // a write in the first cycle after each reset
+    config_first_cycle_bus("CTRL in the first cycle after hresetn", ADDRESS_CTRL, 32'h1);
+    config_first_cycle_bus("PIVOT_FLOOR in the first cycle after hresetn", ADDRESS_FLOOR, 32'h4400_0000);
+    config_first_cycle_pix("CTRL in the first cycle after pix_rst_n");
+    config_write_in_pix_reset("CTRL while pix_rst_n is low");
+    drain_stream();
+    wait_ns(300.0);
+    check_counters("config_done after the first cycles");
+  endtask
+
   // Main
 
   initial begin
@@ -2264,15 +2951,18 @@ module sardana_glm_tb;
       "markers": run_markers();
       "flat": run_flat();
       "regs": begin
-        // the ECO's interrupt cases follow from a fresh reset, since the bench runs at most twelve tests
+        // the ECOs' interrupt cases follow, each from a fresh reset, since the bench runs at most twelve tests
         run_regs();
         reset_all();
         run_flat_irq();
+        reset_all();
+        run_config_done();
       end
       "gaps": run_gaps();
       "random_ready": run_random_ready();
       "extremes": run_extremes();
       "flat_irq": run_flat_irq();
+      "config_done": run_config_done();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

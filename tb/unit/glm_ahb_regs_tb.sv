@@ -133,8 +133,8 @@ module glm_ahb_regs_tb;
   // Register model of the hclk side
   logic        model_enable = 1'b0;
   logic [31:0] model_floor = 32'h3F80_0000;
-  logic [4:0]  model_irq_enable = '0;
-  logic [4:0]  w1c_mask = '0;
+  logic [5:0]  model_irq_enable = '0;
+  logic [5:0]  w1c_mask = '0;
   bit          allowed_pair [logic [32:0]];
 
   function automatic void note_pair();
@@ -307,9 +307,20 @@ module glm_ahb_regs_tb;
 
   // Interrupt model
   // A bit is set at the edge where its counter's copy changes, unless that edge takes the first copy after hresetn.
+  // CONFIG_DONE is set at the edge after the one at which STATUS.CONFIG_PENDING falls, and the pair written by then
+  // must be in force, unless a pix_clk reset came in between.
   logic [96:0] previous_copy = '0;
-  logic [4:0]  model_status = '0;
-  logic [4:0]  pending_clear = '0;
+  logic [5:0]  model_status = '0;
+  logic [5:0]  pending_clear = '0;
+  logic        pending_after_edge = 1'b0;
+  logic        pending_fell = 1'b0;
+  logic [32:0] pair_at_fall;
+  realtime     last_pix_reset = -1.0e9;
+  int          done_sets = 0;
+  int          done_pair_faults = 0;
+  int          done_set_clear_meetings = 0;
+  int          race_sets = 0;
+  int          write_at_completion = 0;
   logic        first_copy_pending = 1'b1;
   logic        capture_seen = 1'b0;
   logic        previous_irq_model = 1'b0;
@@ -324,13 +335,32 @@ module glm_ahb_regs_tb;
     reset_edge = ~hresetn;
   end
 
+  always @(posedge pix_clk) begin
+    if (rst) begin
+      last_pix_reset = $realtime;
+    end
+  end
+
+  // A write whose data phase ends at the edge where the copy in flight completes
+  always @(posedge hclk) begin
+    if (hresetn && dut.config_in_flight && !dut.config_dirty && dut.config_done &&
+        (dut.write_ctrl || dut.write_floor)) begin
+      write_at_completion++;
+    end
+  end
+
+  // CONFIG_PENDING as STATUS reads it
+  logic status_pending;
+  assign status_pending = dut.config_dirty | dut.config_in_flight;
+
   always @(negedge hclk) begin
     logic [96:0] copy_now;
-    logic [4:0]  set_bits;
+    logic [5:0]  set_bits;
     copy_now = dut.counter_copy;
     if (reset_edge) begin
       model_status = '0;
       first_copy_pending = 1'b1;
+      pending_fell = 1'b0;
     end else begin
       set_bits = '0;
       if (!first_copy_pending) begin
@@ -340,6 +370,24 @@ module glm_ahb_regs_tb;
         set_bits[3] = copy_now[31:16] != previous_copy[31:16];
         set_bits[4] = copy_now[95:80] != previous_copy[95:80];
       end
+      set_bits[5] = pending_fell;
+      if (pending_fell) begin
+        done_sets++;
+        // A pix_clk reset inside the acknowledge lets CONFIG_DONE come with the reset pair in force.
+        if ({cfg_enable, cfg_floor} === RESET_PAIR && pair_at_fall !== RESET_PAIR) begin
+          race_sets++;
+        end
+        if ({cfg_enable, cfg_floor} !== pair_at_fall && rst !== 1'b1 &&
+            $realtime - last_pix_reset > 20.0 * hclk_half) begin
+          done_pair_faults++;
+          $display("FAIL at %0t: CONFIG_DONE set with pair %0d %08h in force, %0d %08h written", $time, cfg_enable,
+                   cfg_floor, pair_at_fall[32], pair_at_fall[31:0]);
+        end
+        if (pending_clear[5]) begin
+          done_set_clear_meetings++;
+        end
+      end
+      pending_fell = pending_after_edge && !status_pending;
       if (capture_seen) begin
         first_copy_pending = 1'b0;
       end
@@ -361,6 +409,8 @@ module glm_ahb_regs_tb;
       end
     end
     previous_irq_model = |(model_status & model_irq_enable);
+    pending_after_edge = status_pending;
+    pair_at_fall = {model_enable, model_floor};
     previous_copy = copy_now;
     pending_clear = w1c_mask;
     capture_seen = dut.u_counter_receiver.capture;
@@ -389,7 +439,7 @@ module glm_ahb_regs_tb;
     case (address[11:2])
       10'h001: model_enable = data[0];
       10'h002: model_floor = data;
-      10'h003: model_irq_enable = data[4:0];
+      10'h003: model_irq_enable = data[5:0];
       default: ;
     endcase
     note_pair();
@@ -403,7 +453,8 @@ module glm_ahb_regs_tb;
   endtask
 
   // Pipelined transfers with zero wait states; release_reset raises hresetn with the first address phase.
-  task automatic bus_sequence(input bus_op_t ops[$], input bit release_reset = 1'b0);
+  task automatic bus_sequence(input bus_op_t ops[$], input bit release_reset = 1'b0,
+                             input bit release_pix_reset = 1'b0);
     int count;
     count = ops.size();
     read_results.delete();
@@ -416,11 +467,14 @@ module glm_ahb_regs_tb;
       if (release_reset && i == 0) begin
         hresetn = 1'b1;
       end
+      if (release_pix_reset && i == 0) begin
+        rst = 1'b0;
+      end
       w1c_mask = '0;
       if (i > 0 && ops[i-1].write) begin
         hwdata = ops[i-1].data;
         if (ops[i-1].address[11:2] == 10'h004) begin
-          w1c_mask = ops[i-1].data[4:0];
+          w1c_mask = ops[i-1].data[5:0];
         end
       end else begin
         hwdata = $urandom;
@@ -605,8 +659,8 @@ module glm_ahb_regs_tb;
   // Tests
   task automatic test_reset_values();
     logic [31:0] data;
-    expect_read(ADDRESS_ID, 32'h474C_4D01, "ID");
-    expect_read(12'h003, 32'h474C_4D01, "ID with haddr[1:0] set");
+    expect_read(ADDRESS_ID, 32'h474C_4D02, "ID");
+    expect_read(12'h003, 32'h474C_4D02, "ID with haddr[1:0] set");
     expect_read(ADDRESS_CTRL, 32'h0, "CTRL reset");
     expect_read(ADDRESS_PIVOT_FLOOR, 32'h3F80_0000, "PIVOT_FLOOR reset");
     expect_read(ADDRESS_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset");
@@ -629,7 +683,7 @@ module glm_ahb_regs_tb;
     bus_write(ADDRESS_CTRL, 32'hFFFF_FFFF);
     expect_read(ADDRESS_CTRL, 32'h1, "CTRL keeps bit 0");
     bus_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFF5);
-    expect_read(ADDRESS_IRQ_ENABLE, 32'h15, "IRQ_ENABLE keeps bits 4:0");
+    expect_read(ADDRESS_IRQ_ENABLE, 32'h35, "IRQ_ENABLE keeps bits 5:0");
     bus_write(ADDRESS_IRQ_ENABLE, 32'h0);
 
     // Writes and reads back to back, each read in the transfer after its write
@@ -646,12 +700,12 @@ module glm_ahb_regs_tb;
       bus_sequence(ops);
       check(read_results[0] === value, "PIVOT_FLOOR read right after its write");
       check(read_results[1] === {31'h0, ~value[0]}, "CTRL read right after its write");
-      check(read_results[2] === {27'h0, value[4:0]}, "IRQ_ENABLE read right after its write");
+      check(read_results[2] === {26'h0, value[5:0]}, "IRQ_ENABLE read right after its write");
     end
 
     // Read-only and unlisted registers ignore writes
     bus_write(ADDRESS_ID, 32'h0);
-    expect_read(ADDRESS_ID, 32'h474C_4D01, "ID after a write");
+    expect_read(ADDRESS_ID, 32'h474C_4D02, "ID after a write");
     bus_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
     bus_read(ADDRESS_STATUS, value);
     check((value & 32'hFFFF_FFFD) === 32'h0, "STATUS after a write");
@@ -743,14 +797,14 @@ module glm_ahb_regs_tb;
       expect_read(ADDRESS_STATUS, {30'h0, 1'b0, model_busy}, "STATUS.BUSY follows busy");
       bus_write(ADDRESS_IRQ_STATUS, $urandom);
     end
-    bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+    bus_write(ADDRESS_IRQ_STATUS, 32'h3F);
     expect_read(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS cleared");
   endtask
 
   // Each interrupt source alone, and irq within two cycles of a change of IRQ_STATUS or IRQ_ENABLE
   task automatic test_interrupts();
     int index [5] = '{0, 4, 2, 1, 5};
-    bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+    bus_write(ADDRESS_IRQ_STATUS, 32'h3F);
     bus_write(ADDRESS_IRQ_ENABLE, 32'h0);
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
       pix_pulse_one(index[bit_index], 3);
@@ -796,7 +850,7 @@ module glm_ahb_regs_tb;
     join
     delay(counter_limit);
     check(set_clear_meetings > start, $sformatf("sets met clears %0d times", set_clear_meetings - start));
-    bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+    bus_write(ADDRESS_IRQ_STATUS, 32'h3F);
     check_counters("after set and clear");
   endtask
 
@@ -866,7 +920,7 @@ module glm_ahb_regs_tb;
     pix_idle();
     delay(counter_limit);
     check_counters("counters at 0xFFFF");
-    bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+    bus_write(ADDRESS_IRQ_STATUS, 32'h3F);
     expect_read(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS clear before the wrap");
 
     @(posedge pix_clk);
@@ -885,7 +939,7 @@ module glm_ahb_regs_tb;
     delay(counter_limit);
     check_counters("counters wrapped to 0");
     expect_read(ADDRESS_IRQ_STATUS, 32'h1F, "IRQ_STATUS after every counter wrapped from 0xFFFF to 0");
-    bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+    bus_write(ADDRESS_IRQ_STATUS, 32'h3F);
   endtask
 
   // Waits for the start of a counter copy, then for up to edges more edges of the given clock
@@ -1008,7 +1062,7 @@ module glm_ahb_regs_tb;
       check_counters("counters after the pix_clk reset");
       hold_hclk(20);
       expect_read(ADDRESS_STATUS, {30'h0, 1'b0, model_busy}, "CONFIG_PENDING clear after the pix_clk reset");
-      bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+      bus_write(ADDRESS_IRQ_STATUS, 32'h3F);
     end
   endtask
 
@@ -1048,7 +1102,7 @@ module glm_ahb_regs_tb;
       pix_events($urandom_range(400), $urandom_range(1, 30));
       pix_pulse_one(5, 1);
       delay(counter_limit);
-      bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+      bus_write(ADDRESS_IRQ_STATUS, 32'h3F);
       expect_read(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS clear before the pix_clk reset");
       expected = {model_count[5] != 0, model_count[1] != 0, model_count[2] != 0, model_count[4] != 0,
                   model_count[0] != 0};
@@ -1083,9 +1137,12 @@ module glm_ahb_regs_tb;
         end
       end
       check(zero_seen, "FLAT_WINDOWS reads 0 after the pix_clk reset");
-      expect_read(ADDRESS_IRQ_STATUS, {27'h0, expected}, "IRQ_STATUS after the first copy of a pix_clk reset");
+      // a written pair other than the reset pair is copied again, which sets CONFIG_DONE
+      delay(config_limit);
+      expect_read(ADDRESS_IRQ_STATUS, {26'h0, {model_enable, model_floor} !== RESET_PAIR, expected},
+                  "IRQ_STATUS after the first copy of a pix_clk reset");
       check_counters("counters after a pix_clk reset with IRQ_STATUS clear");
-      bus_write(ADDRESS_IRQ_STATUS, 32'h1F);
+      bus_write(ADDRESS_IRQ_STATUS, 32'h3F);
     end
   endtask
 
@@ -1148,18 +1205,354 @@ module glm_ahb_regs_tb;
         ops.push_back('{ADDRESS_IRQ_ENABLE, 1'b1, floor | 32'h10});
         ops.push_back('{ADDRESS_IRQ_ENABLE, 1'b0, 32'h0});
         bus_sequence(ops, 1'b1);
-        check(read_results[0] === {27'h0, 1'b1, floor[3:0]},
+        check(read_results[0] === {26'h0, floor[5], 1'b1, floor[3:0]},
               $sformatf("IRQ_ENABLE written in the first cycle after hresetn reads %08h", read_results[0]));
       end else begin
         ops.push_back('{ADDRESS_ID, 1'b0, 32'h0});
         ops.push_back('{ADDRESS_CTRL, 1'b1, 32'h1});
         ops.push_back('{ADDRESS_CTRL, 1'b0, 32'h0});
         bus_sequence(ops, 1'b1);
-        check(read_results[0] === 32'h474C_4D01, "read in the first cycle after hresetn");
+        check(read_results[0] === 32'h474C_4D02, "read in the first cycle after hresetn");
         check(read_results[1] === 32'h1, "write in the second cycle after hresetn");
       end
       hold_hclk(100);
     end
+  endtask
+
+  task automatic expect_done(input logic expected, input string what);
+    logic [31:0] data;
+    bus_read(ADDRESS_IRQ_STATUS, data);
+    check(data[5] === expected && data[31:6] === 26'h0,
+          $sformatf("%s: IRQ_STATUS reads %08h, CONFIG_DONE expected %b", what, data, expected));
+  endtask
+
+  // CONFIG_DONE after a write of CTRL or PIVOT_FLOOR, with STATUS and IRQ_STATUS read in turn. CONFIG_DONE reads
+  // clear after a read of CONFIG_PENDING high and set one cycle after the read that first shows it low. A third of
+  // the writes repeat the value in force.
+  task automatic test_config_done(input int rounds);
+    bus_op_t ops[$];
+    logic [11:0] address;
+    logic [31:0] value;
+    logic        irq_on;
+    int          falls;
+    int          fall;
+    for (int i = 0; i < rounds; i++) begin
+      address = $urandom_range(1) ? ADDRESS_CTRL : ADDRESS_PIVOT_FLOOR;
+      if ($urandom_range(2) == 0) begin
+        value = (address == ADDRESS_CTRL) ? {31'h0, model_enable} : model_floor;
+      end else begin
+        value = $urandom;
+      end
+      irq_on = 1'($urandom);
+      bus_write(ADDRESS_IRQ_ENABLE, irq_on ? 32'h20 : 32'h0);
+      bus_write(ADDRESS_IRQ_STATUS, 32'h20);
+      hold_hclk($urandom_range(8));
+      ops.delete();
+      ops.push_back('{address, 1'b1, value});
+      for (int k = 0; k < 40; k++) begin
+        ops.push_back('{ADDRESS_STATUS, 1'b0, 32'h0});
+        ops.push_back('{ADDRESS_IRQ_STATUS, 1'b0, 32'h0});
+      end
+      bus_sequence(ops);
+      check(read_results[0][1] === 1'b1, "CONFIG_PENDING in the transfer after a write");
+      falls = 0;
+      fall = -1;
+      for (int k = 0; k < 40; k++) begin
+        if (k > 0 && read_results[2 * k - 2][1] === 1'b1 && read_results[2 * k][1] === 1'b0) begin
+          falls++;
+          fall = k;
+        end
+        if (fall < 0) begin
+          check(read_results[2 * k + 1][5] === 1'b0,
+                $sformatf("CONFIG_DONE reads %b in the cycle after CONFIG_PENDING read 1", read_results[2 * k + 1][5]));
+        end else if (fall == k) begin
+          check(read_results[2 * k + 1][5] === 1'b1,
+                $sformatf("CONFIG_DONE reads %b in the cycle after CONFIG_PENDING fell", read_results[2 * k + 1][5]));
+        end
+        check(read_results[2 * k + 1][31:6] === 26'h0, "IRQ_STATUS bits 31:6 read 0");
+      end
+      check(falls == 1, $sformatf("CONFIG_PENDING fell %0d times after one write", falls));
+      hold_hclk(1);
+      check(irq === irq_on, $sformatf("irq %b with CONFIG_DONE set and IRQ_ENABLE bit 5 %b", irq, irq_on));
+    end
+    bus_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    bus_write(ADDRESS_IRQ_STATUS, 32'h20);
+  endtask
+
+  // A second write gap cycles after the first. Where the first is still pending, CONFIG_PENDING falls once, and
+  // the monitor checks that the later pair is in force when CONFIG_DONE is set.
+  task automatic test_config_in_flight(input int rounds);
+    bus_op_t ops[$];
+    int sets;
+    int falls;
+    int gap;
+    int within_copy;
+    within_copy = 0;
+    for (int i = 0; i < rounds; i++) begin
+      gap = 1 + (i % 24);
+      bus_write(ADDRESS_IRQ_STATUS, 32'h20);
+      hold_hclk($urandom_range(4));
+      ops.delete();
+      ops.push_back('{ADDRESS_PIVOT_FLOOR, 1'b1, $urandom});
+      for (int k = 1; k < gap; k++) begin
+        ops.push_back('{ADDRESS_STATUS, 1'b0, 32'h0});
+      end
+      ops.push_back('{ADDRESS_CTRL, 1'b1, {31'h0, ~model_enable}});
+      for (int k = 0; k < 40; k++) begin
+        ops.push_back('{ADDRESS_STATUS, 1'b0, 32'h0});
+      end
+      sets = done_sets;
+      bus_sequence(ops);
+      hold_hclk(2);
+      sets = done_sets - sets;
+      falls = 0;
+      for (int k = gap; k < read_results.size(); k++) begin
+        falls += int'(read_results[k - 1][1] === 1'b1 && read_results[k][1] === 1'b0);
+      end
+      check(falls == 1, $sformatf("CONFIG_PENDING fell %0d times after the second write", falls));
+      if (gap == 1 || read_results[gap - 2][1] === 1'b1) begin
+        // one set, or two where the first copy completed at the edge that took the second write's address
+        check(sets == 1 || sets == 2, $sformatf("%0d CONFIG_DONE sets for a second write inside the first copy", sets));
+        within_copy += int'(sets == 1);
+      end else begin
+        check(sets == 2, $sformatf("%0d CONFIG_DONE sets for two separate copies", sets));
+      end
+      expect_done(1'b1, "CONFIG_DONE after two writes");
+    end
+    $display("Second writes inside the first copy: %0d of %0d", within_copy, rounds);
+    check(within_copy > 0, $sformatf("%0d second writes fell inside the first copy", within_copy));
+    bus_write(ADDRESS_IRQ_STATUS, 32'h20);
+  endtask
+
+  // A second write aimed at the edge where the first write's copy completes: the pix_clk side's acknowledge
+  // reaches done two hclk edges after the first hclk edge that samples it, so the write's address phase is taken
+  // at the second of these edges.
+  task automatic test_config_write_at_completion(input int rounds);
+    bus_op_t ops[$];
+    logic [31:0] floor;
+    int sets;
+    int hits;
+    int completions;
+    hits = 0;
+    for (int i = 0; i < rounds; i++) begin
+      floor = $urandom;
+      bus_write(ADDRESS_IRQ_STATUS, 32'h20);
+      hold_hclk($urandom_range(4));
+      bus_write(ADDRESS_PIVOT_FLOOR, floor);
+      sets = done_sets;
+      do begin
+        @(posedge pix_clk);
+        #SKEW;
+      end while (!(dut.config_acknowledge === 1'b1 && cfg_floor === floor));
+      ops.delete();
+      ops.push_back('{ADDRESS_CTRL, 1'b1, {31'h0, ~model_enable}});
+      for (int k = 0; k < 40; k++) begin
+        ops.push_back('{ADDRESS_STATUS, 1'b0, 32'h0});
+      end
+      completions = write_at_completion;
+      bus_sequence(ops);
+      hold_hclk(2);
+      sets = done_sets - sets;
+      if (write_at_completion > completions) begin
+        hits++;
+        check(sets == 1, $sformatf("%0d CONFIG_DONE sets for a write at the edge where the first copy completed",
+                                   sets));
+      end
+      expect_done(1'b1, "CONFIG_DONE after a write at the completion of a copy");
+    end
+    $display("Second writes at the completion of a copy: %0d of %0d", hits, rounds);
+    check(hits > 0, $sformatf("%0d of %0d writes met the completion of a copy", hits, rounds));
+    bus_write(ADDRESS_IRQ_STATUS, 32'h20);
+  endtask
+
+  // Writes of 1 to CONFIG_DONE in every cycle across a copy. The set wins, so the monitor sees the set and the
+  // clear meet in one cycle, and the bit reads 0 afterwards.
+  task automatic test_config_set_and_clear(input int rounds);
+    bus_op_t ops[$];
+    int start;
+    start = done_set_clear_meetings;
+    bus_write(ADDRESS_IRQ_ENABLE, 32'h20);
+    for (int i = 0; i < rounds; i++) begin
+      ops.delete();
+      ops.push_back('{ADDRESS_PIVOT_FLOOR, 1'b1, $urandom});
+      for (int k = 0; k < 60; k++) begin
+        ops.push_back('{ADDRESS_IRQ_STATUS, 1'b1, 32'h20});
+      end
+      bus_sequence(ops);
+      expect_done(1'b0, "CONFIG_DONE after writes of 1 in every cycle");
+    end
+    check(done_set_clear_meetings - start == rounds,
+          $sformatf("CONFIG_DONE set and cleared in one cycle %0d times in %0d copies", done_set_clear_meetings - start,
+                    rounds));
+    bus_write(ADDRESS_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // pix_clk reset edges after the pix_clk side took a new pair. Where the hclk side still sees that copy done,
+  // CONFIG_DONE is set with the reset pair in force, CONFIG_PENDING rises again and falls once the pair has been
+  // copied again. Otherwise the copy stays pending and falls once.
+  task automatic test_config_pix_reset_race(input int rounds);
+    bus_op_t ops[$];
+    logic [31:0] floor;
+    int sets;
+    int falls;
+    int rises;
+    int start;
+    start = race_sets;
+    for (int i = 0; i < rounds; i++) begin
+      int edges;
+      edges = 1 + (i % 4);
+      floor = $urandom;
+      if (floor == RESET_PAIR[31:0]) begin
+        floor = ~floor;
+      end
+      bus_write(ADDRESS_IRQ_STATUS, 32'h20);
+      hold_hclk($urandom_range(4));
+      ops.delete();
+      ops.push_back('{ADDRESS_PIVOT_FLOOR, 1'b1, floor});
+      for (int k = 0; k < 200; k++) begin
+        ops.push_back('{ADDRESS_STATUS, 1'b0, 32'h0});
+      end
+      sets = done_sets;
+      fork
+        bus_sequence(ops);
+        begin
+          do begin
+            @(posedge pix_clk);
+            #SKEW;
+          end while (!(dut.config_acknowledge === 1'b1 && cfg_floor === floor));
+          repeat (edges - 1) @(posedge pix_clk);
+          #SKEW;
+          rst = 1'b1;
+          repeat ($urandom_range(1, 6)) @(posedge pix_clk);
+          #SKEW;
+          rst = 1'b0;
+        end
+      join
+      hold_hclk(2);
+      sets = done_sets - sets;
+      falls = 0;
+      rises = 0;
+      for (int k = 1; k < read_results.size(); k++) begin
+        falls += int'(read_results[k - 1][1] === 1'b1 && read_results[k][1] === 1'b0);
+        rises += int'(read_results[k - 1][1] === 1'b0 && read_results[k][1] === 1'b1);
+      end
+      check(falls == sets && rises == sets - 1 && (sets == 1 || sets == 2),
+            $sformatf("pix_clk reset %0d edges after the acknowledge: CONFIG_PENDING fell %0d, rose %0d, %0d sets",
+                      edges, falls, rises, sets));
+      check(read_results[read_results.size() - 1][1] === 1'b0, "CONFIG_PENDING clear after the race");
+      check({cfg_enable, cfg_floor} === {model_enable, floor}, "written pair in force after the race");
+      expect_done(1'b1, "CONFIG_DONE after the race");
+    end
+    check(race_sets > start, $sformatf("CONFIG_DONE came with the reset pair in force %0d times", race_sets - start));
+    bus_write(ADDRESS_IRQ_STATUS, 32'h20);
+  endtask
+
+  // pix_clk reset alone with a written pair and with the reset pair, nothing pending: the first is copied again and
+  // sets CONFIG_DONE, the second sets nothing.
+  task automatic test_config_pix_reset(input int rounds);
+    logic [32:0] pair;
+    logic [31:0] status;
+    for (int i = 0; i < rounds; i++) begin
+      pair = (i % 2 == 0) ? RESET_PAIR : {1'($urandom), 32'($urandom)};
+      bus_write(ADDRESS_CTRL, {31'h0, pair[32]});
+      bus_write(ADDRESS_PIVOT_FLOOR, pair[31:0]);
+      hold_hclk(60);
+      bus_write(ADDRESS_IRQ_STATUS, 32'h20);
+      fork
+        pix_events(200, 10);
+        begin
+          delay($urandom_range(1_000, 150_000));
+          rst = 1'b1;
+          repeat ($urandom_range(1, 40)) @(posedge pix_clk);
+          #SKEW;
+          rst = 1'b0;
+        end
+      join
+      pix_idle();
+      delay(config_limit + 40 * hclk_half);
+      bus_read(ADDRESS_STATUS, status);
+      check(status[1] === 1'b0, "CONFIG_PENDING clear after a pix_clk reset");
+      expect_done(pair !== RESET_PAIR, $sformatf("CONFIG_DONE after a pix_clk reset with pair %0d %08h", pair[32],
+                                                 pair[31:0]));
+      bus_write(ADDRESS_IRQ_STATUS, 32'h3F);
+    end
+  endtask
+
+  // hresetn for one to four edges while a write is pending: IRQ_STATUS reads 0 in the first cycle after it, and
+  // nothing sets CONFIG_DONE
+  task automatic test_config_bus_reset(input int rounds);
+    bus_op_t ops[$];
+    for (int i = 0; i < rounds; i++) begin
+      bus_write(ADDRESS_IRQ_ENABLE, 32'h20);
+      bus_write(ADDRESS_PIVOT_FLOOR, $urandom);
+      hold_hclk(60);
+      bus_write(ADDRESS_CTRL, {31'h0, ~model_enable});
+      hold_hclk($urandom_range(6));
+      hresetn = 1'b0;
+      hold_hclk($urandom_range(1, 4));
+      model_reset();
+      ops.delete();
+      ops.push_back('{ADDRESS_IRQ_STATUS, 1'b0, 32'h0});
+      ops.push_back('{ADDRESS_IRQ_ENABLE, 1'b0, 32'h0});
+      for (int k = 0; k < 60; k++) begin
+        ops.push_back('{ADDRESS_STATUS, 1'b0, 32'h0});
+      end
+      ops.push_back('{ADDRESS_IRQ_STATUS, 1'b0, 32'h0});
+      bus_sequence(ops, 1'b1);
+      check(read_results[0] === 32'h0 && read_results[1] === 32'h0,
+            $sformatf("IRQ_STATUS %h and IRQ_ENABLE %h in the first cycles after hresetn", read_results[0],
+                      read_results[1]));
+      for (int k = 2; k < 62; k++) begin
+        check(read_results[k][1] === 1'b0, "CONFIG_PENDING after hresetn");
+      end
+      check(read_results[62][5] === 1'b0, "CONFIG_DONE after hresetn");
+      check(read_results[62][31:6] === 26'h0, "IRQ_STATUS bits 31:6 after hresetn");
+    end
+  endtask
+
+  // A write of CTRL in the first hclk cycle after each reset ends. Before the pix_clk reset the registers hold the
+  // reset pair, so only the write sets CONFIG_DONE.
+  task automatic test_config_first_cycle(input int rounds);
+    bus_op_t ops[$];
+    for (int i = 0; i < rounds; i++) begin
+      bus_write(ADDRESS_CTRL, 32'h0);
+      bus_write(ADDRESS_PIVOT_FLOOR, RESET_PAIR[31:0]);
+      hold_hclk(60);
+      bus_write(ADDRESS_IRQ_STATUS, 32'h20);
+      if (i % 2 == 0) begin
+        hresetn = 1'b0;
+      end else begin
+        rst = 1'b1;
+      end
+      hold_hclk($urandom_range(2, 6));
+      if (i % 2 == 0) begin
+        model_reset();
+      end
+      ops.delete();
+      ops.push_back('{ADDRESS_CTRL, 1'b1, 32'h1});
+      ops.push_back('{ADDRESS_CTRL, 1'b0, 32'h0});
+      ops.push_back('{ADDRESS_STATUS, 1'b0, 32'h0});
+      bus_sequence(ops, i % 2 == 0, i % 2 == 1);
+      check(read_results[0] === 32'h1, $sformatf("CTRL written in the first cycle after %s",
+                                                 (i % 2 == 0) ? "hresetn" : "the pix_clk reset"));
+      check(read_results[1][1] === 1'b1, "CONFIG_PENDING after a write in the first cycle");
+      hold_hclk(120);
+      expect_read(ADDRESS_STATUS, {30'h0, 1'b0, model_busy}, "CONFIG_PENDING clear after the first-cycle write");
+      expect_done(1'b1, "CONFIG_DONE after a write in the first cycle");
+      check({cfg_enable, cfg_floor} === {1'b1, RESET_PAIR[31:0]}, "pair written in the first cycle in force");
+    end
+    bus_write(ADDRESS_IRQ_STATUS, 32'h3F);
+  endtask
+
+  task automatic config_done_tests();
+    test_config_done(40);
+    test_config_in_flight(48);
+    test_config_write_at_completion(12);
+    test_config_set_and_clear(10);
+    test_config_pix_reset_race(16);
+    test_config_pix_reset(10);
+    test_config_bus_reset(12);
+    test_config_first_cycle(8);
   endtask
 
   task automatic crossing_tests(input string clocks);
@@ -1173,6 +1566,7 @@ module glm_ahb_regs_tb;
     test_pix_reset_clear(10);
     test_first_cycle();
     test_pix_reset_link();
+    config_done_tests();
   endtask
 
   initial begin
@@ -1224,12 +1618,15 @@ module glm_ahb_regs_tb;
 
     $display("Captures: %0d configuration, %0d counters. Sets met clears %0d times.", config_captures,
              counter_captures, set_clear_meetings);
+    $display("CONFIG_DONE set %0d times, %0d of them met a clear, %0d with the reset pair in force after a race.",
+             done_sets, done_set_clear_meetings, race_sets);
     check(window_violations == 0, "no capture near a change of its transfer register");
     check(pair_violations == 0, "every pair in force was written");
     check(copy_violations == 0, "every counter copy was coherent");
     check(status_mismatches == 0, "IRQ_STATUS follows its model at every edge");
     check(irq_mismatches == 0, "irq follows its model at every edge");
     check(reset_output_faults == 0, "hreadyout high, hresp OKAY and irq low during hresetn");
+    check(done_pair_faults == 0, "the written pair is in force when CONFIG_DONE is set");
     check(link_order_faults == 0,
           "pix_clk link reset released only after the hclk side saw the hold and its release");
 
