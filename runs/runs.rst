@@ -573,3 +573,13 @@ SIGNOFF_ARGS=--record``.
      - not run
      - 0 (drawn windows)
      - no cell changed
+   * - `bench-mutants-3 <bench-mutants-3.rst>`_
+     - the eight survivors of the seed 2 mutant draw (25 of 30, 17 of 20): 14, 27 and 94 killed by new unit tests,
+       20 and 29 by the unit benches as they were; 8 equivalent by a sweep of every significand; 92 and 105 change
+       no output, argued
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no cell changed

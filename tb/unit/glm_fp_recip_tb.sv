@@ -1,4 +1,4 @@
-// Unit testbench of glm_fp_recip against the generated vector file
+// Unit testbench of glm_fp_recip against the generated vector file and over every significand
 module glm_fp_recip_tb;
 
   import glm_fp_pkg::*;
@@ -63,6 +63,10 @@ module glm_fp_recip_tb;
   int unsigned passed = 0;
   int unsigned failed = 0;
 
+  // Sweep of every significand at exponent 127
+  bit          sweeping = 1'b0;
+  int unsigned sweep_fraction = 0;
+
   task automatic report_miss(input string what, input int unsigned index);
     failed++;
     if (failed <= REPORT_LIMIT) begin
@@ -71,11 +75,38 @@ module glm_fp_recip_tb;
     end
   endtask
 
+  // For x = m 2^-23 above 1, 1/x lies in (0.5, 1) and is never a tie. q 2^-24 is correctly rounded when
+  // m (2q - 1) < 2^48 < m (2q + 1).
+  task automatic check_sweep();
+    longint unsigned m;
+    longint unsigned q;
+    bit              good;
+    m = (64'd1 << 23) | 64'(sweep_fraction);
+    q = (64'd1 << 23) | 64'(result[22:0]);
+    if (sweep_fraction == 0) begin
+      good = result == 32'h3F800000;
+    end else begin
+      good = (result[31:23] == 9'd126) && (m * (2 * q - 1) < (64'd1 << 48)) && (m * (2 * q + 1) > (64'd1 << 48));
+    end
+    if (good) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= REPORT_LIMIT) begin
+        $display("MISS sweep: x=%08h got %08h, not 1/x rounded to nearest", {9'd127, 23'(sweep_fraction)},
+                 result);
+      end
+    end
+    sweep_fraction++;
+  endtask
+
   always @(posedge clk) begin
     int unsigned index;
     int unsigned issued;
     cycle <= cycle + 1;
-    if (out_valid) begin
+    if (out_valid && sweeping) begin
+      check_sweep();
+    end else if (out_valid) begin
       if (expected_index.size() == 0) begin
         failed++;
         $display("MISS out_valid without an operation in flight at cycle %0d", cycle);
@@ -93,7 +124,7 @@ module glm_fp_recip_tb;
         end
       end
     end
-    if (in_valid && !rst) begin
+    if (in_valid && !rst && !sweeping) begin
       expected_index.push_back(issued_count);
       expected_cycle.push_back(cycle);
       issued_count++;
@@ -134,6 +165,21 @@ module glm_fp_recip_tb;
     if (issued_count != vectors.size()) begin
       failed++;
       $display("MISS %0d of %0d vectors issued", issued_count, vectors.size());
+    end
+
+    // Every significand, back to back
+    sweeping = 1'b1;
+    for (int f = 0; f < (1 << 23); f++) begin
+      @(negedge clk);
+      in_valid = 1'b1;
+      x = {9'd127, 23'(f)};
+    end
+    @(negedge clk);
+    in_valid = 1'b0;
+    repeat (RECIP_LATENCY + 4) @(negedge clk);
+    if (sweep_fraction != (1 << 23)) begin
+      failed++;
+      $display("MISS sweep gave %0d results", sweep_fraction);
     end
     if (failed != 0) begin
       $error("%0d passed, %0d failed", passed, failed);

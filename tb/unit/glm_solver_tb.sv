@@ -738,6 +738,9 @@ module glm_solver_tb #(
   longint      latency;
   real         pace;
   int          floor_windows;
+  int          windows_lost;
+  int          stale_cycles;
+  window_result_t after_reset;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -754,6 +757,7 @@ module glm_solver_tb #(
     beat_errors = 0;
     windows_sent = 0;
     windows_done = 0;
+    windows_lost = 0;
     credits = CONTEXTS * WINDOWS;
     ready_percent = 100;
     window_valid = 1'b0;
@@ -857,13 +861,50 @@ module glm_solver_tb #(
     wait_idle();
     $display("floor cases: %0d windows", floor_windows);
 
+    // Reset in mid-traffic
+    // Four windows are held in the solver by result_ready low when rst rises, so the queue holds places in more
+    // than one context. After the reset one window goes through alone. From then on result_data, which follows
+    // the head of the queue while result_valid is low, must show that window and nothing from before the reset.
+    ready_percent = 0;
+    for (int w = 0; w < 4; w++) begin
+      make_window(WELL_CONDITIONED, values, floor_value);
+      send_window(values, floor_value, 6'(w));
+    end
+    repeat (40) @(negedge clk);
+    rst = 1'b1;
+    repeat (3) @(negedge clk);
+    windows_lost = expected.size() / 3;
+    expected.delete();
+    credits = CONTEXTS * WINDOWS;
+    rst = 1'b0;
+    ready_percent = 100;
+    repeat (3) @(negedge clk);
+    make_window(WELL_CONDITIONED, values, floor_value);
+    after_reset = reference_window(values, floor_value);
+    send_window(values, floor_value, 6'd0);
+    wait_idle();
+    stale_cycles = 0;
+    for (int i = 0; i < 20; i++) begin
+      @(negedge clk);
+      if (result_data !== after_reset.beat_data[0] && result_data !== after_reset.beat_data[1]
+          && result_data !== after_reset.beat_data[2]) begin
+        stale_cycles++;
+      end
+    end
+    if (windows_lost != 4 || stale_cycles != 0) begin
+      $display("ERROR: reset with %0d windows held, then result_data not from the window after it in %0d cycles",
+               windows_lost, stale_cycles);
+      beat_errors++;
+    end
+
     // Final checks
     if (credits != CONTEXTS * WINDOWS) begin
       $display("ERROR: %0d credits back of %0d", credits, CONTEXTS * WINDOWS);
       beat_errors++;
     end
-    if (windows_done != windows_sent) begin
-      $display("ERROR: %0d windows sent, %0d delivered", windows_sent, windows_done);
+    if (windows_done != windows_sent - windows_lost) begin
+      $display("ERROR: %0d windows sent, %0d lost in a reset, %0d delivered", windows_sent, windows_lost,
+               windows_done);
       beat_errors++;
     end
     $display("flat by d1 %0d, by d2 %0d, by d3 %0d, not flat %0d", flat_seen[0], flat_seen[1], flat_seen[2],

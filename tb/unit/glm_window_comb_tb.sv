@@ -196,6 +196,7 @@ module glm_window_comb_tb;
   int        windows_checked = 0;
   int        windows_dropped = 0;
   int        largest_gap = 0;
+  int        standing_starts = 0;
 
   function automatic int fully_read(input row_record r);
     return (r.reads >= 2) ? r.reads - 1 : 0;
@@ -384,6 +385,11 @@ module glm_window_comb_tb;
         apply_write_to_monitor();
       end
 
+      // a row armed while the old row's request is held off
+      if (window_row_start && read_request && !read_grant) begin
+        standing_starts++;
+      end
+
       // events of this cycle, seen by the next drop
       armed_before = window_row_start;
       abandon_before = row_abandon;
@@ -436,6 +442,7 @@ module glm_window_comb_tb;
   localparam int LATE_OVERWRITE = 8;
   localparam int WINDOW0_OVERWRITE = 9;
   localparam int STICKY = 10;
+  localparam int STANDING_REARM = 11;
 
   // One window row: arm, write the lower row's last line, then the next block row's first line, which
   // overwrites the upper row. The upper data is the previous lower row, or loaded directly after an abandon.
@@ -489,6 +496,9 @@ module glm_window_comb_tb;
       write_done <= 1'b0;
       window_row_start <= 1'b0;
       row_abandon <= 1'b0;
+      if (t == 1) begin
+        deny_hold <= 1'b0;
+      end
       if (t == 0) begin
         staged_row = r;
         window_row_start <= 1'b1;
@@ -545,6 +555,11 @@ module glm_window_comb_tb;
             late_done = 1'b1;
           end
         end
+        STANDING_REARM: begin
+          if (t == length - 30) begin
+            deny_hold <= 1'b1;
+          end
+        end
         WINDOW0_OVERWRITE: begin
           if (t == 21) begin
             random_entry(data);
@@ -565,8 +580,10 @@ module glm_window_comb_tb;
     @(negedge clk);
     write_done <= 1'b0;
     row_abandon <= 1'b0;
-    deny_hold <= 1'b0;
     next_upper = r.lower;
+    if (kind != STANDING_REARM) begin
+      deny_hold <= 1'b0;
+    end
   endtask
 
   task automatic wait_idle(input int limit);
@@ -604,8 +621,9 @@ module glm_window_comb_tb;
 
     // Steps: full rate, the combiner's own pace, a slow solver against the upper bank's deadline, an overwrite
     // in the lower bank, abandons of the lower row and of other rows, window 0 overwritten, a new window row
-    // while one is in progress, random grant denial and solver pace, and all credits out and back.
-    for (int step = 0; step < 22; step++) begin
+    // while one is in progress, random grant denial and solver pace, all credits out and back, and a new window
+    // row armed while a read of the old one is held off.
+    for (int step = 0; step < 24; step++) begin
       int kind;
       int spacing;
       int length;
@@ -732,6 +750,22 @@ module glm_window_comb_tb;
           load_upper = 1'b1;
           idle_before = 1'b1;
         end
+        // The grant is held off at the end of step 22 and released in the first cycle of step 23, so the new row
+        // is armed while the old row's request stands. Its column 0 is not written until cycle 16.
+        22: begin
+          kind = STANDING_REARM;
+          spacing = 2;
+          length = 300;
+          first_line_pass = 1'b0;
+          load_upper = 1'b1;
+          idle_before = 1'b1;
+          deny_percent = 0;
+          expect_dropped = -1;
+        end
+        23: begin
+          deny_percent = 0;
+          expect_dropped = -1;
+        end
         default: begin
           idle_before = 1'b1;
         end
@@ -759,6 +793,7 @@ module glm_window_comb_tb;
     check(!busy, "busy after the last window");
     check(outstanding == 0, $sformatf("%0d credits not returned", outstanding));
     check(ties > 0, "no rounding tie was exercised");
+    check(standing_starts > 0, "no window row was armed against a standing request");
     $display("%0d windows checked, %0d dropped, largest gap at full pace %0d cycles", windows_checked,
              windows_dropped, largest_gap);
     $display("reference conversions: %0d ties, %0d rounded up, %0d negative", ties, round_ups, negatives);
