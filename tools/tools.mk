@@ -16,6 +16,9 @@ SYNTHESIZE_UNIT = $(SYNTH_TOOL) tools/synth_unit.tcl
 # Layout: SCRIPT, with the flow's settings in the environment
 RUN_LAYOUT = $(LAYOUT_TOOL) -no_splash -exit
 
+# Setup repair on the failing paths alone: the layout tool's own option, which the flow's repair steps append
+export REPAIR_SETUP_ARGS := -few_cells
+
 # Equivalence reference, without the scan outputs: -o FILE RTL_FILES..
 REFERENCE = $(SYNTH_TOOL) ref --top $(DESIGN_NAME) --threads $(THREADS) \
   $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) --remove-port scan_out
