@@ -67,7 +67,8 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(SYNTH_DIR)/sardana_glm.v $(call stamp,floorpla
 place: $(PLACE_DIR)/place.odb
 $(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb $(call stamp,place,flow/config.mk flow/scripts/load.tcl \
     flow/scripts/place.tcl flow/scripts/solver_regions.tcl flow/scripts/scan_util.tcl flow/scripts/scan_stitch.tcl \
-    flow/scripts/spares.tcl flow/scripts/report_stage.tcl)
+    flow/scripts/spares.tcl flow/scripts/report_stage.tcl flow/scripts/root_gates.tcl flow/scripts/repair_count.tcl \
+    tools/tools.mk)
 	@mkdir -p $(PLACE_DIR)
 	INPUT_DB=$< STAGE_DIR=$(PLACE_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
@@ -77,7 +78,7 @@ $(PLACE_DIR)/place.odb: $(FLOORPLAN_DIR)/floorplan.odb $(call stamp,place,flow/c
 cts: $(CTS_DIR)/cts.odb
 $(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb $(call stamp,cts,$(SDC_FILES) flow/config.mk flow/scripts/load.tcl \
     flow/scripts/cts.tcl flow/scripts/corner_slacks.tcl flow/scripts/report_stage.tcl flow/scripts/scan_util.tcl \
-    flow/scripts/scan_reorder.tcl)
+    flow/scripts/scan_reorder.tcl flow/scripts/root_gates.tcl flow/scripts/repair_count.tcl tools/tools.mk)
 	@mkdir -p $(CTS_DIR)
 	INPUT_DB=$< STAGE_DIR=$(CTS_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
@@ -91,10 +92,19 @@ clock-report: $(CLOCK_REPORT_DB)
 	  $(RUN_LAYOUT) scripts/clock_report.tcl 2>&1 \
 	  | tee $(CLOCK_REPORT_DIR)/clock_report.log
 
+# Clock gate enables: each gate's place and clock arrival, and the worst path to its enable, on a stage's database
+GATE_ENABLES_DB ?= $(CTS_DIR)/cts.odb
+GATE_ENABLES_DIR ?= $(dir $(GATE_ENABLES_DB))
+GATE_ENABLES_SPEF ?=
+.PHONY: gate-enables
+gate-enables: $(GATE_ENABLES_DB) scripts/gate_enables.tcl
+	INPUT_DB=$< STAGE_DIR=$(GATE_ENABLES_DIR) SPEF_FILE=$(GATE_ENABLES_SPEF) $(RUN_LAYOUT) scripts/gate_enables.tcl 2>&1 \
+	  | tee $(GATE_ENABLES_DIR)/gate_enables.log
+
 # Global route, congestion, and timing at both corners on global-route parasitics
 grt: $(GRT_DIR)/grt.odb
 $(GRT_DIR)/grt.odb: $(CTS_DIR)/cts.odb $(call stamp,grt,$(SDC_FILES) flow/config.mk flow/scripts/load.tcl \
-    flow/scripts/grt.tcl flow/scripts/corner_slacks.tcl)
+    flow/scripts/grt.tcl flow/scripts/corner_slacks.tcl flow/scripts/repair_count.tcl tools/tools.mk)
 	@mkdir -p $(GRT_DIR)
 	INPUT_DB=$< STAGE_DIR=$(GRT_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/grt.tcl 2>&1 | tee $(GRT_DIR)/grt.log
@@ -113,7 +123,8 @@ $(ROUTE_DIR)/route.odb: $(GRT_DIR)/grt.odb $(call stamp,route,$(SDC_FILES) flow/
 ECO_DIR := $(BUILD_DIR)/eco
 eco: $(ECO_DIR)/eco.odb
 $(ECO_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(call stamp,eco,$(SDC_FILES) flow/config.mk flow/scripts/load.tcl \
-    flow/scripts/clock_eco.tcl flow/scripts/corner_slacks.tcl flow/scripts/scan_util.tcl)
+    flow/scripts/clock_eco.tcl flow/scripts/corner_slacks.tcl flow/scripts/scan_util.tcl flow/scripts/repair_count.tcl \
+    flow/scripts/power_recovery.tcl)
 	@mkdir -p $(ECO_DIR)
 	INPUT_DB=$< SPEF_FILE=$(ROUTE_DIR)/sardana_glm.spef STAGE_DIR=$(ECO_DIR) \
 	  $(TIMED) $(RUN_LAYOUT) flow/scripts/clock_eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log

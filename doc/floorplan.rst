@@ -606,6 +606,13 @@ one level above its registers, and the builder balanced its clock pin like a reg
 delay and a leaf later than the rest (30 ps). The gates stand in 8 columns (``CTS_ROOT_GATE_COLUMNS``) one grid step
 apart, in rows 0.54 um apart from 1.08 um below the core's top edge, and are fixed once they are legal.
 
+A gate at the root sees the edge about 260 ps before the registers do (``PLACE_ROOT_GATE_AHEAD``), so its enable
+has that much less of the cycle. Most enables also carry the synchronous reset, whose buffer tree reaches every
+register of pix_clk. On ideal clocks placement built that tree for a full cycle, and in release 1.3's first tree
+the enables of the output stage, the solver and its contexts missed by up to 71 ps, all through the reset term
+(run record Clock gates 1). Placement therefore times the root gates' clock pins that much early
+(set_clock_latency on their pins, before the tree only), and its repair buffers the reset for them.
+
 Their test enables are moved to a BUFx8 of their own behind the scan_en port buffer (``CTS_GATE_ENABLE_BUFFER``).
 The flow constraints count the scan_en budget of 400 ps from the mean register arrival, about 410 ps, while the
 gates see the edge at 110 to 200 ps. The shared scan_en tree, about 300 ps deep, missed their setup by up to
@@ -621,8 +628,10 @@ gates see the edge at 110 to 200 ps. The shared scan_en tree, about 300 ps deep,
      - M5
      - 19 ohm/um, where the platform's default is 51 ohm/um, and the trunks route on M4 to M7
    * - Root and tree cells (``CTS_ROOT_BUFFER``, ``CTS_BUFFERS``)
-     - BUFx12; BUFx4, BUFx8, BUFx12, all LVT
-     - LVT for clock buffers, as the plan asks; the builder sizes each by its load
+     - BUFx12; BUFx8, BUFx12, all LVT
+     - LVT for clock buffers, as the plan asks. With BUFx4 allowed too the tree had 10 to 13 levels and reached the
+       registers at 387 to 414 ps on placement estimates; without it 8 to 10 levels and 333 to 348 ps, with fewer
+       buffers (run record Clock gates 1)
    * - Skew (``CTS_MAX_SKEW``)
      - 30 ps
      - sign-off holds the registers on port paths within 5% of the period of their mean at ASAP7 (50 ps on pix_clk,
@@ -635,9 +644,6 @@ gates see the edge at 110 to 200 ps. The shared scan_en tree, about 300 ps deep,
      - 10 ps, beyond the 8 ps of uncertainty
      - a top's flat timing has read hold inside an ASAP7 block up to 6 ps worse than the block alone, and 4 ps
        are kept for the parasitics that change after global route
-   * - Price of speed in setup repair (``CTS_AREA_PER_PERIOD``)
-     - 1% of the period for 10% of area
-     - at the tool's default the repair stopped 57 ps short with 17,000 um2 of the core still free
 
 The SRAMs are clocked by their bank's gate (``u_block_bank.u_gate``), which stops them with the bank's registers
 while the block is idle (record idle-power-2). Their clock pins are taken off that gate's output before the tree,
@@ -670,8 +676,53 @@ The clock report accepts a lead within 20 ps of the target at the slow corner (`
 of the lead) and any positive lead at the fast one.
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from
-the registers' mean arrival. The tree's nets are then kept out of repair (set_dont_touch), and setup, then hold,
-are repaired at both corners before detailed placement.
+the registers' mean arrival. The tree's nets are then kept out of repair (set_dont_touch), and the tree's repair
+step of the repair plan below runs before detailed placement.
+
+Repair plan
+~~~~~~~~~~~
+
+Every setup repair works on the failing endpoints alone and aims at one setup margin, ``SETUP_MARGIN``. Sign-off
+must leave at least 25 ps of setup slack at SS, for later metal ECOs and for the difference between the flow's
+extraction and sign-off's. On three layouts sign-off read the worst pix_clk path 6.8 to 12.2 ps better than the
+flow's last extraction did (release 1.3's first build, +21.1 against +32.1 ps, and two trial layouts of this
+release, run record Repair plan 1). The margin is the floor less the smallest of these gaps, rounded up to 20 ps,
+and it covers the clock ECO too, whose changes are timed on that extraction. Uncertainty and OCV are already in
+every slack and are not counted again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - May change
+     - Endpoints
+   * - Placement (``place``)
+     - electrical repair: buffers and sizes; setup: sizes, Vt and buffers on failing paths
+     - those under the margin on ideal clocks, root gates clocked early
+   * - Clock tree (``cts``)
+     - the same, with the clock nets kept out; hold buffers to the hold margin of 10 ps
+     - those under the margin on the built tree
+   * - Global route (``grt``)
+     - the same, then hold
+     - those under the margin on the global route's parasitics
+   * - After routing (``eco``)
+     - power recovery: Vt one step slower (SLVT to LVT, LVT to RVT) where slack stays above the margin; then hold
+       buffers and their delay cells
+     - every cell but the clock, spare, version and dont_touch cells
+
+Each step writes the cells that it changed by kind (Vt swap, resize, buffer, other new cells, removed) to its
+``repairs.txt`` or ``figures.txt``. Setup repair on the failing paths alone is a layout-tool option (tools/). On
+placement estimates after the tree it changed a few tens of cells and left the fused units' multiplier paths about
+40 ps short, which the global route's step then closed with some 650 cells. Sizing the whole design there instead,
+as release 1.3 did, changed 22,000 to 29,000 cells for the same paths (run record Repair plan 1).
+
+The power recovery runs after the clock ECO, on extracted parasitics with the clock final, because a Vt swap keeps
+the cell's footprint and pins: nothing moves or routes again, and the slack that it spends is the slack that
+sign-off will read. At global route it cost 12 ps of setup in detailed routing, as many paths then stood at the
+margin. The layout tool's own power recovery changed no cell here, so the step is a script of plain timing and
+database commands (flow/scripts/power_recovery.tcl). Its rounds take the cells whose slack is above 150, 80, 50
+and 35 ps (``POWER_RECOVERY_THRESHOLDS``) in turn one Vt slower, time them again, and take back every swap on a path
+that then lies under the margin, and those whose input load slowed a driver under it.
 
 Global route
 ~~~~~~~~~~~~
@@ -682,7 +733,7 @@ and M6 (``GRT_LAYER_ADJUSTMENTS``). Deeper cuts on the lowest layers, 0.5 and 0.
 overflowed by 4,796 and 1,054 tracks, although the router found free tracks under the cut on every one of those
 edges. With the stacks of the power grid cut to two cuts the route overflowed on only two grid cells, on M4 and M6
 beside a strap, and the lighter cut on those layers leaves none. Setup and hold are then repaired on the global
-route's parasitics at both corners, and the repaired nets are routed again.
+route's parasitics at both corners as the repair plan says, and the repaired nets are routed again.
 
 Detailed route
 ~~~~~~~~~~~~~~
@@ -698,15 +749,25 @@ Clock ECO after routing
 On placement estimates the builder balances the gated groups to within a few picoseconds, but once routed every
 group comes earlier by a different amount (16 to 47 ps in route 3), so the balance does not survive extraction.
 The ``eco`` stage (``flow/scripts/clock_eco.tcl``) therefore balances the tree on the routed design's extracted
-parasitics. It groups the register clock pins by the leaf cell that drives them, takes the latest leaf's mean
-arrival at SS as the target, and puts BUFx2 delay cells (RVT, LVT and SLVT, about 25, 18 and 14 ps at SS,
-``CLOCK_ECO_DELAY_CELLS``) ahead of every leaf that is more than 3 ps early (``CLOCK_ECO_TOLERANCE``). Each SRAM
+parasitics. It groups the register clock pins by the leaf cell that drives them and takes as the target the median
+leaf's mean arrival at SS, or 16 ps before the latest leaf where that is later (``CLOCK_ECO_SPREAD``). It puts BUFx2
+delay cells (RVT, LVT and SLVT, about 25, 18 and 14 ps at SS, ``CLOCK_ECO_DELAY_CELLS``) ahead of every leaf that is
+more than 3 ps before the target (``CLOCK_ECO_TOLERANCE``). Up to release 1.4 the target was the latest leaf, which
+delayed about 3,500 leaves and moved the whole tree 65 ps later; the late leaves are mostly the solver's word gates,
+which drive their 32 registers directly and cannot be made faster. Making every late leaf buffer one size larger in
+the passes was tried and made those gates later still, since the larger buffers loaded their common parents; with
+20 ps the register skew came to 30.4 to 31.7 ps (run record Repair plan 1). The 16 ps leave room for the spread of
+registers within a leaf under the 30 ps skew bound. Each SRAM
 clock gets delay cells until it leads its registers by 60 ps. Three passes (``CLOCK_ECO_PASSES``) measure the
-cells' delays anew; a leaf whose lack is smaller than a cell gets a chain cell swapped to a slower Vt.
+cells' delays anew; a leaf whose lack is smaller than a cell gets a chain cell swapped to a slower Vt. Once the
+changes are routed, a leaf that lies more than the skew bound less the tolerance after the earliest loses the delay
+cell farthest from its chain, or, where it has none and a tree buffer drives it, that buffer is made one size larger
+(``CLOCK_ECO_LATE_SPEEDUP``).
 
 The delay cells make some leaves later than leaves that launch into them through a scan link, so the chains are then
 ordered again on the balanced arrivals (record scan-hold-1). A chain keeps its flip-flops and is cut into runs on one
-leaf, whose links stay as they are. The runs are put in order at the fast corner: the next run is taken from those
+leaf, whose links stay as they are. The first and the last run stay at the ends, since a last flip-flop moved away
+from its scan_out pin failed that port's budget by 32 to 69 ps (run record Repair plan 1). The runs are put in order at the fast corner: the next run is taken from those
 within 4 ps (``SCAN_REORDER_TOLERANCE``) of the latest run left, and among these from the runs whose hold skew from
 the last flip-flop lies within 4 ps of the least. A changed link keeps the buffers that served the capturing
 flip-flop's scan input, and a synchronizer's first stage is still kept off the end of a chain. A rewired link longer

@@ -582,19 +582,58 @@ STATUS.CONFIG_PENDING falls (Sardana-GLM interface, Configuration done). Firmwar
 CONFIG_PENDING after each write of CTRL or PIVOT_FLOOR and after each pix_clk reset. ID reads 0x474C4D02. Nothing
 else changes in the register map, ports, streams, pace or resets.
 
-Release 1.4 is a change of metal alone on release 1.3's final layout, whose base layers it keeps. Release 1.3's
-RTL, testbenches, scripts and routed database stay as they are. The RTL and test changes are patches
-(eco/config_done/rtl.patch and tb.patch) that the build applies to a copy, and the patched RTL synthesized with
-release 1.3's script is the reference netlist that the ECO's layout is proved equal to. The ECO stage
-(flow/scripts/eco_config_done.tcl) works on release 1.3's final database, which ``make`` rebuilds from the
-unchanged scripts and holds to the digest of signoff-9's final DEF (eco/config_done/start.sha256) before it
-starts. It connects 14 spare gates and 3 spare flops of groups g001, g037 and g038 into the register block as the
+Release 1.4 is a change of metal alone on release 1.3's final layout, whose base layers it keeps. The RTL and test
+changes were patches that the build applied to a copy, and an ECO stage worked on release 1.3's final database,
+which ``make`` rebuilt and held to the digest of signoff-9's final DEF before it started. Release 1.4 rebuilds from
+its own commit (d7f3235); from release 1.5 the patches are part of the sources. It connects 14 spare gates and 3 spare flops of groups g001, g037 and g038 into the register block as the
 table eco/config_done/mapping.tsv gives, moves version bits 0 and 1 to the other cell of their pairs and routes the
 touched nets again. No cell is added, removed, resized or moved, the fill included.
 
 The three new registers are config_pending_last (CONFIG_PENDING one hclk edge before), irq_status[5] and
 irq_enable[5]. They are clocked from the nearest hclk leaves, reset through logic on D as the register block's
 other flops are, and stitched into scan chain 15, which grows from 203 to 206 flip-flops.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 has release 1.4's function, register map and ID (0x474C4D02) on new base layers. It takes back the
+power that release 1.3's placement cost, with the same outline, pins, pin order, spare groups and version pairs.
+The function is release 1.4's RTL, now in the sources. The layout changes are in the flow (Sardana-GLM floorplan,
+Clock tree and Repair plan):
+
+- The clock tree is built of BUFx8 and BUFx12 alone, which takes two to three levels out of it.
+- The clock gates that stand at the root are timed early from placement on, so that their enables, which carry the
+  synchronous reset, are placed and repaired for the clock that they get.
+- Each repair step works on the failing paths alone, to one setup margin of 20 ps.
+- Cells on paths that meet move one Vt slower after the clock ECO.
+- The clock ECO brings the early leaves up to the median leaf, or 16 ps before the latest, in place of the latest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 1.5
+     - Release 1.4
+     - Release 1.5
+   * - Power at TT on the workload (sign-off's power_mw, a goal)
+     - 43.53 mW
+     - at most 42.77 mW
+   * - Standard-cell leakage at TT (sign-off's leakage less the SRAMs' 0.773 mW, a goal)
+     - 0.32 mW
+     - at most 0.26 mW
+   * - SLVT share of the routed cells
+     - 16.7%
+     - at most 12.5%
+   * - pix_clk insertion at SS, latest register; skew; SRAM leads
+     - 447.3 ps
+     - at most 390 ps; within 30 ps; 60 +- 20 ps
+   * - pix_clk setup WNS at SS, func
+     - +60.0 ps
+     - at least +25 ps
+   * - Cell area
+     - 18,404 um2
+     - not above
+
+Every other limit and figure of release 1.4 holds.
 
 Verification
 ------------

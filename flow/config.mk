@@ -96,23 +96,30 @@ export FAST_LIB_FILES = $(foreach vt,$(ASAP7_USE_VT), \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
 export CTS_ROOT_GATE_MIN_SINKS = 96
 export CTS_ROOT_GATE_COLUMNS = 8
+export PLACE_ROOT_GATE_AHEAD = 260
 export CTS_GATE_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_SRAM_CLOCK_LEAD = 60
 export CTS_SRAM_LEAD_TOLERANCE = 20
 export CTS_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
-export CTS_SRAM_TAP_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_SRAM_TAP_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_SRAM_TAP_TRIALS = 6
-export CTS_AREA_PER_PERIOD = 10
 export HOLD_SLACK_MARGIN = 10
+
+# Repair plan (doc/floorplan.rst, Repair plan): one setup margin, in ps, for every setup repair and for the power
+# recovery at global route, whose rounds take cells one Vt slower above each slack threshold in turn
+export SETUP_MARGIN = 20
+export POWER_RECOVERY_THRESHOLDS = 150 80 50 35
 
 # Clock ECO after routing: delay cells with a first guess of their delay at SS, and the tolerance, in ps
 export CLOCK_ECO_DELAY_CELLS = BUFx2_ASAP7_75t_R 24.5 BUFx2_ASAP7_75t_L 18.5 BUFx2_ASAP7_75t_SL 15
 export CLOCK_ECO_TOLERANCE = 3
+export CLOCK_ECO_SPREAD = 16
+export CLOCK_ECO_LATE_SPEEDUP = 1
 export CLOCK_ECO_PASSES = 3
 export CLOCK_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 

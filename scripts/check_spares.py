@@ -32,10 +32,9 @@ UNPLACED_STATUSES = ("NONE", "UNPLACED")
 ORIENTS = ("R0", "R90", "R180", "R270", "MY", "MX", "MXR90", "MYR90")
 TURNED = ("R90", "R270", "MXR90", "MYR90")
 
-# dont_touch of an unused spare by kind. The clock ECO of the route stage marks every ICG master, the spare clock
-# gates included, so theirs is reported and not judged.
-DONT_TOUCH = {kind: kind not in FLOP_KINDS for kind in KINDS}
-DONT_TOUCH["icg"] = None
+# dont_touch of an unused spare by kind: gates and tie cells carry it; flops and the clock gate are only locked,
+# since a dont_touch flop stops the tree builder
+DONT_TOUCH = {kind: kind not in FLOP_KINDS + ("icg",) for kind in KINDS}
 
 # Cells that a clock, scan enable or scan path may pass through
 BUFFER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
@@ -432,12 +431,10 @@ def check(report, args, expected, macros, flops, state, record, used, used_error
     gates = [name for name in unused if DONT_TOUCH.get(spare_kind[name])]
     report.item(not faults, "dont_touch",
                 f"{len(gates)} unused gates and tie cells with dont_touch, "
-                f"{sum(1 for name in unused if spare_kind[name] in FLOP_KINDS)} unused flops without, "
+                f"{sum(1 for name in unused if spare_kind[name] in FLOP_KINDS)} unused flops and "
+                f"{sum(1 for name in unused if spare_kind[name] == 'icg')} unused clock gates without, "
                 f"{len(tie_nets)} tie nets and {len(version_cells)} version cells with {len(version_nets)} nets "
                 f"with it" + faults_text(faults))
-    clock_gates = [name for name in unused if spare_kind[name] == "icg"]
-    report.figure(f"unused clock gates with dont_touch {sum(components[name].dont_touch for name in clock_gates)} "
-                  f"of {len(clock_gates)} (not judged)")
 
     # Ties and pins of the unused spares
     tie_faults = []

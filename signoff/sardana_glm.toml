@@ -154,3 +154,15 @@ mode = "func"
 [[goal]]
 figure = "synth_cells"
 max = 95000
+
+# Power recovery of release 1.5: the workload's power at release 1.2's figure or below, and the standard cells'
+# leakage, which is sign-off's leakage less the six SRAM models' 0.773 mW (128.9 uW each in their Liberty), at most
+# 0.26 mW
+[[goal]]
+figure = "power_mw"
+max = 42.77
+
+[[goal]]
+figure = "cell_leakage_mw"
+value = "leakage_power_mw - 0.773"
+max = 0.26

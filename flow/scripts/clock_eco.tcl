@@ -81,6 +81,21 @@ proc retune_chain {driver need} {
   return $changed
 }
 
+# A late leaf's buffer one step faster: the next larger tree buffer, and after the largest its SLVT twin. A leaf
+# that a clock gate drives stays as it is.
+proc speed_up {driver} {
+  set inst [$::block findInst $driver]
+  set master [[$inst getMaster] getName]
+  set steps [concat $::env(CTS_BUFFERS) [regsub {_L$} [lindex $::env(CTS_BUFFERS) end] _SL]]
+  set index [lsearch -exact $steps $master]
+  if {$index < 0 || $index == [llength $steps] - 1} {
+    return 0
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster [lindex $steps $index+1]]
+  return 1
+}
+
 # Delay cells ahead of a clock input, each new one between the input and the one before it, beside the input
 # The cells are made in the database directly: the resizer's insert_buffer took a second a cell here.
 set added {}
@@ -185,9 +200,11 @@ proc place_and_route {round before {rewired {}}} {
   read_spef $::env(STAGE_DIR)/sardana_glm.spef
 }
 
-# Passes: every leaf later by what it lacks of the latest leaf, and each SRAM clock CTS_SRAM_CLOCK_LEAD ahead of its
-# registers. Each pass measures the delay cells anew from the last pass's gains; a leaf whose lack is too small for
-# a cell has cells of its chain swapped to a slower Vt. The new nets and the nets that they split are timed on
+# Passes: every leaf that lies before the target gets what it lacks of it, and each SRAM clock CTS_SRAM_CLOCK_LEAD
+# ahead of its registers. The target is the median leaf, or CLOCK_ECO_SPREAD before the latest leaf where that is
+# later, so that the early leaves come up to the median where the skew bound allows and the late ones stay as the
+# tree left them. Each pass measures the delay cells anew from the last pass's gains; a leaf whose lack is too small
+# for a cell has cells of its chain swapped to a slower Vt. The new nets and the nets that they split are timed on
 # estimates until the changes are routed and extracted.
 # The tree's nets were kept out of repair; here they are edited on purpose.
 unset_dont_touch [get_nets *]
@@ -207,9 +224,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
   set means [leaf_means]
-  set values [dict values $means]
-  set target [tcl::mathfunc::max {*}$values]
-  puts $figures [format "pass_%d_leaf_means_ps %.1f to %.1f" $pass [tcl::mathfunc::min {*}$values] $target]
+  set values [lsort -real [dict values $means]]
+  set median [lindex $values [expr {[llength $values] / 2}]]
+  set target [expr {max($median, [lindex $values end] - $::env(CLOCK_ECO_SPREAD))}]
+  puts $figures [format "pass_%d_leaf_means_ps %.1f to %.1f, median %.1f, target %.1f" $pass [lindex $values 0] \
+    [lindex $values end] $median $target]
 
   # Measured delay of each cell: the last pass's gains, shared out by each chain's guessed delays
   if {$pass > 1 && [dict size $chains]} {
@@ -406,9 +425,16 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   for {set index 0} {$index < [llength $runs]} {incr index} {
     dict set left $index [scan_arrival [lindex $runs $index 0]]
   }
+  # The runs at the chain's ends stay there, so that the links from scan_in and to scan_out keep their wires
   set order {}
-  set here [scan_point [lindex $flops 0]]
   set next 0
+  if {[llength $runs] > 1} {
+    lappend order {*}[lindex $runs 0]
+    dict unset left 0
+    dict unset left [expr {[llength $runs] - 1}]
+    set next 1
+  }
+  set here [scan_point [expr {[llength $order] ? [lindex $order end] : [lindex $flops 0]}]]
   while {[dict size $left]} {
     set latest [tcl::mathfunc::max {*}[dict values $left]]
     set skews [dict create]
@@ -433,6 +459,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     lappend order {*}[lindex $runs $next]
     set here [scan_point [lindex $order end]]
     incr next
+  }
+  if {[llength $runs] > 1} {
+    lappend order {*}[lindex $runs end]
   }
 
   # Move a first stage off the end of the chain
@@ -526,20 +555,30 @@ proc span {inst} {
 }
 set latest [expr {[tcl::mathfunc::min {*}[dict values $means]] + $::env(CTS_MAX_SKEW) - $tolerance}]
 set late_leaves {}
+set late_buffers {}
 dict for {driver mean} $means {
-  if {$mean > $latest && [dict exists $chain_cells $driver] && [llength [dict get $chain_cells $driver]]} {
+  if {$mean <= $latest} continue
+  if {[dict exists $chain_cells $driver] && [llength [dict get $chain_cells $driver]]} {
     lappend late_leaves $driver
+  } else {
+    lappend late_buffers $driver
   }
 }
-puts $figures "late_leaves [llength $late_leaves]"
+puts $figures "late_leaves [llength $late_leaves] with delay cells, [llength $late_buffers] without"
 set taken_out 0
-if {[llength $late_leaves]} {
+set sped_up 0
+if {[llength $late_leaves] || ($::env(CLOCK_ECO_LATE_SPEEDUP) && [llength $late_buffers])} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
   }
   global_route -start_incremental
   set joined_nets {}
+  if {$::env(CLOCK_ECO_LATE_SPEEDUP)} {
+    foreach driver $late_buffers {
+      incr sped_up [speed_up $driver]
+    }
+  }
   foreach driver $late_leaves {
     set farthest ""
     set farthest_span -1
@@ -578,8 +617,8 @@ if {[llength $late_leaves]} {
     incr retuned [retune_chain $driver [expr {$median - [dict get $means $driver]}]]
   }
   set means [leaf_means]
-  puts $figures [format "corrected_leaf_means_ps %.1f to %.1f, %d cells retuned" \
-    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $retuned]
+  puts $figures [format "corrected_leaf_means_ps %.1f to %.1f, %d cells retuned, %d leaf buffers sped up" \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $retuned $sped_up]
 }
 set scan_clock [dict create]
 set scan_routed {}
@@ -606,12 +645,26 @@ foreach flops $scan_routed {
 }
 puts $figures "scan_skewed_links [dict size $skewed_inputs]"
 
-# Hold repair on the extracted parasitics of the balanced tree, with the clock cells and nets kept out of it
+# Power recovery on the routed design with its clock final, on extracted parasitics: a Vt swap keeps the cell's
+# footprint and pins, so nothing moves or routes again, and hold is repaired after it (doc/floorplan.rst, Repair
+# plan)
+source flow/scripts/repair_count.tcl
+source flow/scripts/power_recovery.tcl
+report_leakage before_recovery $figures
+set recovery_before [repair_snapshot]
+recover_power_by_vt $::env(POWER_RECOVERY_THRESHOLDS) $::env(SETUP_MARGIN)
+repair_report eco_recovery $recovery_before $figures
+report_leakage after_recovery $figures
+
+# Hold repair on the extracted parasitics of the balanced tree, with the clock cells and nets kept out of it. The
+# spare clock gates keep the attributes of the spares' own stage.
 set clock_nets [dict create]
 set clock_cells {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[string match ICG* $master]} {
     set pins {CLK GCLK}
   } elseif {[regexp {^(clkbuf_|sram_clock|sram_tap|clock_eco_delay)} [$inst getName]]} {
     set pins {A Y}

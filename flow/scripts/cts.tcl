@@ -14,19 +14,12 @@ set dbu [$block getDbUnitsPerMicron]
 set root [[$block findBTerm pix_clk] getBBox]
 set root_x [expr {double([$root xCenter]) / $dbu}]
 set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
-set gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {[[[$inst findITerm CLK] getNet] getName] ne "pix_clk"} continue
-  set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
-  if {$sinks >= $::env(CTS_ROOT_GATE_MIN_SINKS)} {
-    lappend gates [list [$inst getName] $inst $sinks]
-  }
-}
+source flow/scripts/root_gates.tcl
+set gates [root_gates $block]
 set columns $::env(CTS_ROOT_GATE_COLUMNS)
 set grid $::env(FLOORPLAN_GRID)
 set index 0
-foreach gate [lsort -index 0 $gates] {
+foreach gate $gates {
   lassign $gate name inst sinks
   set x [expr {$root_x + $grid * ($index % $columns - $columns / 2)}]
   set y [expr {$core_top - $grid / 2 - $grid / 4 * ($index / $columns)}]
@@ -42,6 +35,7 @@ foreach gate $gates {
 # Test enables of these gates on a branch of their own from the scan_en port buffer
 # The gates now stand beside the scan_en pin, but the shared scan_en tree reaches them after about 300 ps, while
 # their clock pins see the edge some 300 ps before the registers do.
+if {[llength $gates]} {
 set port_load [lindex [[[$block findBTerm scan_en] getNet] getITerms] 0]
 set enable_source [[[$port_load getInst] findITerm Y] getNet]
 set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_GATE_ENABLE_BUFFER)] gate_test_enable_buffer]
@@ -57,6 +51,7 @@ $enable_buffer setLocation [expr {round($root_x * $dbu)}] [expr {round(($core_to
 $enable_buffer setPlacementStatus PLACED
 detailed_placement
 set_dont_touch [get_cells gate_test_enable_buffer]
+}
 
 # SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well before the registers. They are hung on
@@ -268,12 +263,21 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_nets [dict keys $clock_nets]]
 puts "cts: [dict size $clock_nets] clock nets kept out of repair"
 
-# Repair on the built tree
+# Repair on the built tree: electrical limits, then setup on the failing paths alone to the flow's setup margin,
+# then hold (doc/floorplan.rst, Repair plan)
+source flow/scripts/repair_count.tcl
+set repairs [open $::env(STAGE_DIR)/repairs.txt w]
 set cells_before [llength [$block getInsts]]
-set_opt_config -area_per_period $::env(CTS_AREA_PER_PERIOD)
+set before [repair_snapshot]
 repair_design
-repair_timing -setup
+repair_report tree_design $before $repairs
+set before [repair_snapshot]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
+repair_report tree_setup $before $repairs
+set before [repair_snapshot]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_report tree_hold $before $repairs
+close $repairs
 
 detailed_placement
 optimize_mirroring

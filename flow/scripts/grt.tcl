@@ -41,12 +41,21 @@ write_corner_slacks [open $::env(STAGE_DIR)/figures_before_repair.txt w]
 
 # Repair on global-route parasitics, then the changed nets routed again. A small overflow may clear here, since
 # the repaired cells are legalized and their nets routed anew.
+source flow/scripts/repair_count.tcl
 if {$overflow < $::env(GRT_REPAIR_MAX_OVERFLOW)} {
+  set repairs [open $::env(STAGE_DIR)/repairs.txt w]
   global_route -start_incremental
   set cells_before [llength [$block getInsts]]
+  set before [repair_snapshot]
   repair_design
-  repair_timing -setup
+  repair_report grt_design $before $repairs
+  set before [repair_snapshot]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
+  repair_report grt_setup $before $repairs
+  set before [repair_snapshot]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_report grt_hold $before $repairs
+  close $repairs
   detailed_placement
   check_placement
   global_connect

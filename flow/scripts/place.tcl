@@ -2,6 +2,18 @@
 
 source flow/scripts/load.tcl
 load_stage $::env(INPUT_DB)
+
+# The big groups' clock gates stand at the root of the tree, where the edge comes about PLACE_ROOT_GATE_AHEAD ps
+# before it reaches the registers. The ideal clocks of placement are told so, so that their enables are placed and
+# repaired for it before the tree.
+source flow/scripts/root_gates.tcl
+if {$::env(PLACE_ROOT_GATE_AHEAD) > 0 && $::env(CTS_ROOT_GATE_MIN_SINKS) > 0} {
+  set ahead_gates [root_gates [ord::get_db_block]]
+  foreach gate $ahead_gates {
+    set_clock_latency -clock pix_clk [expr {-$::env(PLACE_ROOT_GATE_AHEAD)}] [get_pins [lindex $gate 0]/CLK]
+  }
+  puts "place: [llength $ahead_gates] root clock gates clocked $::env(PLACE_ROOT_GATE_AHEAD) ps ahead"
+}
 source flow/scripts/solver_regions.tcl
 
 # First global placement
@@ -24,10 +36,18 @@ global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -ran
 
 # Port buffers, electrical repair and a first setup repair
 # The setup repair runs on placement wires so that long wires out of the SRAM read data get sized before the tree.
+# It works on the failing paths alone, to the flow's setup margin (doc/floorplan.rst, Repair plan).
+source flow/scripts/repair_count.tcl
+set repairs [open $::env(STAGE_DIR)/repairs.txt w]
 buffer_ports
 estimate_parasitics -placement
+set before [repair_snapshot]
 repair_design
-repair_timing -setup
+repair_report place_design $before $repairs
+set before [repair_snapshot]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_SETUP_ARGS)
+repair_report place_setup $before $repairs
+close $repairs
 
 detailed_placement
 optimize_mirroring
