@@ -2,7 +2,8 @@
 # where their slack stays above the flow's setup margin. Each round takes the cells whose worst setup slack at the
 # slow corner is above its threshold, times them anew, and takes back the swaps of every cell that then lies on a
 # path under the margin. A design that starts under the margin must end no worse. Clock cells, dont_touch cells,
-# macros, spares and version cells are left as they are.
+# macros, spares, version cells, and taps, fill and decaps (which drive nothing and keep their neighbours' implant)
+# are left as they are.
 
 proc recovery_slack {inst} {
   set worst 1e30
@@ -37,6 +38,14 @@ proc recover_power_by_vt {thresholds margin} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    set driven 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set driven 1
+      }
+    }
+    if {!$driven} continue
     if {[regexp {^(clkbuf_|sram_clock|sram_tap|clock_eco_delay|spare_|gate_test_enable)} $name]} continue
     if {[string match *g_version* $name] || [string match ICG* [[$inst getMaster] getName]]} continue
     if {[recovery_slower [[$inst getMaster] getName]] eq ""} continue
