@@ -1,7 +1,8 @@
 # Power recovery by threshold voltage: cells on paths that meet move one Vt step slower (SLVT to LVT, LVT to RVT)
 # where their slack stays above the flow's setup margin. Each round takes the cells whose worst setup slack at the
 # slow corner is above its threshold, times them anew, and takes back the swaps of every cell that then lies on a
-# path under the margin. A design that starts under the margin must end no worse. Clock cells, dont_touch cells,
+# path under the margin, or whose net then breaks a slew or load limit. A design that starts under the margin must
+# end no worse. Clock cells, dont_touch cells,
 # macros, spares, version cells, and taps, fill and decaps (which drive nothing and keep their neighbours' implant)
 # are left as they are.
 
@@ -28,6 +29,45 @@ proc recovery_slower {master} {
     return ""
   }
   return $cell
+}
+
+# Swaps of a round whose nets now break a slew or capacitance limit, taken back until none does
+proc recovery_limits {swapped} {
+  set block [ord::get_db_block]
+  set old_masters [dict create]
+  foreach entry $swapped {
+    lassign $entry inst old
+    if {[$inst getMaster] ne $old} {
+      dict set old_masters [$inst getName] $old
+    }
+  }
+  set taken_back 0
+  while {1} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set drivers [dict create]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set driver [[$block findNet [get_full_name $net]] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] 1
+      }
+    }
+    set reverted 0
+    foreach name [dict keys $drivers] {
+      if {[dict exists $old_masters $name]} {
+        [$block findInst $name] swapMaster [dict get $old_masters $name]
+        dict unset old_masters $name
+        incr reverted
+      }
+    }
+    incr taken_back $reverted
+    if {!$reverted} break
+  }
+  return $taken_back
 }
 
 proc recover_power_by_vt {thresholds margin} {
@@ -105,6 +145,8 @@ proc recover_power_by_vt {thresholds margin} {
         incr taken_back
       }
     }
+    # A slower driver can also break a slew or load limit on its net: those swaps go back too
+    incr taken_back [recovery_limits $swapped]
     set kept [expr {[llength $swapped] - $taken_back}]
     incr total $kept
     puts [format "power_recovery: above %s ps %d swapped, %d taken back, worst slack %.1f ps" $threshold \
