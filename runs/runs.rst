@@ -583,3 +583,37 @@ SIGNOFF_ARGS=--record``.
      - not run
      - not run
      - no cell changed
+   * - `clock-gates-1 <clock-gates-1.rst>`_
+     - clock tree, before and after timing the root gates early at placement
+     - gate enables -71.2 before, +35.3 after
+     - 60 endpoints failing before
+     - not judged
+     - not run
+     - not run
+     - not run
+   * - `repair-plan-1 <repair-plan-1.rst>`_
+     - trial flows to GDS on the folded sources: the tree, the repair settings, the power recovery and the clock ECO
+       target; x2 and x3 also through sign-off's power, slack and clocks
+     - start -32.0 (scan_out[8]); x2 +15.8 flow, +28.0 sign-off; e2 +20.1 flow
+     - 0 on x2, x3, e2
+     - +9.3 (x2 sign-off, FF)
+     - 0 to 2 (x1 stopped at 2)
+     - not run
+     - 3,797 delay cells at the start, 263 to 719 in the trials
+   * - `spare-check-bad-input-3 <spare-check-bad-input-3.rst>`_
+     - the spare check on a final database with dont_touch on one spare clock gate: fails
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no cell changed
+   * - `signoff-12 <signoff-12.rst>`_
+     - release run of commit 1e2a4a2 (release 1.5, after signoff-11 of 6b3329c was stopped on swapped taps): SIGNOFF
+       FAIL, electrical (32 pins over the slew limit at SS); every own check passed
+     - +23.2 (func SS)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 (49,567 stock markers)
+     - 111,860 cells, 17,916 um2

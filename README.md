@@ -6,10 +6,10 @@ detector channels to each of three test channels and sends three gains and an of
 defect comparator. Pixels come two per cycle per channel at 1.0 GHz and are never stalled. The block is written in
 SystemVerilog and implemented flat in ASAP7 with six 64x256 SRAMs.
 
-![Placement of release 1.3: the six SRAMs by bank and slice, the standard cells coloured by unit, the 64 spare groups in magenta and the version pairs in cyan, and the M8 and M9 power straps](runs/placement.png)
+![Placement of signoff-12's layout (release 1.5 in progress): the six SRAMs by bank and slice, the standard cells coloured by unit, the 64 spare groups in magenta and the version pairs in cyan, and the M8 and M9 power straps](runs/placement.png)
 
-The picture is the placement of release 1.3's final layout (run signoff-9, `make picture`), without signal routing.
-Release 1.4 keeps every cell of it in place.
+The picture is the placement of the final layout of run signoff-12 (release 1.5, not signed off; `make picture`),
+without signal routing. Release 1.4's layout is release 1.3's, whose placement stands in run record signoff-9.
 The three solver contexts stand in bands from north to south east of slice 2, and the coefficient output in a column
 against the east edge. The spare groups stand on a triangular grid over the core with a few more beside dense
 registers, and the eight version pairs of ID's version byte stand together in the north strip above slice 0. The
@@ -18,91 +18,131 @@ every routing layer is [runs/layout.png](runs/layout.png).
 
 ## Status
 
-Release 1.4 is signed off. It adds one interrupt, IRQ_STATUS and IRQ_ENABLE bit 5 CONFIG_DONE, set when
-STATUS.CONFIG_PENDING falls, and reads ID 0x474C4D02 (Sardana-GLM interface, Configuration done). It is a change of
-metal alone on release 1.3's final layout: release 1.3's RTL, scripts and routed database stay as they are, the RTL
-and test changes are patches in eco/config_done/ that the build applies to a copy, and an ECO stage connects 17 of
-release 1.3's spare cells into the register block and moves two bits of the version byte, adding, removing,
-resizing and moving no cell (Sardana-GLM specification, Changes in release 1.4). `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit d7f3235 with an empty build folder (run signoff-10, 2 h 28 min
-on 15 cores and 8 threads with other runs beside it for part of the time, exit 0) rebuilt release 1.3, held its final DEF to signoff-9's digest, built the ECO and ran the
-sign-off command on both configurations:
+Release 1.4 (commit d7f3235, run signoff-10, SIGNOFF PASS) is the release. Release 1.5, release 1.4's function and
+ID (0x474C4D02) on new base layers with the power that release 1.3's placement cost taken back (Sardana-GLM
+specification, Changes in release 1.5), is in progress and not signed off.
 
-- signoff/sardana_glm_config_done.toml (release 1.4): **SIGNOFF PASS**, 29 checks passed (not applicable: antenna,
-  rebuilt, levels, faults, and record, since the run wrote its figures into runs/signoff.csv), the frozen check and
-  the ECO's goals included.
-- signoff/sardana_glm.toml (release 1.3, unchanged): **SIGNOFF PASS**, 28 checks passed, on a final DEF equal byte for
-  byte to signoff-9's.
+Its first release run, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 1e2a4a2 with an empty
+build folder (run signoff-12, 17 minutes of flow and 58 of sign-off on 15 cores and 8 threads, with the landing
+checks beside it for a while), ended **SIGNOFF FAIL** with 27 checks passed and one failed: electrical, 32 pins over
+the 320 ps slew limit at SS, on nets whose drivers the power recovery had moved to RVT. Every own check passed: the
+floorplan check, the SLVT share, the spare check, the clock report, scan shift, the four-state reset run, idle
+power, the views and their check, the four-state bench, the acceptance run and the gate-level read of ID
+(0x474C4D02). The goals on power and standard-cell leakage passed. Commit d6b49b8 makes the recovery take back
+such swaps; the ECO stage run again with it on signoff-12's routed database left the flow's own limit report clean
+(45 violations before) at the same setup, hold and leakage, but no sign-off run has been made of it. An earlier
+release run of commit 6b3329c (signoff-11) was stopped after the flow, since its recovery had also swapped the taps'
+Vt (fixed in 1e2a4a2). The figures below come from signoff-12 (run records signoff-12, Repair plan 1 and Clock
+gates 1). signoff/pending lists the three misses: the electrical check, the setup floor and the insertion.
 
-Every one of the project's own checks passed on both final layouts: the floorplan check, the SLVT share, the spare
-check, the clock report, scan shift, the four-state reset run, idle power, the views and their check, the
-four-state bench and the acceptance run, and on release 1.4 also the match of its netlist against the reference,
-the gate-level read of ID (0x474C4D02), the mask comparison and the DRC windows. No item is pending, so signoff/ and
-tb/ hold no pending list. The figures below come from signoff-10, and each run is described under
-[runs/](runs/runs.rst). Later commits than d7f3235 change only documents, run records and runs/signoff.csv, except
-commit 40e1e0c, which adds `make config-done-drc-draws` (more DRC draws of the ECO's layout, run DRC draws 1) and
-lets the window script read several draws; on one draw its output is the same as before.
+What changed against release 1.4 (Sardana-GLM floorplan, Clock tree, Repair plan and Clock ECO after routing):
 
-![Release 1.4's ECO in the north strip: the used spares of groups g001, g037 and g038 (magenta), the wires that it added (coloured by layer) and removed (black), over release 1.3's routing (grey)](runs/eco.png)
+- The root clock gates' enables carry the synchronous reset, whose tree placement had built for a whole cycle
+  while the gates see the edge about 260 ps early. Placement now times those gates' clock pins early, and the
+  enables pass the tree stage with +35.3 ps where they failed by 71.2 ps.
+- The tree is built of BUFx8 and BUFx12 alone: 8 to 10 levels in place of 10 to 13.
+- Every setup repair works on the failing paths alone, to one setup margin of 20 ps.
+- After the clock ECO, cells on paths that meet go one Vt slower where their slack stays above the margin.
+- The clock ECO brings each early leaf up to the median leaf, or 16 ps before the latest where that is later, in
+  place of the latest, and keeps each scan chain's end runs in place.
 
-The ECO against its goals (signoff/sardana_glm_config_done.toml, run record ECO config done 1):
+| Target of release 1.5 | Release 1.4 (signoff-10) | signoff-12 | Met |
+|---|---|---|---|
+| Power at TT on the workload (goal, at most 42.77 mW) | 43.53 mW | 42.34 mW | yes |
+| Standard-cell leakage at TT, sign-off's leakage less the SRAMs' 0.773 mW (goal, at most 0.26 mW) | 0.32 mW | 0.114 mW | yes |
+| SLVT share of the design's routed cells (at most 12.5%) | 16.7% | 4.8% (LVT 12.4%, RVT 82.8%) | yes |
+| pix_clk insertion at SS, latest register (at most 390 ps) | 447.3 ps | 392.9 ps | no, pending |
+| pix_clk skew SS / FF (30 ps); SRAM leads at SS (60 +- 20 ps) | 27.9 / 23.6 ps; 52.7 to 63.0 ps | 27.5 / 21.6 ps; 57.1 to 66.0 ps | yes |
+| func setup WNS at SS (at least +25 ps) | +60.0 ps | +23.2 ps | no, pending |
+| Cell area (not above 18,404 um2) | 18,404 um2 | 17,916 um2 | yes |
 
-| Figure | Goal | Release 1.4 |
+### Release 1.5 against release 1.4
+
+| Figure | Release 1.4 (signoff-10) | signoff-12 |
 |---|---|---|
-| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (frozen check: base layers, ports, pins, pin order, outline, V7 to M9 unchanged, no except entry) |
-| Nets rerouted | at most 300 | 45 (the stage touched 47; two are unloaded tie outputs without wire) |
-| Spares used | | 17 of 960: 5 INVx2, 5 NOR2x1, 3 OAI22x1, 1 AOI22x1, 3 SDFHx1, in g001 (7), g037 (4) and g038 (6) |
-| New registers | | config_pending_last, irq_status[5], irq_enable[5] on spare flops, each on the nearest hclk leaf and in chain 15 |
-| Chain 15 | | 206 hclk flops (203) |
-| Version byte | 0x02 | bit 0 moved to its tie-low, bit 1 to its tie-high; ID reads 0x474C4D02 at gate level |
-| Masks changed | | 12: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7; M1 differs in the DEF but not in the GDS; no layer changed by a rerouted neighbour |
-| DRC windows holding changed shapes | | 12 of 486; sign-off drew 3 of them (83, 86, 87); with eight more draws of the sign-off command's DRC (seeds 2 to 9, run DRC draws 1, all passing) 11 of 12 were drawn, and 14 of 3,540 changed shapes lie in no drawn window |
-| Spares left | reach 20 and 30 um | 943; cell reach 18.60 um, register reach 18.24 um; every group keeps unused cells |
+| Power: total; SRAMs; clock; combinational; sequential | 43.53; 24.52; 3.58; 7.64 (signoff-9) mW | 42.34; 24.52; 3.42; 6.94; 7.46 mW |
+| Leakage, all; standard cells | 1.09 (signoff-9); 0.32 mW | 0.887; 0.114 mW |
+| func setup WNS, SS / TT / FF | +60.0 / +239.2 / +297.6 ps | +23.2 / +201.7 / +276.4 ps |
+| func hold WNS, SS / TT / FF | +21.4 / +14.2 / +6.5 ps | +24.0 / +16.0 / +10.1 ps |
+| shift setup WNS, SS / TT / FF | +5,519.3 / +5,668.1 / +5,750.2 ps | +5,471.1 / +5,643.4 / +5,732.8 ps |
+| pix_clk insertion at SS, least / mean / most; at FF | 419.4 / 431.9 / 447.3; 243.4 / 254.9 / 267.0 ps | 365.4 / 375.7 / 392.9; 212.8 / 223.6 / 234.3 ps |
+| hclk insertion at SS, mean; skew SS / FF | 109.8 ps; 2.3 / 1.7 ps | 110.3 ps; 2.0 / 1.8 ps |
+| Clock ECO delay cells | about 3,500 | 719 |
+| Cells changed at the tree stage: setup repair; hold buffers | 29,389 resized (signoff-9's log); 2,611 | 15 buffers; 2,150 (and 31 resized) |
+| Cells changed at global route: setup repair; hold buffers | not recorded | 667 Vt, 141 resized, 33 buffers; 1,900 (and 490 resized) |
+| Cells changed after routing: power recovery; hold cells | none | 13,170 Vt swaps; 41 |
+| Cell area; placed cells; utilization | 18,404 um2; 115,629; 63.6% | 17,916 um2; 111,860; 62.5% |
+| Static IR drop, worst rail (3%) | 2.32% | 2.46% (17.3 mV) |
+| Idle power against full load (own check, 15%) | 10.39% | 9.77% (1.785 of 18.269 mW) |
+| DRC; stock markers | clean; 48,087 | clean; 49,567 in 15 rules |
+| Mutants all / control; coverage lines / branches | 96.7 / 95%; 98.95 / 97.92% | the same |
+| Bench window_cycles, smallest read margin | 128, 221 cycles | the same |
 
-The ECO stage takes 16 s. The mapping of the new logic onto the spares is eco/config_done/mapping.tsv, and the
-equivalence check proved the ECO's netlist equal to the patched RTL's synthesized netlist.
+Setup at SS lost 36.8 ps on purpose: every repair now stops at the 20 ps margin, and the recovery spends the slack
+above it. The flow read +20.1 ps and sign-off +23.2 ps, a gap of 3.1 ps where the margin had assumed at least 6.8,
+so the next run needs a margin of at least 22 ps. Hold at FF gained 3.6 ps with the slower Vt. The drop rose 0.14
+points; its worst point was not traced in this run.
 
-### Release 1.3 against release 1.4
+### Known weaknesses and open points
 
-Both columns come from signoff-10: release 1.3 is its rebuild, whose final DEF equals signoff-9's.
+- The latest pix_clk register at SS arrives at 392.9 ps, 2.9 ps over the target of 390 ps (pending). The latest
+  leaves are under the block bank's gate and context 1's word gates, which drive their 32 registers directly; the
+  clock ECO can delay a leaf but not advance it, and sizing late leaf buffers up in every pass made the word gates
+  later through their common parents (run record Repair plan 1). A tree built with those branches shorter from the
+  start was not tried.
+- The tree stage's setup repair on placement estimates changed 15 cells and left 278 endpoints failing by up to
+  64.2 ps on the fused units' multiplier products; the global route's repair closed them with 841 cells. Sizing the
+  whole design at the tree stage instead changed 21,762 cells on the same database (run record Repair plan 1).
+- Hold repair added 2,150 buffers at the tree stage and 1,900 at global route, against 2,611 in release 1.3's tree
+  stage: the shallower tree is faster at FF and the root gates' branches reach further.
+- The power recovery is a script of the flow's own, since the layout tool's recovery changed no cell here. It swaps
+  Vt alone and downsizes nothing. It holds the setup margin of 20 ps in the flow's extraction, so many paths end
+  near it.
+- The placement model of the root gates' early clock (260 ps) was read from one tree; a tree whose gates come much
+  earlier or later than that is not modelled.
+- Release 1.5 and release 1.4 read the same ID; the views and the integration notes tell them apart.
+- A second mutant draw (--seed 2, a probe) still catches 25 of 30 at the top level, since the locked bench is
+  unchanged; the unit benches now kill three of its survivors and the record argues three more equivalent or
+  unobservable (run record Bench mutants 3).
+- CONFIG_DONE's tests: the top-level bench sees ports only and cannot aim a pix_clk reset at a copy's acknowledge;
+  the register unit bench does, at its functional clock settings only (run record Bench config done 1).
+- The setup floor of +25 ps at sign-off was missed by 1.8 ps (above), and the electrical fix of d6b49b8 is not yet
+  signed off. signoff-12's figures were not written to runs/signoff.csv, since it failed; its rows still hold
+  release 1.3's and 1.4's figures.
+- The worst point of the static drop (2.46%) was not traced.
+- The block is 2.2 times the plan's 50,000 placed cells (111,860 in signoff-12). The fused unit, not changed since release 1.0, is
+  half of a context (8,550 of 17,975 cells; run record Context 1).
+- Two mutants survive in sign-off's draw. Survivor 27 (an underflow bit of the fused unit's product word, 1.0's
+  mutant 25) rests on a written argument: the equivalence proof of the mutated fused unit ended not equivalent at
+  unit level, and the proof in the context ended undecided, so the argument stands unproved (run record Bench
+  mutants 2). Control survivor 102 (the pix side's link reset taken from hold alone) changes the order in which the
+  two sides leave the link reset; the register unit bench fails on it, but sign-off's check runs the top-level
+  bench, which does not reach it.
+- The register unit bench was run in the four-state simulator only, not in Verilator.
+- The sign-off command takes at most twelve bench runs, so the FLAT and CONFIG_DONE cases run at the end of the regs
+  run after a fresh reset rather than as runs of their own.
+- The bench's smallest read margin is 221 cycles (239 in release 1.0), since the shared reciprocal's turn order
+  moves some windows' finish by a few cycles.
+- The clock ECO's extra hold margin on skewed scan links (a quarter of the skew over 15 ps) and the 20 um reach of a
+  link buffer were set from the layouts of route 5 and route 6, not derived.
+- Placement order: the contexts stand between the combiner and the output as asked, but the solver's queue and
+  result logic, with the shared reciprocal, sits east of the contexts beside the output.
+- The views' Liberty lacks common-path credit on outputs, and pix_rst_n's model arc is not a requirement (integration
+  notes). SRAM figures rest on its typical-only view and assumed power.
+- The scan reorder fault of route 1 (95 registers broken without failing the scan shift or four-state runs, found by
+  the gate-level workload run and sign-off's equivalence check) is why the gate-level runs stay in sign-off.
 
-| Figure | Release 1.3 | Release 1.4 |
-|---|---|---|
-| Synthesized cells (sign-off's count); placed cells | 92,925; 115,629 | 92,970 (the patched RTL's reference netlist); 115,629 |
-| Cell area; utilization at sign-off | 18,404 um2; 63.6% | the same |
-| func pix_clk setup WNS, SS / TT / FF | +60.0 / +239.2 / +299.0 ps | +60.0 / +239.2 / +297.6 ps |
-| func pix_clk hold WNS, SS / TT / FF | +21.4 / +14.2 / +7.9 ps | +21.4 / +14.2 / +6.5 ps |
-| func hclk setup WNS, SS / TT / FF | +677.8 / +860.0 / +960.5 ps | +659.3 / +847.9 / +955.0 ps |
-| func hclk hold WNS, SS / TT / FF | +40.6 / +21.2 / +13.1 ps | +40.7 / +21.4 / +13.2 ps |
-| func max delays, SS / TT / FF | +110.9 / +239.4 / +312.8 ps | +110.9 / +239.3 / +311.4 ps |
-| shift pix_clk setup WNS, SS / TT / FF | +5,519.3 / +5,668.1 / +5,751.6 ps | +5,519.3 / +5,668.1 / +5,750.2 ps |
-| shift hclk setup WNS, SS / TT / FF | +5,768.5 / +5,821.2 / +5,850.9 ps | +5,768.5 / +5,821.1 / +5,851.0 ps |
-| shift hold | as in func | as in func |
-| TNS | 0 everywhere | 0 everywhere |
-| pix_clk skew SS / FF; hclk skew SS / FF (own clock report, 30 ps) | 27.9 / 23.6 ps; 2.3 / 1.7 ps | the same |
-| pix_clk insertion at SS, least / most; hclk | 419.4 / 447.3 ps; 108.2 / 110.6 ps | 419.4 / 447.3 ps; 108.4 / 110.7 ps |
-| SRAM leads at SS (60 +- 20 ps) | 52.7 to 63.0 ps | the same |
-| Power at TT on the workload (SRAMs, clock) | 43.53 mW (24.52, 3.58) | 43.53 mW (24.52, 3.58) |
-| Idle power against full load (own check, 15%) | 10.38% (2.021 of 19.474 mW) | 10.39% (2.023 of 19.476 mW) |
-| Static IR drop, VDD / VSS (3%) | 1.46% / 2.32% | the same |
-| SLVT share (35%) | 16.7% | 16.7% |
-| Wire | 1,139,584 um | 1,139,891 um |
-| DRC; stock markers in 98 of 486 windows | clean; 48,081 in 15 rules | clean; 48,087 in 15 rules |
-| LVS | passes (123,455 nets) | passes (123,472 nets) |
-| Scan chains | 15 of 1,421 flops, chain 15 203 | chain 15 206 |
-| Four-state reset; bench-x; acceptance; views check | 128; 12; 2; 20 passed | 128; 12; 2; 20 passed |
-| Mutants all / control; coverage lines / branches | 96.7% / 95%; 98.95% / 97.91% | 96.7% / 95%; 98.95% / 97.92% |
-| Bench window_cycles, smallest read margin | 128, 221 cycles | 128, 221 cycles |
+## Release 1.4
 
-Two slacks moved by more than 5 ps, both on hclk setup: the worst hclk path is now the read of IRQ_STATUS and
-IRQ_ENABLE bit 5 (phase_word[6] to hrdata[5], +659.3 ps at SS), which passes the OAI22 and NOR2 of group g001 and
-the wire from the group to the output's gate (run record ECO config done 1). The pix_clk hold at FF lost 1.4 ps on the
-pix_data port paths: the paths are the same cells and wires, and sign-off's port budget takes its reference from
-the register nearest the clock's mean arrival, which the ECO's extraction moved by less than a femtosecond, so
-another register with a 1.4 ps earlier arrival became the reference (run record signoff-10). The six more DRC
-stock markers lie in the rules that stock blocks break too. No other figure moved by more than 2%.
+Release 1.4 is commit d7f3235, signed off by run signoff-10 (`make signoff SIGNOFF_ARGS=--record` from a clean
+checkout, SIGNOFF PASS with 29 checks on the ECO's configuration and 28 on release 1.3's rebuild, every own check
+passed). It added IRQ_STATUS and IRQ_ENABLE bit 5 CONFIG_DONE and ID 0x474C4D02 as a change of metal alone on
+release 1.3's final layout: 17 spare cells connected, 0 cells added, removed, resized or moved, 45 nets rerouted, 12
+masks from V1 to M7 new (run records signoff-10, ECO config done 1 and DRC draws 1). Its patches are part of rtl/
+and tb/ from commit 82d0b86 on, and its ECO configuration, mapping and scripts left the head build, so release 1.4
+rebuilds from its own commit, which rebuilds release 1.3 first.
 
-### Targets
+### Targets of the specification, as release 1.4 met them
 
 | Target (specification) | Measured on release 1.4 | Run |
 |---|---|---|
@@ -146,60 +186,6 @@ placement estimates does not survive routing, so the ECO delays each early leaf 
 extracted parasitics, takes out delay cells that legalization set far from their chains in leaves that routing made
 late (none in release 1.3's layout), then orders the scan chains again on the balanced leaves, routes the changes and repairs hold.
 
-### Known weaknesses and open points
-
-- The tree stage's repair set the SLVT share to 16.7% (12.5% in release 1.2) from a start of -74.4 ps at the
-  solver's clock gate enable; the share is inside its 35% bound, but the leakage grew with it. The tree of the new
-  placement left the leaves 51 ps apart before the clock ECO, and the insertion grew by 65 ps on the mean, which the
-  port-budget paths and the integrator's balance pay (Sardana-GLM integration notes, Changes since release 1.2).
-- Legalization can still set a clock ECO delay cell far from its chain; only the leaves that end outside the skew
-  bound after routing are corrected (run record Clock ECO 2; none in release 1.3's layout).
-- Release 1.4's DRC: sign-off's deck drew 3 of the 12 windows that hold the ECO's changed shapes (run record ECO
-  config done 1). Eight more draws of the sign-off command's DRC on the ECO's layout (`make config-done-drc-draws`,
-  seeds 2 to 9, run DRC draws 1, at commit 40e1e0c on signoff-10's build, outside `make signoff`) passed and drew 11
-  of the 12; window (8, 17) at x 77.44 to 87.12 um, with 14 changed shapes of hwdata[5]'s buffered net, was drawn
-  by none.
-- Release 1.4's masks: the ECO's wires reach M7, so 12 masks (V1 to M7) are new. Neither the detailed router's top
-  layer nor a layer limit on the incremental global route kept them below M6 (run record ECO config done 1).
-- The mapping onto the spares was made by hand. The random runs, the equivalence check and the RTL check show it
-  right; no tool computed it, and no other mapping was tried for fewer spares or shorter wires. The read of bit 5
-  through g001's spares is now hclk's worst setup path (+659.3 ps at SS, 18.5 ps less than release 1.3's worst).
-- CONFIG_DONE's tests: the top-level bench sees ports only and cannot aim a pix_clk reset at a copy's acknowledge;
-  the register unit bench does, 1 to 4 pix_clk edges after the acknowledge rises, at its functional clock settings
-  only, not at its 10 ns setting. The top-level check that the written pair is in force resolves about 1 ns after
-  CONFIG_PENDING falls (run record Bench config done 1).
-- A second mutant draw (--seed 2, a probe, not sign-off's draw) caught 25 of 30, under the 85% bar, with eight
-  survivors outside release 1.4's logic, one of them in the configuration sender (the link reset term of its done
-  signal stuck at 1, which the benches do not aim at); no bench was changed for them (run record Bench config done 1).
-- Spares: the spare clock gates carry dont_touch in the final database, set by the clock ECO, which the spare check
-  reports and does not judge. A used AOI22 or OAI22 with two inputs on a tie net fails the spare check. A chip-level
-  timing run lists the 125 unused spare clock pins as unclocked. The spare check does not judge a used spare's
-  function, which the equivalence check does.
-- The VSS drop's worst point moved to a repair inverter beside slice 1's lower SRAM (2.32% against 2.24%); the
-  cause was not traced beyond its location.
-- The block is 2.3 times the plan's 50,000 placed cells (115,629). The fused unit, not changed since release 1.0, is
-  half of a context (8,550 of 17,975 cells; run record Context 1).
-- Two mutants survive in sign-off's draw. Survivor 27 (an underflow bit of the fused unit's product word, 1.0's
-  mutant 25) rests on a written argument: the equivalence proof of the mutated fused unit ended not equivalent at
-  unit level, and the proof in the context ended undecided, so the argument stands unproved (run record Bench
-  mutants 2). Control survivor 102 (the pix side's link reset taken from hold alone) changes the order in which the
-  two sides leave the link reset; the register unit bench fails on it, but sign-off's check runs the top-level
-  bench, which does not reach it.
-- The register unit bench was run in the four-state simulator only, not in Verilator.
-- The sign-off command takes at most twelve bench runs, so the FLAT and CONFIG_DONE cases run at the end of the regs
-  run after a fresh reset rather than as runs of their own.
-- The bench's smallest read margin is 221 cycles (239 in release 1.0), since the shared reciprocal's turn order
-  moves some windows' finish by a few cycles.
-- The clock ECO's extra hold margin on skewed scan links (a quarter of the skew over 15 ps) and the 20 um reach of a
-  link buffer were set from the layouts of route 5 and route 6, not derived.
-- Placement order: the contexts stand between the combiner and the output as asked, but the solver's queue and
-  result logic, with the shared reciprocal, sits east of the contexts beside the output.
-- Sign-off's own skew figure is 28.5 ps (34.0 in 1.2) with the nested word gates; the project's clock report reads
-  27.9 ps on the registers, and sign-off's clocks check passes.
-- The views' Liberty lacks common-path credit on outputs, and pix_rst_n's model arc is not a requirement (integration
-  notes). SRAM figures rest on its typical-only view and assumed power.
-- The scan reorder fault of route 1 (95 registers broken without failing the scan shift or four-state runs, found by
-  the gate-level workload run and sign-off's equivalence check) is why the gate-level runs stay in sign-off.
 
 ## Release 1.3
 
@@ -263,9 +249,8 @@ modes and port budgets were those of release 1.0.
 ## Hand-off views
 
 `make views` writes the hand-off views into `build/flow/views` from the final database, one timing model a session
-at each corner, then checks them (`make views-check`). Release 1.4's views are written from the ECO's final database
-into `build/flow/config_done/views` by `make signoff` (`config-done-signoff`). For release 1.4, signoff-10 wrote and
-checked them: 20 passed, the models within 2.8 ps of the block's own port slacks at every corner.
+at each corner, then checks them (`make views-check`). For release 1.5, signoff-11 wrote and checked them from its
+final database (not signed off): 20 passed, the models within 2.8 ps of the block's own port slacks at every corner.
 
 | View | File | Size |
 |---|---|---|
@@ -277,12 +262,12 @@ checked them: 20 passed, the models within 2.8 ps of the block's own port slacks
 | GDS with the standard cells merged; the six fakeram7_64x256 cells are empty and must be replaced by the integrator | sardana_glm.gds | 174 MB |
 | Standalone mode SDCs, port budgets written as numbers | sardana_glm_func.sdc, sardana_glm_shift.sdc | 0.2 MB each |
 
-For the integrator release 1.4 keeps release 1.3's base layers, outline, pins, modes, port budgets and clock
-latencies, and adds bit 5 of IRQ_STATUS and IRQ_ENABLE, ID 0x474C4D02 and three flops on chain 15 (206), which are
-used spares named spare_g038_dff0, spare_g037_dff0 and spare_g001_dff0 in the netlists (Sardana-GLM integration
-notes, Changes since release 1.3). Release 1.3 kept release 1.1's and 1.2's outline, pins, register map, modes and
-port budgets, added the spare groups and the version pairs, and its pix_clk latency is about 65 ps longer than
-release 1.2's (Changes since release 1.2). The integration notes give the
+For the integrator release 1.5 has release 1.4's function, register map, ID, outline, pins, pin order, modes and
+port budgets on new masks of every layer, with a pix_clk latency about 55 ps shorter than release 1.4's and new
+scan chain orders (Sardana-GLM integration notes, Changes since release 1.4). Release 1.4 kept release 1.3's base
+layers and added bit 5 of IRQ_STATUS and IRQ_ENABLE, ID 0x474C4D02 and three flops on chain 15 (Changes since
+release 1.3). Release 1.3 kept release 1.1's and 1.2's outline, pins, register map, modes and port budgets, and
+added the spare groups and the version pairs (Changes since release 1.2). The integration notes give the
 pin map, abutment, clocks and resets, port budgets, scan, power, the SRAM's assumptions, where the version pairs
 stand, how a metal-only change uses the spares, and the changes since each release. The RTL, the reference model
 (tb/glm_model_pkg.sv), the testbench and the flow scripts are in this repository.
@@ -301,9 +286,9 @@ rtl/glm_line_acc.sv (041a919), and rtl/glm_block_bank.sv for the SRAM clock gati
 For release 1.3 release 1.2's interrupt patch was folded into rtl/glm_ahb_regs.sv (cc5af21), and the version byte
 became eight instances of rtl/glm_version_pair.sv, which instantiates the library's tie-high and tie-low cells
 (ff69fd5). The netlist of release 1.3 has 92,931 cells by the synthesis count (92,925 by sign-off's), 21,518 of them
-registers. Release 1.4 leaves rtl/ as it is: its RTL is rtl/ with eco/config_done/rtl.patch applied (glm_ahb_regs.sv
-only), and the reference netlist of that copy has 92,976 cells by the synthesis count (92,970 by sign-off's), 21,521
-of them registers. The netlist of release 1.1 has 92,913 cells by the synthesis count (92,907 by sign-off's), 21,516 of them registers.
+registers. Release 1.4 left rtl/ as it was and applied its patch to a copy; the patch was folded into rtl/glm_ahb_regs.sv
+for release 1.5 (82d0b86), whose netlist has 92,976 cells by the synthesis count (92,970 by sign-off's), 21,521 of
+them registers. The netlist of release 1.1 has 92,913 cells by the synthesis count (92,907 by sign-off's), 21,516 of them registers.
 Its LEF outlines cover 23,764 um2 with the six SRAMs, which at 54% starting utilization and 1.5:1 give a core of
 257.04 x 170.64 um on the 2.16 um grid and a die of 261.36 x 174.96 um with one grid step of margin on each side
 (Sardana-GLM floorplan, Outline).
@@ -313,34 +298,25 @@ Its LEF outlines cover 23,764 um2 with the six SRAMs, which at 54% starting util
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks beside the flow through placement (the spare groups included), the floorplan
 check, the equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints and taps,
-the unit benches and every bench run in the four-state simulator. Beside those it applies release 1.4's patches to
-a copy (it fails if they do not apply) and runs the register unit bench and the same sign-off checks on the patched
-RTL and bench with release 1.4's configuration (`make config-done-ci`). It passed for commit 40e1e0c in 39 minutes on 15 cores, beside three DRC runs of four threads each, at
-low priority; no run of it alone was timed for release 1.4.
+the unit benches and every bench run in the four-state simulator. It passed for commit 6b3329c in 23 min 7 s on 15
+cores, beside the release run signoff-11.
 
-`make signoff` builds the block from a clean checkout to GDS (about 8 minutes on 8 threads, the clock ECO
-included), runs the whole sign-off command (with `SIGNOFF_ARGS=--record` it also writes the run's main figures to
-runs/signoff.csv, for a closing run after a change that moves them), and beside it the project's own checks on the
-final layout: the floorplan check, the SLVT share, the spare check, the clock report, scan shift, the four-state
-reset run, idle power, the views and their check, the four-state bench and the acceptance run. Then it writes the
-timing tables and worst paths from sign-off's reports (`make timing-tables`). That is release 1.3. Then it builds
-release 1.4 (`make config-done-signoff`): it holds release 1.3's final DEF to signoff-9's digest, applies the
-patches to a copy, synthesizes the reference netlist, runs the ECO stage on release 1.3's final database, runs the
-sign-off command on signoff/sardana_glm_config_done.toml and beside it the same own checks on the ECO's layout with
-the patched RTL and bench, the match of the ECO's netlist against the reference (`config-done-match`), the gate-level
-read of ID, the mask comparison (`config-done-masks`), and after it the timing tables, the worst paths through the
-used spares (`config-done-paths`) and the DRC windows that hold changed shapes (`config-done-windows`). The whole
-target took 2 h 28 min in signoff-10, with other runs beside it for part of the time. `make config-done-picture` draws runs/eco.png, and `make config-done-drc-draws` runs more DRC draws of the ECO's
-layout (run DRC draws 1). The version byte trial of release
-1.3 (`make version-trial`, `version-trial-frozen` and `version-trial-read`) left `make signoff`, since the ECO now
-does what it tried; its targets and record stay. Stage targets restart from the saved database of the previous stage: `make synth`,
-`floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, and the checks `check-floorplan`, `equivalence`,
-`early`, `unit`, `vt-share`, `spare-check`, `clock-report`, `scan-shift`, `reset-x`, `idle-power`, `bench-x`,
-`acceptance`, `views`, `views-check`, `timing-tables`, `drc-marker-nets` and `picture`, and `context-size`, which
-synthesizes one solver context alone and breaks its cells down by function. A stage is redone when the contents of
-its committed inputs change (content stamps under the build folder), not their dates, and a check's target rebuilds
-the stages that it reads. The build folder is `build/`, which is best made a link to a cache folder outside the
-checkout.
+`make signoff` builds the block from a clean checkout to GDS (about 17 minutes on 8 threads, the clock ECO and the
+power recovery included), runs the whole sign-off command (with `SIGNOFF_ARGS=--record` it also writes the run's
+main figures to runs/signoff.csv, for a closing run after a change that moves them), and beside it the project's own
+checks on the final layout: the floorplan check, the SLVT share, the spare check, the clock report, scan shift, the
+four-state reset run, idle power, the views and their check, the four-state bench, the acceptance run and the
+gate-level read of ID from the final netlist (0x474C4D02). Then it writes the timing tables and worst paths from
+sign-off's reports (`make timing-tables`). The whole target took 1 h 16 min in signoff-12. The version byte trial
+(`make version-trial`, `version-trial-frozen` and `version-trial-read`) sets the byte to 0x03 by metal on a copy of
+the final database; it is not part of `make signoff`. Stage targets restart from the saved database of the previous
+stage: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, and the checks `check-floorplan`,
+`equivalence`, `early`, `unit`, `vt-share`, `spare-check`, `clock-report`, `gate-enables`, `scan-shift`, `reset-x`,
+`idle-power`, `bench-x`, `acceptance`, `views`, `views-check`, `timing-tables`, `drc-marker-nets` and `picture`, and
+`context-size`, which synthesizes one solver context alone and breaks its cells down by function. A stage is redone
+when the contents of its committed inputs change (content stamps under the build folder), not their dates, and a
+check's target rebuilds the stages that it reads. The build folder is `build/`, which is best made a link to a
+cache folder outside the checkout.
 
 The project needs the installed sign-off command (`signoff`, configured in [signoff/](signoff/)), Verilator,
 OpenROAD with OpenROAD-flow-scripts' ASAP7 platform, KLayout's Python module, and the synthesis, layout, simulation
@@ -356,8 +332,7 @@ and equivalence tools that [tools/](tools/README.rst) names with their versions.
 | tests/ | test inputs written here (tests/cases) and the FP vector generator |
 | constraints/ | SDC by mode, the flow's and the views' variants, and the one of a solver context synthesized alone |
 | flow/ | layout settings and scripts, and the table of release 1.1's pins |
-| scripts/ | the floorplan check, clock report, views check, timing tables, chain tracing, cell models, idle power, GDS merge, the layout pictures, the cell table by unit and the context breakdown by function, the spare check, the pin table, the nets of DRC markers, the ECO's cones, paths, masks, DRC windows and picture |
-| signoff/ | the specification's limits, the sign-off configurations of release 1.3 and of release 1.4's ECO, and the version trial's |
-| eco/config_done/ | release 1.4: the RTL and test patches, the mapping onto the spares, the digest of release 1.3's final DEF, the ECO's design file and make include |
+| scripts/ | the floorplan check, clock report, clock gate enables, views check, timing tables, chain tracing, cell models, idle power, GDS merge, the layout pictures, the cell table by unit and the context breakdown by function, the spare check, the pin table and the nets of DRC markers |
+| signoff/ | the specification's limits, the sign-off configuration with its goals, the version trial's, and the pending list |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
