@@ -215,7 +215,7 @@ signoff: $(FINAL_DIR)/sardana_glm.gds
 	{ signoff run signoff/sardana_glm.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) \
 	  > $(BUILD_DIR)/signoff.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/signoff.status; } & \
-	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_DB=$(FINAL_DIR)/sardana_glm.odb || status=1; \
 	$(MAKE) vt-share || status=1; \
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) clock-report CLOCK_REPORT_DB=$(FINAL_DIR)/sardana_glm.odb CLOCK_REPORT_DIR=$(FINAL_DIR) \
@@ -308,7 +308,7 @@ VT_SHARE_DB ?= $(FINAL_DIR)/sardana_glm.odb
 vt-share: $(VT_SHARE_DB)
 	INPUT_DB=$< SPARES_USED=$(SPARES_USED) $(RUN_LAYOUT) scripts/vt_share.tcl 2>&1 | tee $(dir $(VT_SHARE_DB))vt_share.log
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design by default (CI); the sign-off target gives the final one
 CHECK_FLOORPLAN_DB ?= $(PLACE_DIR)/place.odb
 check-floorplan: $(CHECK_FLOORPLAN_DB)
 	INPUT_DB=$< STAGE_DIR=$(dir $<) SPARES_USED=$(SPARES_USED) $(RUN_LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(dir $<)check_floorplan.log

@@ -1,4 +1,4 @@
-# Holds the placed design and the flow's settings to the floorplan and scan targets; exits 1 on any miss
+# Holds a placed or routed design and the flow's settings to the floorplan and scan targets; exits 1 on any miss
 
 source flow/scripts/load.tcl
 load_stage $::env(INPUT_DB)
@@ -39,6 +39,7 @@ set used 0.0
 set spare_cells 0
 set spare_used 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} continue
   if {[is_spare $inst]} {
     incr spare_cells
     set spare_used [expr {$spare_used + [area_of $inst]}]
@@ -46,7 +47,8 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [area_of $inst]}]
   }
 }
-puts [format "     placed utilization %.2f%% (cells, taps and macros over the core)" [expr {100 * $used / $core_area}]]
+puts [format "     placed utilization %.2f%% (cells, taps and macros over the core; fillers and decaps left out)" \
+  [expr {100 * $used / $core_area}]]
 puts [format "     spare cells apart: %d cells, %.2f um2, %.3f%% of the core (%.2f%% with them)" $spare_cells $spare_used \
   [expr {100 * $spare_used / $core_area}] [expr {100 * ($used + $spare_used) / $core_area}]]
 set ratio [expr {double([$core dx]) / [$core dy]}]
