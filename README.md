@@ -139,8 +139,9 @@ checkout, SIGNOFF PASS with 29 checks on the ECO's configuration and 28 on relea
 passed). It added IRQ_STATUS and IRQ_ENABLE bit 5 CONFIG_DONE and ID 0x474C4D02 as a change of metal alone on
 release 1.3's final layout: 17 spare cells connected, 0 cells added, removed, resized or moved, 45 nets rerouted, 12
 masks from V1 to M7 new (run records signoff-10, ECO config done 1 and DRC draws 1). Its patches are part of rtl/
-and tb/ from commit 82d0b86 on, and its ECO configuration, mapping and scripts left the head build, so release 1.4
-rebuilds from its own commit, which rebuilds release 1.3 first.
+and tb/ from commit 82d0b86 on. Its ECO configuration, patches, mapping and scripts stay in eco/config_done/, as
+they stood at commit d7f3235, out of the head build and CI; they run at that commit, where `make signoff` rebuilds
+release 1.3 first and then release 1.4 (eco/README.rst).
 
 ### Targets of the specification, as release 1.4 met them
 
@@ -227,7 +228,8 @@ as an ECO on release 1.1's routed design. At that commit eco/flat_irq/ holds the
 include that applies them to a copy under the build folder and runs the ECO, and its design file, and
 signoff/sardana_glm_flat_irq.toml is its sign-off configuration, with a frozen table on release 1.1's final layout
 and the ECO's goals; `make signoff` at that commit rebuilds release 1.1 and then the ECO. Release 1.3 folded the two
-patches into rtl/ and tb/ and took the ECO stage out of the head build, so release 1.2 rebuilds from its own commit.
+patches into rtl/ and tb/ (commit cc5af21) and took the ECO stage out of the head build. Those files stay in
+eco/flat_irq/, as they stood at commit 03d0b9d, out of the head build and CI; they run at that commit.
 Its views were written from the ECO's final database (views-5, 20 passed). For the integrator it changed only the
 register map (bit 4 of IRQ_ENABLE and IRQ_STATUS) and scan chain 15 (203 flops), against release 1.1 (Sardana-GLM
 integration notes, Changes since release 1.1).
@@ -304,9 +306,10 @@ cores, beside the release run signoff-11.
 `make signoff` builds the block from a clean checkout to GDS (about 17 minutes on 8 threads, the clock ECO and the
 power recovery included), runs the whole sign-off command (with `SIGNOFF_ARGS=--record` it also writes the run's
 main figures to runs/signoff.csv, for a closing run after a change that moves them), and beside it the project's own
-checks on the final layout: the floorplan check, the SLVT share, the spare check, the clock report, scan shift, the
-four-state reset run, idle power, the views and their check, the four-state bench, the acceptance run and the
-gate-level read of ID from the final netlist (0x474C4D02). Then it writes the timing tables and worst paths from
+checks: on the final database the floorplan and scan check, the SLVT share, the spare check, the clock report, idle
+power and the views with their check; on the final netlist scan shift, the four-state reset run (on the RTL too),
+the acceptance run (on the RTL too) and the gate-level read of ID (0x474C4D02); and on the RTL every bench run in
+the four-state simulator. `make check-floorplan` alone, as CI runs it, reads the placed database. Then it writes the timing tables and worst paths from
 sign-off's reports (`make timing-tables`). The whole target took 1 h 16 min in signoff-12. The version byte trial
 (`make version-trial`, `version-trial-frozen` and `version-trial-read`) sets the byte to 0x03 by metal on a copy of
 the final database; it is not part of `make signoff`. Stage targets restart from the saved database of the previous
@@ -334,5 +337,6 @@ and equivalence tools that [tools/](tools/README.rst) names with their versions.
 | flow/ | layout settings and scripts, and the table of release 1.1's pins |
 | scripts/ | the floorplan check, clock report, clock gate enables, views check, timing tables, chain tracing, cell models, idle power, GDS merge, the layout pictures, the cell table by unit and the context breakdown by function, the spare check, the pin table and the nets of DRC markers |
 | signoff/ | the specification's limits, the sign-off configuration with its goals, the version trial's, and the pending list |
+| eco/ | the ECOs of releases 1.2 and 1.4 as they stood at the commits where they run, out of the head build |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
