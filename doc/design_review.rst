@@ -38,7 +38,7 @@ it passes on the current design (see the README for the run that gave the result
      - The pace (3 L_R + 10 L_F)/(CONTEXTS x WINDOWS) must be 12 cycles or fewer. Planned point 3 x 3 with L_F = 5
        and L_R of 10 or less.
      - solver unit bench (89 cycles alone, 11.2 cycles a window at 3 x 3), bench run workload
-       (read_slack_cycles 239) (pass)
+       (read_slack_cycles 221) (pass)
    * - 4
      - The first floorplan left 40 x 140 um for the solver and FIFO, two thirds of the cell area, which is 91% to
        104% local density after scan and repair.

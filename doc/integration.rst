@@ -260,10 +260,11 @@ Power
 -----
 
 VDD and VSS are the M9 straps, fed from above by the chip's grid. The block's limit for static drop is 3% per
-rail, with 3 mW taken for each SRAM. Sign-off measured 1.55% (10.9 mV) on VDD and 2.24% (15.7 mV) on VSS with
-ideal supplies at the block's M9 pins (signoff-5), so that figure is the block's own share. The drop in the chip's
-grid down to those pins adds to it and is the integrator's. Where the chip's limit is also 3%, the chip has at most
-0.76% left above VSS. Release 1.0 read 1.71% and 2.62% (signoff-4).
+rail, with 3 mW taken for each SRAM. Sign-off measures the drop with ideal supplies at the block's M9 pins, so its
+figure is the block's own share. The drop in the chip's grid down to those pins adds to it and is the integrator's:
+where the chip's limit is also 3%, the chip has 3% less the block's figure left on each rail. Each release's
+figures, and the share that they leave the chip, stand in the section on that release's changes below (releases
+1.0 and 1.1 in Changes since release 1.0).
 
 SRAM
 ----
@@ -378,9 +379,9 @@ follows it. The figures of release 1.0 are route-5's, those of release 1.1 route
    * - Models' pix_clk clock tree paths, SS / FF (views-3, views-4)
      - 243 to 326 / 143 to 201 ps
      - 273 to 355 / 156 to 216 ps
-   * - Static drop, VDD / VSS (signoff-4, signoff-5)
-     - 1.71% / 2.62%
-     - 1.55% / 2.24%
+   * - Static drop, VDD / VSS (signoff-4, signoff-5), and the share left above VSS for a chip limit of 3%
+     - 1.71% / 2.62%; 0.38%
+     - 1.55% (10.9 mV) / 2.24% (15.7 mV); 0.76%
 
 The pins stay on the same edges and layers, and each group keeps its rule (the pixel and coefficient pins spread
 over their edge, the clocks and resets at the middle of the north edge, each scan pair above its chain), so every
@@ -415,6 +416,8 @@ tree stay as they were. The integrator's changes are these:
 - The views are written again from the ECO's database (views-5). Their ports, abstract and pin plan equal release
   1.1's, and the models stay within 3.5 ps of the block's own port slacks at every corner (hrdata[4], whose read
   path the ECO changed, has the largest difference at SS and TT). The GDS, netlists and SPEF replace release 1.1's.
+- The static drop is release 1.1's: VDD 1.55%, VSS 2.24% (signoff-7), so a chip whose limit is also 3% has 0.76%
+  left above VSS.
 
 Changes since release 1.2
 -------------------------
@@ -445,13 +448,17 @@ pin (353.5 to 378.3 ps in release 1.2, 65 ps later on the mean), and the hclk re
 114.0 ps). A chip that balanced its own registers against release 1.2's latency must balance them again against the
 table in Clocks and resets or the new timing models.
 
+The static drop of release 1.3 is 1.46% on VDD and 2.32% (16.3 mV) on VSS (signoff-9), so a chip whose limit is
+also 3% has 0.68% left above VSS, 0.08 points less than with release 1.2.
+
 Changes since release 1.3
 -------------------------
 
 Release 1.4 changes metal alone. It adds IRQ_STATUS and IRQ_ENABLE bit 5 CONFIG_DONE, set when
 STATUS.CONFIG_PENDING falls, and ID reads 0x474C4D02 (Sardana-GLM interface, Configuration done and
 Identification). Firmware that waited for a configuration by polling CONFIG_PENDING can enable bit 5 instead, and
-must re-read CONFIG_PENDING when it handles the bit, since a pix_clk reset can make the pair pending again.
+must re-read CONFIG_PENDING when it handles the bit, at least three hclk cycles after the read that saw the bit,
+since a pix_clk reset can make the pair pending again.
 
 These are unchanged for the integrator:
 
@@ -459,6 +466,8 @@ These are unchanged for the integrator:
   fill included, so release 1.3's base-layer masks serve. Sign-off's frozen check of release 1.4 holds them.
 - The outline, the pins and their order, the ports, the port budgets, the modes and the power grid.
 - The scan chains 0 to 14.
+- The static drop is release 1.3's: VDD 1.46%, VSS 2.32% (signoff-10), so a chip whose limit is also 3% has 0.68%
+  left above VSS.
 
 These change:
 

@@ -146,8 +146,11 @@ the swath. A swath is open from its first beat until it ends or is abandoned. Fo
 
 When a swath ends, the lines of its last block row, if that row is incomplete, are discarded. When a swath is
 abandoned, the lines of its block row in progress, including the short line, and every later line until the next
-pix_swath_start are discarded. LINES_DISCARDED counts every discarded line once, and MARKER_ERRORS every error
-above once. SWATHS counts swaths that ended (not abandoned or ignored ones).
+pix_swath_start are discarded. LINES_DISCARDED counts every discarded line once: a line that rule 3 or 4
+discards at its pix_line_start beat, and the lines of a block row that an abandon or a swath's end discards at the
+beat that abandons or ends the swath (the short line's pix_line_start, the pix_swath_end beat, or the next swath's
+first beat). MARKER_ERRORS counts every error above once. A beat that breaks several rules counts one error for
+each. SWATHS counts swaths that ended (not abandoned or ignored ones).
 
 Window results
 --------------
@@ -221,9 +224,10 @@ The two block-sum banks hold exactly two block rows, so the windows of a window 
 block row overwrites the older one. The row's 63 windows therefore leave in a burst of about 800 cycles that starts
 with the last line of the row's lower block row, and nothing leaves for about 7,000 cycles after that. The
 comparator must take that burst. While coef_valid is high, coef_ready must be high in at least one cycle of every
-four consecutive cycles. A comparator that meets this gets every window of a swath whose lines come at the full
-rate (512 cycles a line, with no gap between lines). This was measured by the workload run, and is stated with its
-margin in the specification.
+four consecutive cycles. A comparator that meets this gets every window of a swath, whatever the gaps between
+beats and lines. A gap delays the line that overwrites the older block row at least as much as it delays the reads,
+so lines at the full rate (512 cycles a line, with no gap between lines) are the tightest case. The workload run
+measured that case, and the specification states it with its margin.
 
 A comparator that is slower, or that holds coef_ready low for longer, makes the solver wait, and once a window's
 block sums have been overwritten before the window was read, that window and the rest of its window row are
@@ -405,7 +409,8 @@ Where two requests meet, the outcome is:
 
 * A write of CTRL or of PIVOT_FLOOR raises CONFIG_PENDING at the end of its data phase, and CONFIG_DONE is set once
   the pix_clk side has taken that pair and its acknowledge has come back through the hclk side's synchronizer. The
-  pair is in force on the pix_clk side before CONFIG_DONE is set. A write of the same value counts as a write.
+  pair is in force on the pix_clk side before CONFIG_DONE is set. A write of the same value counts as a write. With
+  no pix_clk reset, CONFIG_PENDING falls within 100 ns of the data phase of the last write.
 * A write of 1 to IRQ_STATUS bit 5 in the cycle in which CONFIG_DONE is set leaves it set. A write of 1 later clears
   it.
 * A write of CTRL or PIVOT_FLOOR while a copy is in flight keeps CONFIG_PENDING high until the copy that holds the
@@ -418,14 +423,18 @@ Where two requests meet, the outcome is:
   the pix_clk reset comes stays pending until the copy after the reset has been taken.
 * A pix_clk reset that lands inside a copy's acknowledge, after the pix_clk side has taken the copy but before the
   hclk side has seen it done, lets CONFIG_PENDING fall and CONFIG_DONE be set while the reset pair is already in
-  force there. CONFIG_PENDING then rises again when the reset reaches the hclk side (a few hclk cycles later), and
-  falls, setting CONFIG_DONE once more, when the written pair has been copied again. Firmware that handles
-  CONFIG_DONE therefore clears it and then re-reads STATUS.CONFIG_PENDING: if it reads 1, the pair is not yet in
-  force and a later CONFIG_DONE follows.
+  force there. CONFIG_PENDING then rises again when the reset reaches the hclk side, and falls, setting
+  CONFIG_DONE once more, when the written pair has been copied again. The reset reaches it through the reset link's
+  two-flop synchronizer and the pending register: for a reset that acted on the pix_clk side by the hclk edge that
+  set CONFIG_DONE, CONFIG_PENDING is high after the third hclk rising edge after that edge at the latest (the
+  second where the synchronizer's first stage resolves at once). Firmware that handles CONFIG_DONE therefore clears
+  it and then re-reads STATUS.CONFIG_PENDING in a data phase three or more hclk cycles after that of the IRQ_STATUS
+  read that saw CONFIG_DONE, one cycle more than the read, the clear and the re-read take back to back: if it reads
+  1, the pair is not yet in force and a later CONFIG_DONE follows.
 * hresetn clears IRQ_ENABLE, IRQ_STATUS and CONFIG_PENDING, so it sets nothing, and the reset pair that it puts in
   CTRL and PIVOT_FLOOR is copied without raising CONFIG_PENDING (as in release 1.3). A write of CTRL or PIVOT_FLOOR
-  in the first hclk cycle after hresetn rises takes effect and sets CONFIG_DONE once it has been copied. That copy
-  waits for the reset link to release the configuration crossing, so it can take longer than the 100 ns above.
+  in the first hclk cycle after hresetn rises takes effect and sets CONFIG_DONE once it has been copied. With
+  pix_rst_n high, the copy is taken within 100 ns after hresetn rises.
 * A transfer in the first hclk cycle after pix_rst_n rises is served normally; a write of CTRL or PIVOT_FLOOR there
   is taken as in any other cycle.
 
@@ -447,8 +456,9 @@ pix_rst_n and hresetn are independent, and each may be asserted alone at any tim
 
 pix_rst_n low resets the whole pix_clk side: the swath and line state, the block-row bank order, the windows in
 flight, the coefficient FIFO and the counters. coef_valid falls at the third pix_clk rising edge at which
-pix_rst_n is seen low, and stays low until windows are produced again. A beat offered on coef_data before that is
-withdrawn, so the comparator must discard a partial window on pix_clk reset. Beats at the first three pix_clk rising
+pix_rst_n is seen low, and stays low until windows are produced again. A beat that coef_ready takes at that edge
+has moved. A beat offered on coef_data before that and not taken is withdrawn, so the comparator must discard a
+partial window on pix_clk reset. Beats at the first three pix_clk rising
 edges at which pix_rst_n is seen high again are ignored, so a swath start there is missed and the lines that follow
 are discarded and counted. The beat at the fourth edge is taken normally. The SRAM contents are not cleared, and
 are never read before they are written again. Until the configuration copy arrives (within 100 ns), the pix_clk
@@ -459,7 +469,8 @@ zero once it leaves reset (within 200 ns). What this does to IRQ_STATUS is given
 hresetn low resets the hclk side: the registers take their reset values, hreadyout is high and hresp is OKAY, and
 irq is low. The pix_clk side is not disturbed. A swath in progress keeps its configuration, and later swaths take
 the reset configuration once it has been copied (ENABLE low, so they are ignored until software enables the block
-again). A transfer in the first hclk cycle after hresetn rises is served normally. The configuration copy in
+again). With pix_rst_n high, that copy is taken within 100 ns after hresetn rises. A transfer in the first hclk
+cycle after hresetn rises is served normally. The configuration copy in
 flight when hresetn falls is either completed with the old values or repeated with the new ones. The pix_clk side
 never takes a mixture.
 

@@ -132,9 +132,11 @@ the line starts.
 
 The older block row r is overwritten by the first line of block row r+2, one block column every 8 cycles, from about
 512 cycles after the start of the last line when lines come back to back. Window c must therefore be read before
-about 8c + 520 cycles. A steady pace of one window per s cycles meets every deadline if s <= 16, and we plan for 12
-or fewer. With the comparator at its slowest allowed pace (one beat in four cycles, so one window in 12 cycles) the
-last window is read about 767 cycles after the start, about 250 cycles before its deadline.
+about 8c + 520 cycles. A steady pace of one window per s cycles meets every deadline if s <= 16. In a burst the
+block reads a window every 12.6 cycles and sends one every 12.7 cycles or so at its ports. The solver's register
+sets set that pace (Solver, below), whether the comparator takes a beat in every cycle or in one cycle of four. In
+the workload run the last window of each row is read about 809 cycles after the start of the row's last line, 221
+cycles before its column is overwritten, the smallest read margin of the run (run record Burst pace 1).
 
 The deadline monitor in the combiner watches every bank write. For the window row in progress it keeps, for each
 bank, the highest block column written there by any block row other than the one that the window row reads from
@@ -160,7 +162,7 @@ A context owns one fused unit, WINDOWS register sets (one per window in flight) 
 share one reciprocal unit. A context asks for the reciprocal unit when one of its sets has a reciprocal ready, and
 a round-robin grant among the contexts that ask comes back in the same cycle, so a granted reciprocal enters the
 unit exactly as it would enter a unit of its own. The unit is busy about a quarter of the cycles, since a window
-needs three reciprocals and the block takes a window every 11 cycles or so. Each word of a register set has its own
+needs three reciprocals and the block takes a window every 12.7 cycles or so in a burst. Each word of a register set has its own
 clock gate, opened only when the word is loaded or written, so the flip-flops need no feedback multiplexer. The
 fused unit's sum a + b*c + d*e is exact before its one rounding, so the program orders the factors and the two
 products of each operation to keep the registers that each operand port reads from few (reciprocal results are
@@ -194,12 +196,18 @@ unit bench measured these paces with windows arriving back to back:
      - 8.5
      - 108,082
 
-Two contexts miss the 12-cycle pace, and 3 x 3 is the smallest point that meets it, so the block uses CONTEXTS = 3
-and WINDOWS = 3. These paces and cell counts are those of the sizing run, with a reciprocal unit in every context.
+Two contexts miss the sizing target of 12 cycles, and 3 x 3 is the smallest point that meets it, so the block uses
+CONTEXTS = 3 and WINDOWS = 3. These paces and cell counts are those of the sizing run, with a reciprocal unit in every context.
 With the shared unit of release 1.1 the solver's unit bench measures 11.11 cycles a window at 3 x 3 (11.22 before),
-since the turns change which set waits, and a window alone still takes 89 cycles. Its margin is small (0.9 cycles),
-but the comparator's slowest allowed pace (12 cycles a
-window) and the read deadlines (16 cycles a window) are what bind in a burst.
+since the turns change which set waits, and a window alone still takes 89 cycles. That pace is the solver's alone,
+with its sets loaded back to back. In the block the combiner takes a credit at a window's first read, and the window
+then spends about 15 cycles in the combiner (the grant, eight beats through the lanes and the conversion stages)
+before it loads its set, so each of the nine sets is held about 114 cycles a window (nine times 12.7), where the
+unit bench holds it about 100. The register sets therefore set the pace of a burst at the block's ports, about
+12.7 cycles a window, and not the comparator: one at its slowest allowed pace (one beat in four cycles, 12 cycles a
+window) takes the windows at 12.8 cycles a window, as they come (run record Burst pace 1). The pace meets the
+requirements' one window per 128 cycles and the read deadlines (16 cycles a window), with the margin given in
+Window rows and deadlines.
 
 Windows leave the solver in the order they entered, three beats each, into the coefficient FIFO. When the FIFO has
 no room the solver waits, which uses the margin of the burst schedule.
@@ -213,7 +221,8 @@ reciprocal unit and hold multiplexers on every register bit. Release 1.1 gates e
 one reciprocal unit among the contexts, orders the operand ports and gates the line accumulators (run record
 "Context 1"), and synthesizes to 92,913 cells. The contexts now hold 51,603 of them, and the solver's queue and
 result 6,600 with the shared reciprocal. The solver sizing run (run record "Solver size: CONTEXTS and WINDOWS from the
-first synthesis") still sets the point: 3 x 3 is the smallest that keeps the 12-cycle pace. Without the solver the
+first synthesis") still sets the point: 3 x 3 is the smallest at which the solver alone keeps a pace of 12 cycles
+or fewer (11.11 cycles a window in its unit bench; about 12.7 in a burst of the block, Solver). Without the solver the
 block has 34,710 cells, and the window combiner and the product generator are the largest of its units.
 
 The first table is the synthesized netlist of release 1.1 (route 6). Areas are the slow-corner Liberty areas that

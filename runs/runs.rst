@@ -617,3 +617,12 @@ SIGNOFF_ARGS=--record``.
      - 0
      - 0 (49,567 stock markers)
      - 111,860 cells, 17,916 um2
+   * - `burst-pace-1 <burst-pace-1.rst>`_
+     - the workload bench run on the RTL with a probe of read and beat times, at both comparator paces: 12.63 cycles
+       a window at the reads, 12.66 and 12.77 at the ports, last read 809 cycles after the row's last line starts
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
