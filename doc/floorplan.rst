@@ -688,9 +688,10 @@ extraction and sign-off's. On three layouts sign-off read the worst pix_clk path
 flow's last extraction did (release 1.3's first build, +21.1 against +32.1 ps, and two trial layouts of this
 release, run record Repair plan 1). The margin is the floor less the smallest of these gaps, rounded up to 20 ps,
 and it covers the clock ECO too, whose changes are timed on that extraction. Uncertainty and OCV are already in
-every slack and are not counted again. The first release run of release 1.5 (signoff-12) read a gap of only
-3.1 ps (+20.1 ps in the flow, +23.2 ps at sign-off), so a margin of 20 ps does not hold the floor, and the next
-run needs at least 22 ps.
+every slack and are not counted again. Both release runs of release 1.5 (signoff-12 and signoff-13) read a gap
+of only 3.1 ps (+20.1 ps in the flow, +23.2 ps at sign-off), so a margin of 20 ps does not hold the floor, and a
+margin of at least 22 ps is needed. The recovery holds no margin under the slew limit either: signoff-13's
+extraction put one pin 3.1 ps over a limit that the flow's extraction read it under.
 
 .. list-table::
    :header-rows: 1

@@ -489,31 +489,33 @@ These change:
 Changes since release 1.4
 -------------------------
 
-Release 1.5 is not signed off yet: the figures below come from its first release run, signoff-12, which ended
-SIGNOFF FAIL on the electrical check (README, Status). Release 1.4 stays the release until then.
+Release 1.5 is not signed off yet: the figures below come from its latest release run, signoff-13, which ended
+SIGNOFF OPEN with one pin over the slew limit at SS (README, Status). Release 1.4 stays the release until then.
 
 Release 1.5 has release 1.4's function, register map and ID (0x474C4D02), outline, pins and pin order, ports,
 port budgets, modes, power grid straps and spare groups' rules, on new masks of every layer. Both releases read the
 same ID, since the register map did not change. The integrator tells them apart by the views, which release 1.5
-wrote from commit 1e2a4a2 in run signoff-12. Their SHA-256 digests in that run were 14b2de5f...0cdf691d for
-sardana_glm.lef and 225d36f7...abbeec0e for sardana_glm.v, and the netlists hold 719 clock ECO cells
+wrote from commit 5475317 in run signoff-13. Their SHA-256 digests in that run were 14b2de5f...0cdf691d for
+sardana_glm.lef and 432fc766...d3530e92 for sardana_glm.v, and the netlists hold 719 clock ECO cells
 (clock_eco_delay_N) where release 1.4's held about 3,500.
 
 - Masks: every layer is new, the base layers included, since every cell was placed anew.
-- Clock latency: the chip must balance against the new tree. The clock report of signoff-12 gives, at the registers
+- Clock latency: the chip must balance against the new tree. The clock report of signoff-13 gives, at the registers
   alone, pix_clk 365.4 / 375.7 / 392.9 ps (least, mean, most) at SS with a skew of 27.5 ps and 212.8 / 223.6 /
   234.3 ps at FF with 21.6 ps, and hclk 109.2 / 110.3 / 111.2 ps at SS and 65.4 / 66.4 / 67.2 ps at FF. The
   pix_clk mean is 56.2 ps earlier at SS than release 1.4's 431.9 ps, and 31.3 ps at FF. The timing models of
-  signoff-12's views carry the new latency.
+  signoff-13's views carry the new latency.
 - Scan: 16 chains as before, chains 0 to 14 of 1,421 pix_clk flip-flops each and chain 15 of 206 hclk flip-flops,
   with chain 15's three CONFIG_DONE registers now ordinary flip-flops of the register block
   (u_ahb_regs.config_pending_last, u_ahb_regs.irq_status[5], u_ahb_regs.irq_enable[5]). The order of the
   flip-flops in every chain is new; the scan pins keep their places.
+- Static drop: VDD 1.64% (11.5 mV), VSS 2.46% (17.3 mV) in signoff-13, so a chip whose limit is also 3% has 0.54%
+  left above VSS, 0.14 points less than with releases 1.3 and 1.4.
 - Spares: 64 groups of 15 cells, 960 in all, every one unused, on the new placement by the same rules. The spare
   area is 0.750% of the standard cells, every cell lies within 18.46 um of a group and every register within
-  18.19 um of a spare flop (spare check of signoff-12). The groups' places are in spares.tsv beside the final layout.
+  18.19 um of a spare flop (spare check of signoff-13). The groups' places are in spares.tsv beside the final layout.
 - Version pairs: bit 1 is on its tie-high and the others on their tie-low, as in release 1.4, at these places
-  (lower-left corners in um, from spares.tsv of signoff-12):
+  (lower-left corners in um, from spares.tsv of signoff-13):
 
 .. list-table::
    :header-rows: 1

@@ -626,3 +626,12 @@ SIGNOFF_ARGS=--record``.
      - not run
      - not run
      - not run
+   * - `signoff-13 <signoff-13.rst>`_
+     - release run of commit 5475317 (release 1.5) with the floorplan and scan check on the final database: SIGNOFF
+       OPEN, electrical on its pending row (1 pin at SS 3.1 ps over the slew limit); every own check passed
+     - +23.2 (func SS)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 (49,567 stock markers)
+     - 111,860 cells, 17,916 um2

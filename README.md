@@ -6,9 +6,9 @@ detector channels to each of three test channels and sends three gains and an of
 defect comparator. Pixels come two per cycle per channel at 1.0 GHz and are never stalled. The block is written in
 SystemVerilog and implemented flat in ASAP7 with six 64x256 SRAMs.
 
-![Placement of signoff-12's layout (release 1.5 in progress): the six SRAMs by bank and slice, the standard cells coloured by unit, the 64 spare groups in magenta and the version pairs in cyan, and the M8 and M9 power straps](runs/placement.png)
+![Placement of signoff-13's layout (release 1.5 in progress): the six SRAMs by bank and slice, the standard cells coloured by unit, the 64 spare groups in magenta and the version pairs in cyan, and the M8 and M9 power straps](runs/placement.png)
 
-The picture is the placement of the final layout of run signoff-12 (release 1.5, not signed off; `make picture`),
+The picture is the placement of the final layout of run signoff-13 (release 1.5, not signed off; `make picture`),
 without signal routing. Release 1.4's layout is release 1.3's, whose placement stands in run record signoff-9.
 The three solver contexts stand in bands from north to south east of slice 2, and the coefficient output in a column
 against the east edge. The spare groups stand on a triangular grid over the core with a few more beside dense
@@ -22,18 +22,17 @@ Release 1.4 (commit d7f3235, run signoff-10, SIGNOFF PASS) is the release. Relea
 ID (0x474C4D02) on new base layers with the power that release 1.3's placement cost taken back (Sardana-GLM
 specification, Changes in release 1.5), is in progress and not signed off.
 
-Its first release run, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 1e2a4a2 with an empty
-build folder (run signoff-12, 17 minutes of flow and 58 of sign-off on 15 cores and 8 threads, with the landing
-checks beside it for a while), ended **SIGNOFF FAIL** with 27 checks passed and one failed: electrical, 32 pins over
-the 320 ps slew limit at SS, on nets whose drivers the power recovery had moved to RVT. Every own check passed: the
-floorplan check, the SLVT share, the spare check, the clock report, scan shift, the four-state reset run, idle
-power, the views and their check, the four-state bench, the acceptance run and the gate-level read of ID
-(0x474C4D02). The goals on power and standard-cell leakage passed. Commit d6b49b8 makes the recovery take back
-such swaps; the ECO stage run again with it on signoff-12's routed database left the flow's own limit report clean
-(45 violations before) at the same setup, hold and leakage, but no sign-off run has been made of it. An earlier
-release run of commit 6b3329c (signoff-11) was stopped after the flow, since its recovery had also swapped the taps'
-Vt (fixed in 1e2a4a2). The figures below come from signoff-12 (run records signoff-12, Repair plan 1 and Clock
-gates 1). signoff/pending lists the three misses: the electrical check, the setup floor and the insertion.
+Its latest release run, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 5475317 with an empty
+build folder (run signoff-13, 7 minutes of flow and 44 of sign-off on 15 cores and 8 threads, with the landing checks
+beside it for their first 16 minutes), ended **SIGNOFF OPEN**: 27 checks passed, and electrical is open on its
+pending row, with one pin at SS over the 320 ps slew limit (rebuffer2675/A, 323.1 ps, in func and shift). The
+power recovery takes back swaps whose nets break a limit in the flow's own extraction, which read that pin under it.
+The goals on power and standard-cell leakage passed. Every own check passed, each on the final database or netlist
+as Building and testing lists, the floorplan and scan check included (run record signoff-13 gives its figures on
+the placed and the final database). The first release run, signoff-12 of commit 1e2a4a2, had failed with 32 such
+pins, before the recovery took such swaps back (d6b49b8). The figures below come from signoff-13 (run records
+signoff-13, signoff-12, Repair plan 1 and Clock gates 1). signoff/pending lists the three misses: the slew pin,
+the setup floor and the insertion.
 
 What changed against release 1.4 (Sardana-GLM floorplan, Clock tree, Repair plan and Clock ECO after routing):
 
@@ -46,7 +45,7 @@ What changed against release 1.4 (Sardana-GLM floorplan, Clock tree, Repair plan
 - The clock ECO brings each early leaf up to the median leaf, or 16 ps before the latest where that is later, in
   place of the latest, and keeps each scan chain's end runs in place.
 
-| Target of release 1.5 | Release 1.4 (signoff-10) | signoff-12 | Met |
+| Target of release 1.5 | Release 1.4 (signoff-10) | signoff-13 | Met |
 |---|---|---|---|
 | Power at TT on the workload (goal, at most 42.77 mW) | 43.53 mW | 42.34 mW | yes |
 | Standard-cell leakage at TT, sign-off's leakage less the SRAMs' 0.773 mW (goal, at most 0.26 mW) | 0.32 mW | 0.114 mW | yes |
@@ -58,7 +57,7 @@ What changed against release 1.4 (Sardana-GLM floorplan, Clock tree, Repair plan
 
 ### Release 1.5 against release 1.4
 
-| Figure | Release 1.4 (signoff-10) | signoff-12 |
+| Figure | Release 1.4 (signoff-10) | signoff-13 |
 |---|---|---|
 | Power: total; SRAMs; clock; combinational; sequential | 43.53; 24.52; 3.58; 7.64 (signoff-9) mW | 42.34; 24.52; 3.42; 6.94; 7.46 mW |
 | Leakage, all; standard cells | 1.09 (signoff-9); 0.32 mW | 0.887; 0.114 mW |
@@ -72,7 +71,7 @@ What changed against release 1.4 (Sardana-GLM floorplan, Clock tree, Repair plan
 | Cells changed at global route: setup repair; hold buffers | not recorded | 667 Vt, 141 resized, 33 buffers; 1,900 (and 490 resized) |
 | Cells changed after routing: power recovery; hold cells | none | 13,170 Vt swaps; 41 |
 | Cell area; placed cells; utilization | 18,404 um2; 115,629; 63.6% | 17,916 um2; 111,860; 62.5% |
-| Static IR drop, worst rail (3%) | 2.32% | 2.46% (17.3 mV) |
+| Static IR drop, VDD / VSS (3%) | 1.46% / 2.32% | 1.64% / 2.46% (17.3 mV) |
 | Idle power against full load (own check, 15%) | 10.39% | 9.77% (1.785 of 18.269 mW) |
 | DRC; stock markers | clean; 48,087 | clean; 49,567 in 15 rules |
 | Mutants all / control; coverage lines / branches | 96.7 / 95%; 98.95 / 97.92% | the same |
@@ -80,8 +79,9 @@ What changed against release 1.4 (Sardana-GLM floorplan, Clock tree, Repair plan
 
 Setup at SS lost 36.8 ps on purpose: every repair now stops at the 20 ps margin, and the recovery spends the slack
 above it. The flow read +20.1 ps and sign-off +23.2 ps, a gap of 3.1 ps where the margin had assumed at least 6.8,
-so the next run needs a margin of at least 22 ps. Hold at FF gained 3.6 ps with the slower Vt. The drop rose 0.14
-points; its worst point was not traced in this run.
+so a margin of at least 22 ps is needed. Hold at FF gained 3.6 ps with the slower Vt. The drop on VSS rose 0.14
+points; its worst point is a gate at the south-west corner of slice 0's lower SRAM (21.8, 41.0 um), and why it is
+worst there was not traced.
 
 ### Known weaknesses and open points
 
@@ -106,11 +106,13 @@ points; its worst point was not traced in this run.
   unobservable (run record Bench mutants 3).
 - CONFIG_DONE's tests: the top-level bench sees ports only and cannot aim a pix_clk reset at a copy's acknowledge;
   the register unit bench does, at its functional clock settings only (run record Bench config done 1).
-- The setup floor of +25 ps at sign-off was missed by 1.8 ps (above), and the electrical fix of d6b49b8 is not yet
-  signed off. signoff-12's figures were not written to runs/signoff.csv, since it failed; its rows still hold
-  release 1.3's and 1.4's figures.
-- The worst point of the static drop (2.46%) was not traced.
-- The block is 2.2 times the plan's 50,000 placed cells (111,860 in signoff-12). The fused unit, not changed since release 1.0, is
+- The setup floor of +25 ps at sign-off was missed by 1.8 ps (above).
+- One pin at SS is 3.1 ps over the slew limit (pending): the power recovery judges limits on the flow's extraction
+  with no margin, and sign-off's extraction reads that net slower.
+- signoff-13's figures were not written to runs/signoff.csv, since release 1.5 is not signed off; its rows still
+  hold release 1.3's and 1.4's figures.
+- Why the static drop on VSS is worst at the south-west corner of slice 0's lower SRAM was not traced.
+- The block is 2.2 times the plan's 50,000 placed cells (111,860 in signoff-13). The fused unit, not changed since release 1.0, is
   half of a context (8,550 of 17,975 cells; run record Context 1).
 - Two mutants survive in sign-off's draw. Survivor 27 (an underflow bit of the fused unit's product word, 1.0's
   mutant 25) rests on a written argument: the equivalence proof of the mutated fused unit ended not equivalent at
@@ -251,7 +253,7 @@ modes and port budgets were those of release 1.0.
 ## Hand-off views
 
 `make views` writes the hand-off views into `build/flow/views` from the final database, one timing model a session
-at each corner, then checks them (`make views-check`). For release 1.5, signoff-11 wrote and checked them from its
+at each corner, then checks them (`make views-check`). For release 1.5, signoff-13 wrote and checked them from its
 final database (not signed off): 20 passed, the models within 2.8 ps of the block's own port slacks at every corner.
 
 | View | File | Size |
@@ -300,8 +302,8 @@ Its LEF outlines cover 23,764 um2 with the six SRAMs, which at 54% starting util
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks beside the flow through placement (the spare groups included), the floorplan
 check, the equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints and taps,
-the unit benches and every bench run in the four-state simulator. It passed for commit 6b3329c in 23 min 7 s on 15
-cores, beside the release run signoff-11.
+the unit benches and every bench run in the four-state simulator. It passed for commit 5475317 in 15 min 43 s on 15
+cores, beside the release run signoff-13.
 
 `make signoff` builds the block from a clean checkout to GDS (about 17 minutes on 8 threads, the clock ECO and the
 power recovery included), runs the whole sign-off command (with `SIGNOFF_ARGS=--record` it also writes the run's
@@ -310,7 +312,7 @@ checks: on the final database the floorplan and scan check, the SLVT share, the 
 power and the views with their check; on the final netlist scan shift, the four-state reset run (on the RTL too),
 the acceptance run (on the RTL too) and the gate-level read of ID (0x474C4D02); and on the RTL every bench run in
 the four-state simulator. `make check-floorplan` alone, as CI runs it, reads the placed database. Then it writes the timing tables and worst paths from
-sign-off's reports (`make timing-tables`). The whole target took 1 h 16 min in signoff-12. The version byte trial
+sign-off's reports (`make timing-tables`). The whole target took 54 min in signoff-13. The version byte trial
 (`make version-trial`, `version-trial-frozen` and `version-trial-read`) sets the byte to 0x03 by metal on a copy of
 the final database; it is not part of `make signoff`. Stage targets restart from the saved database of the previous
 stage: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, and the checks `check-floorplan`,
