@@ -203,10 +203,10 @@ views-check: $(VIEW_FILES) scripts/check_views.tcl scripts/port_slacks.tcl
 	exit $$status
 
 # The whole sign-off from a clean checkout: the flow to GDS, the sign-off command, and beside it the project's own
-# checks on the final layout and the views, the gate-level read of ID from the final netlist included; then the
-# timing tables from the sign-off's reports. Each step runs even when one before it fails; the target fails if any
-# did. A closing run after a change that moves the main figures is made with SIGNOFF_ARGS=--record, which writes them
-# to runs/signoff.csv for the next runs to be held to.
+# checks on the final database and netlist (the RTL too for the bench runs) and the views, the gate-level read of ID
+# from the final netlist included; then the timing tables from the sign-off's reports. Each step runs even when one
+# before it fails; the target fails if any did. A closing run after a change that moves the main figures is made
+# with SIGNOFF_ARGS=--record, which writes them to runs/signoff.csv for the next runs to be held to.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_DIR := $(BUILD_DIR)/signoff

@@ -27,9 +27,9 @@ build folder (run signoff-13, 7 minutes of flow and 44 of sign-off on 15 cores a
 beside it for their first 16 minutes), ended **SIGNOFF OPEN**: 27 checks passed, and electrical is open on its
 pending row, with one pin at SS over the 320 ps slew limit (rebuffer2675/A, 323.1 ps, in func and shift). The
 power recovery takes back swaps whose nets break a limit in the flow's own extraction, which read that pin under it.
-The goals on power and standard-cell leakage passed. Every own check passed, each on the final database or netlist
-as Building and testing lists, the floorplan and scan check included (run record signoff-13 gives its figures on
-the placed and the final database). The first release run, signoff-12 of commit 1e2a4a2, had failed with 32 such
+The goals on power and standard-cell leakage passed. Every own check passed, each on what Building and testing
+lists for it, the floorplan and scan check on the final database (run record signoff-13 gives its figures on the
+placed and the final database). The first release run, signoff-12 of commit 1e2a4a2, had failed with 32 such
 pins, before the recovery took such swaps back (d6b49b8). The figures below come from signoff-13 (run records
 signoff-13, signoff-12, Repair plan 1 and Clock gates 1). signoff/pending lists the three misses: the slew pin,
 the setup floor and the insertion.
