@@ -22,6 +22,10 @@ The verdict is **SIGNOFF OPEN**, with one check open on its pending row:
    SIGNOFF OPEN sardana_glm (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna,
    rebuilt, levels, faults, record
 
+The pending list that the run read held one row under which sign-off items failed,
+``sardana_glm:electrical:slew/*/SS`` (the two items above, and no other), and two rows of the project's own keys,
+``pix_clk_insertion`` and ``pix_clk_setup_floor``, which cover no sign-off item (the targets below).
+
 Every other check passed: lock, placement, size, design, structure, grid, crossings, equiv, lvs, parasitics,
 corners, macros, bench, coverage, exceptions, constrained, clocks, sdc, routing, gatesim, power, drc, mutants and
 rtl. The make target exited 0: every own check passed too.
