@@ -634,6 +634,57 @@ module glm_solver_tb #(
     end
   end
 
+  // Reciprocal turns
+  // The contexts share one reciprocal unit under a round-robin grant (Sardana-GLM specification, Solver): of the
+  // contexts that ask in a cycle, the first at or after the turn is granted in that cycle, and the turn then passes
+  // to the context after the granted one. The bench keeps its own turn from the requests and checks every cycle's
+  // grants against it. A turn is tested in a cycle in which the context granted last asks again together with
+  // another context, since only there does the rule decide against the context that was granted last.
+  int grant_turn;
+  int last_granted;
+  int grants;
+  int grant_errors;
+  int contended_cycles;
+  int turn_tested;
+
+  always @(posedge dut.gated_clk) begin
+    logic [CONTEXTS-1:0] asking;
+    logic [CONTEXTS-1:0] want;
+    int granted;
+    if (rst) begin
+      grant_turn = 0;
+      last_granted = -1;
+    end else begin
+      asking = dut.recip_request;
+      want = '0;
+      granted = -1;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (granted < 0 && asking[(grant_turn + i) % CONTEXTS] === 1'b1) begin
+          granted = (grant_turn + i) % CONTEXTS;
+          want[granted] = 1'b1;
+        end
+      end
+      if (dut.recip_granted !== want) begin
+        if (grant_errors < 5) begin
+          $display("ERROR cycle %0d: reciprocal requests %b with the turn at context %0d granted %b, expected %b",
+                   cycle, asking, grant_turn, dut.recip_granted, want);
+        end
+        grant_errors++;
+      end
+      if ($countones(asking) > 1) begin
+        contended_cycles++;
+        if (last_granted >= 0 && asking[last_granted] === 1'b1) begin
+          turn_tested++;
+        end
+      end
+      if (granted >= 0) begin
+        grants++;
+        last_granted = granted;
+        grant_turn = (granted + 1) % CONTEXTS;
+      end
+    end
+  end
+
   logic window_ok;
 
   always @(posedge clk) begin
@@ -758,6 +809,10 @@ module glm_solver_tb #(
     windows_sent = 0;
     windows_done = 0;
     windows_lost = 0;
+    grants = 0;
+    grant_errors = 0;
+    contended_cycles = 0;
+    turn_tested = 0;
     credits = CONTEXTS * WINDOWS;
     ready_percent = 100;
     window_valid = 1'b0;
@@ -913,7 +968,14 @@ module glm_solver_tb #(
       kind = kind_t'(k);
       $display("%s windows %0d", kind.name(), kind_seen[k]);
     end
-    failed = failed + beat_errors;
+    $display("reciprocal turns: %0d grants, %0d cycles with two or more asking, %0d with the last granted asking too",
+             grants, contended_cycles, turn_tested);
+    $display("reciprocal turns: %0d wrong grants", grant_errors);
+    if (turn_tested == 0) begin
+      $display("ERROR: no cycle tested the reciprocal turn");
+      beat_errors++;
+    end
+    failed = failed + beat_errors + grant_errors;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("glm_solver_tb failed");
