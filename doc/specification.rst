@@ -161,8 +161,10 @@ document: 30 fused operations and 3 reciprocals.
 A context owns one fused unit, WINDOWS register sets (one per window in flight) and a sequencer, and the contexts
 share one reciprocal unit. A context asks for the reciprocal unit when one of its sets has a reciprocal ready, and
 a round-robin grant among the contexts that ask comes back in the same cycle, so a granted reciprocal enters the
-unit exactly as it would enter a unit of its own. The unit is busy about a quarter of the cycles, since a window
-needs three reciprocals and the block takes a window every 12.7 cycles or so in a burst. Each word of a register set has its own
+unit exactly as it would enter a unit of its own. Of the contexts that ask in a cycle, the first at or after the
+turn is granted, and the turn then passes to the context after the one granted (from the last to context 0).
+The unit is busy about a quarter of the cycles, since a window needs three reciprocals and the block takes a window
+every 12.7 cycles or so in a burst. Each word of a register set has its own
 clock gate, opened only when the word is loaded or written, so the flip-flops need no feedback multiplexer. The
 fused unit's sum a + b*c + d*e is exact before its one rounding, so the program orders the factors and the two
 products of each operation to keep the registers that each operand port reads from few (reciprocal results are
@@ -655,6 +657,12 @@ workload run streams one 64-line swath with lines back to back and coef_ready at
 prints FIGURE window_cycles X, where X is the run's input cycles per line divided by four, only when every window
 matched and none was dropped. That figure is the goal bench_window_cycles <= 128. The same run prints FIGURE
 read_slack_cycles, the smallest margin between a combiner read and the overwrite of the same SRAM entry.
+
+The order in which the contexts get the shared reciprocal moves beats by a few cycles at the ports and changes no
+value, so the top-level bench does not judge it. The solver's unit bench keeps its own round-robin turn from the
+contexts' requests and checks the grant in every cycle. At its default seed 230 cycles have two or more contexts
+asking, and in 112 of them the context granted last asks again, where the rule decides against it. A run with no
+such cycle fails (run record Bench mutants 4).
 
 The workload run is also the acceptance run of the statement of work. ``make acceptance`` runs it on the RTL and on
 the final netlist, and passes only when both print that figure.

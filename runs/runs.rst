@@ -635,3 +635,13 @@ SIGNOFF_ARGS=--record``.
      - 0
      - 0 (49,567 stock markers)
      - 111,860 cells, 17,916 um2
+   * - `bench-mutants-4 <bench-mutants-4.rst>`_
+     - the mutant that leaves the shared reciprocal's turn with the context just granted: every top-level bench run
+       passes on it (beats move by up to 12 cycles, read margin 220 against 221); killed by the solver unit bench's
+       new turn check (68 wrong grants at seed 1, 0 on the RTL)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no cell changed

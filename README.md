@@ -104,6 +104,11 @@ worst there was not traced.
 - A second mutant draw (--seed 2, a probe) still catches 25 of 30 at the top level, since the locked bench is
   unchanged; the unit benches now kill three of its survivors and the record argues three more equivalent or
   unobservable (run record Bench mutants 3).
+- A fault that leaves the shared reciprocal's turn with the context just granted is caught by the solver's unit
+  bench alone, which checks every grant against its own round-robin turn. At the block's ports it only moves beats,
+  by up to 4 cycles in the workload run and 12 in random_ready, and takes the read margin from 221 to 220 cycles,
+  all within what the top-level bench judges: values, order, drops, window_cycles and a read margin above 0 (run
+  record Bench mutants 4).
 - CONFIG_DONE's tests: the top-level bench sees ports only and cannot aim a pix_clk reset at a copy's acknowledge;
   the register unit bench does, at its functional clock settings only (run record Bench config done 1).
 - The setup floor of +25 ps at sign-off was missed by 1.8 ps (above).
