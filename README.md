@@ -307,8 +307,8 @@ Its LEF outlines cover 23,764 um2 with the six SRAMs, which at 54% starting util
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks beside the flow through placement (the spare groups included), the floorplan
 check, the equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints and taps,
-the unit benches and every bench run in the four-state simulator. It passed for commit 5475317 in 15 min 43 s on 15
-cores, beside the release run signoff-13.
+the unit benches and every bench run in the four-state simulator. It passed for commit 6ecd981 in 18 min 28 s on 15
+cores.
 
 `make signoff` builds the block from a clean checkout to GDS (about 17 minutes on 8 threads, the clock ECO and the
 power recovery included), runs the whole sign-off command (with `SIGNOFF_ARGS=--record` it also writes the run's
